@@ -1,0 +1,2 @@
+include = "signoff/goldfinch.limits.toml"
+design = "designs/goldfinch.json"

@@ -1,0 +1,2 @@
+include = "signoff/range_xform.limits.toml"
+design = "designs/range_xform.json"
