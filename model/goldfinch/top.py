@@ -1,0 +1,60 @@
+from dataclasses import dataclass
+
+from . import cfar, merge, tile, xform
+
+DEFAULT_RANK = 12
+DEFAULT_SCALE = 0x30
+DEFAULT_ALPHA = 3
+DEFAULT_IFFT_SCALE = 0x7F
+DEFAULT_LIMIT = 3839
+
+
+@dataclass
+class FrameConfig:
+    beam: int = 0
+    rank: int = DEFAULT_RANK
+    scale: int = DEFAULT_SCALE
+    alpha: int = DEFAULT_ALPHA
+    ifft_scale: int = DEFAULT_IFFT_SCALE
+    limit: int = DEFAULT_LIMIT
+    clear: bool = False
+
+    def word(self):
+        return (self.beam | (self.rank << 8) | (self.scale << 16) | (self.alpha << 24)
+                | (self.ifft_scale << 32) | (self.limit << 40) | (int(self.clear) << 56))
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(beam=word & 0x3F, rank=(word >> 8) & 0x1F, scale=(word >> 16) & 0xFF,
+                   alpha=(word >> 24) & 0x7, ifft_scale=(word >> 32) & 0x7F,
+                   limit=(word >> 40) & 0xFFF, clear=bool((word >> 56) & 1))
+
+
+class Core:
+    def __init__(self, window=16):
+        self.window = window
+        self.tiles = [tile.Tile(k) for k in range(4)]
+        self.frames = 0
+        self.det_drops = 0
+
+    def counters(self):
+        return {"FRAMES": min(self.frames, 0xFFFF), "DET_DROPS": self.det_drops}
+
+    def magnitude_map(self, inputs, config):
+        frame = xform.range_frame(inputs, config.ifft_scale)
+        mag_map = [[0] * cfar.BINS for _ in range(cfar.ROWS)]
+        for k, unit in enumerate(self.tiles):
+            samples = [[frame[s][4 * b + k] for b in range(tile.LOCAL_BINS)] for s in range(tile.SYMBOLS)]
+            part = unit.process(samples, config.beam, config.alpha, config.clear)
+            for d in range(cfar.ROWS):
+                for b in range(tile.LOCAL_BINS):
+                    mag_map[d][4 * b + k] = part[d][b]
+        return mag_map
+
+    def run_frame(self, inputs, config):
+        mag_map = self.magnitude_map(inputs, config)
+        detections = cfar.cfar_map(mag_map, config.rank, config.scale, self.window)
+        records, dropped = merge.merge_frame(detections, config.beam, self.frames, config.limit)
+        self.frames += 1
+        self.det_drops = min(self.det_drops + dropped, 0xFFFF)
+        return records, mag_map, len(detections)

@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from goldfinch import cfar, top, xform
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SYMBOLS = 32
+SUBCARRIERS = 128
+WINDOW = 16
+PHASES = 16
+NOISE = 2000
+
+
+def clutter_scene(seed):
+    rng = np.random.default_rng(seed)
+    bins = rng.choice(np.arange(2, 126), size=6, replace=False)
+    amplitudes = rng.uniform(600, 3200, size=6)
+    phases = rng.uniform(0, 2 * math.pi, size=6)
+    return [(int(r), 0, float(a), float(p)) for r, a, p in zip(bins, amplitudes, phases)]
+
+
+def channel(scatterers, frame_index):
+    n = np.arange(SUBCARRIERS)
+    s = np.arange(SYMBOLS)[:, None]
+    response = np.zeros((SYMBOLS, SUBCARRIERS), dtype=complex)
+    for range_bin, doppler, amplitude, phase in scatterers:
+        turn = (doppler * (s + SYMBOLS * frame_index)) / SYMBOLS - (range_bin * n) / SUBCARRIERS
+        response += amplitude * np.exp(1j * (2 * math.pi * turn + phase))
+    return response
+
+
+def frame_inputs(scatterers, noise, frame_index, seed):
+    rng = np.random.default_rng(seed)
+    response = channel(scatterers, frame_index)
+
+    # psk symbols and their reciprocals
+    angle = 2 * math.pi * rng.integers(0, PHASES, size=response.shape) / PHASES
+    symbol = math.sqrt(2) * np.exp(1j * angle)
+    recip = 16384 * math.sqrt(2) * np.exp(-1j * angle)
+    received = response * symbol
+    received += rng.normal(0.0, noise, size=response.shape) + 1j * rng.normal(0.0, noise, size=response.shape)
+
+    sample_i = np.clip(np.rint(received.real), -32768, 32767).astype(int)
+    sample_q = np.clip(np.rint(received.imag), -32768, 32767).astype(int)
+    recip_i = np.rint(recip.real).astype(int)
+    recip_q = np.rint(recip.imag).astype(int)
+    inputs = []
+    for s in range(SYMBOLS):
+        for n in range(SUBCARRIERS):
+            inputs.append((int(sample_i[s, n]), int(sample_q[s, n]), int(recip_i[s, n]), int(recip_q[s, n])))
+    return inputs
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def run_case(name, frames, out_dir, window=WINDOW):
+    core = top.Core(window)
+    words = []
+    samples = []
+    records = []
+    print(f"{name}:")
+    for f, (config, scatterers, noise, targets) in enumerate(frames):
+        inputs = frame_inputs(scatterers + targets, noise, f, seed=frame_seed(name, f))
+        frame_records, _, found = core.run_frame(inputs, config)
+        words.append(config.word())
+        samples.extend(xform.pack_input(*item) for item in inputs)
+        records.extend(frame_records)
+
+        hits = {((word >> 44) & 0x7F, (word >> 51) & 0x1F) for word in frame_records[:-1]}
+        missed = [(r, d) for r, d, _, _ in targets if (r, d) not in hits]
+        end = frame_records[-1]
+        print(f"  frame {f} beam {config.beam:2d} rank {config.rank:2d} scale 0x{config.scale:02x}"
+              f" alpha {config.alpha} ifft 0x{config.ifft_scale:02x} limit {config.limit:4d}"
+              f" clear {int(config.clear)}: detections {found:4d} admitted {(end >> 44) & 0xFFF:4d}"
+              f" dropped {(end >> 16) & 0xFFFF:4d} targets {len(targets) - len(missed)}/{len(targets)}"
+              + (f" missed {missed}" if missed else ""))
+
+    path = os.path.join(out_dir, name)
+    os.makedirs(path, exist_ok=True)
+    write_hex(os.path.join(path, "info.hex"), [len(frames), len(records)], 8)
+    write_hex(os.path.join(path, "frames.hex"), words, 16)
+    write_hex(os.path.join(path, "samples.hex"), samples, 16)
+    write_hex(os.path.join(path, "expect.hex"), records, 16)
+    print(f"  {len(frames)} frames, {len(records)} records")
+
+
+def frame_seed(name, index):
+    return sum((k + 1) * ord(ch) for k, ch in enumerate(name)) * 1000 + index
+
+
+def targets_at(points):
+    return [(r, d, float(a), float(p)) for r, d, a, p in points]
+
+
+def case_targets():
+    near = targets_at([(4, 7, 1800, 0.3), (60, 20, 1000, 1.1), (123, 12, 1400, 2.0), (90, 3, 800, 4.0)])
+    far = targets_at([(0, 25, 1600, 0.7), (37, 9, 900, 2.5), (127, 17, 1300, 5.1)])
+    return [
+        (top.FrameConfig(beam=5), clutter_scene(5), NOISE, near),
+        (top.FrameConfig(beam=6), clutter_scene(6), NOISE, far),
+        (top.FrameConfig(beam=5), clutter_scene(5), NOISE, near),
+    ]
+
+
+def case_sustained():
+    rng = np.random.default_rng(41)
+    frames = []
+    for f in range(6):
+        beam = 10 + f % 2
+        points = []
+        for k in range(12):
+            points.append((int(rng.integers(0, 128)), int(rng.integers(1, 32)),
+                           float(rng.uniform(500, 2000)), float(rng.uniform(0, 2 * math.pi))))
+        frames.append((top.FrameConfig(beam=beam), clutter_scene(beam), NOISE, points))
+    return frames
+
+
+def case_edge_rank():
+    points = targets_at([(0, 3, 1400, 0.1), (2, 9, 1200, 1.3), (5, 14, 1000, 2.2), (9, 22, 900, 3.0),
+                         (118, 5, 900, 0.9), (121, 17, 1000, 4.4), (125, 27, 1200, 5.5), (127, 30, 1400, 2.8)])
+    return [
+        (top.FrameConfig(beam=20, rank=WINDOW), clutter_scene(20), NOISE, points),
+        (top.FrameConfig(beam=20, rank=3 * WINDOW // 4), clutter_scene(20), NOISE, points),
+    ]
+
+
+def case_storm():
+    points = targets_at([(30, 4, 1200, 0.5), (70, 19, 1200, 1.5)])
+    return [
+        (top.FrameConfig(beam=33, scale=0, limit=3839), clutter_scene(33), NOISE, points),
+        (top.FrameConfig(beam=34, scale=0, limit=100), clutter_scene(34), NOISE, points),
+        (top.FrameConfig(beam=33, scale=0, limit=0), clutter_scene(33), NOISE, points),
+    ]
+
+
+def case_config_change():
+    points = targets_at([(15, 6, 1400, 0.4), (64, 26, 1000, 1.9), (101, 13, 1200, 3.3)])
+    configs = [
+        top.FrameConfig(beam=7),
+        top.FrameConfig(beam=7, rank=8, scale=0x40, alpha=2, ifft_scale=0x3E),
+        top.FrameConfig(beam=8, rank=20, scale=0x28, alpha=1, ifft_scale=0x00, limit=20),
+        top.FrameConfig(beam=7, rank=4, scale=0x60, alpha=5, ifft_scale=0x7E, limit=5),
+    ]
+    return [(config, clutter_scene(config.beam), NOISE, points) for config in configs]
+
+
+def case_clear():
+    points = targets_at([(22, 10, 1200, 0.8), (84, 24, 1100, 2.6)])
+    return [
+        (top.FrameConfig(beam=9), clutter_scene(9), NOISE, points),
+        (top.FrameConfig(beam=9, clear=True), clutter_scene(109), NOISE, points),
+        (top.FrameConfig(beam=9), clutter_scene(109), NOISE, points),
+    ]
+
+
+def case_single():
+    points = targets_at([(12, 5, 1400, 0.2), (77, 28, 1200, 1.7), (115, 16, 1000, 3.9)])
+    return [(top.FrameConfig(beam=0), clutter_scene(0), NOISE, points)]
+
+
+def lane_map(window, seed):
+    rng = np.random.default_rng(seed)
+    span = cfar.half_span(window)
+    mag_map = [[int(v) for v in rng.integers(0, 200, size=cfar.BINS)] for _ in range(cfar.ROWS)]
+
+    # targets near both ends
+    for d, r, value in ((0, 0, 3000), (1, 1, 2500), (2, 127, 3000), (3, 126, 2200), (8, span - 1, 1800),
+                        (9, 127 - span + 1, 1800), (16, span, 1500), (17, 127 - span, 1500),
+                        (24, 2, 900), (25, 125, 900)):
+        mag_map[d][r] = value
+
+    # ties at the threshold
+    mag_map[4] = [100] * cfar.BINS
+    for r in (0, 3, 50, 51, 64, 127):
+        mag_map[4][r] = 300
+    for r in (20, 90):
+        mag_map[4][r] = 301
+
+    # zero row and full-scale values
+    mag_map[12] = [0] * cfar.BINS
+    mag_map[12][40] = 1
+    mag_map[12][127] = 2
+    mag_map[13] = [0xFFFF] * cfar.BINS
+    mag_map[13][64] = 0
+    for r in (0, 127, 5, 70):
+        mag_map[20][r] = 0xFFFF
+
+    # ramps with distinct values
+    mag_map[21] = [r * 16 for r in range(cfar.BINS)]
+    mag_map[28] = [(cfar.BINS - r) * 9 for r in range(cfar.BINS)]
+
+    # wide range
+    mag_map[30] = [int(v) for v in rng.integers(0, 65536, size=cfar.BINS)]
+    mag_map[31] = [int(v) for v in rng.integers(0, 4, size=cfar.BINS)]
+    return mag_map
+
+
+def write_lane_case(window, out_dir):
+    name = f"lane_w{window}"
+    path = os.path.join(out_dir, name)
+    os.makedirs(path, exist_ok=True)
+    mag_map = lane_map(window, 700 + window)
+    configs = [(1, 0x30), (12, 0x30), (window, 0x30), (31, 0x20), (0, 0x10), (12, 0x00), (12, 0xFF), (5, 0x11)]
+
+    write_hex(os.path.join(path, "map.hex"), [v for row in mag_map for v in row], 4)
+    write_hex(os.path.join(path, "cfg.hex"), [len(configs)] + [rank | (scale << 8) for rank, scale in configs], 4)
+    counts = []
+    for lane in range(cfar.LANES):
+        lines = []
+        for rank, scale in configs:
+            found = cfar.cfar_lane(mag_map, lane, rank, scale, window)
+            lines.append(len(found))
+            lines.extend(cfar.det_data(*item) for item in found)
+            counts.append(len(found))
+        write_hex(os.path.join(path, f"expect_lane{lane}.hex"), lines, 11)
+    print(f"{name}: detections per lane and configuration {counts}")
+
+
+CASES = {
+    "targets": case_targets,
+    "sustained": case_sustained,
+    "edge_rank": case_edge_rank,
+    "storm": case_storm,
+    "config_change": case_config_change,
+    "clear": case_clear,
+    "single": case_single,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+
+    for name, build in CASES.items():
+        run_case(name, build(), args.out)
+    for window in (12, 16, 24):
+        write_lane_case(window, args.out)
+
+
+if __name__ == "__main__":
+    main()
