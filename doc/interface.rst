@@ -1,131 +1,1055 @@
-Goldfinch-RDP interface and implementation rules
-================================================
+Goldfinch-RDP interface
+=======================
 
-This page fixes the ports, wrappers, numerics, frame sequencing and register map that the RTL, the reference model and the testbench share. It is the first draft of the specification and will be split into the plan and the interface reference.
+Goldfinch-RDP receives beam-frames on a 64-bit valid/ready ingress link and
+returns detections on a 64-bit valid/ready report link, both on ``core_clk``.
+A 32-bit AHB-Lite subordinate on ``fabric_clk`` holds the configuration and
+the counters. This document specifies what is seen at these ports, at the
+registers and at the ports of the two hardened partitions, fully enough to
+verify the design from it. The numerics are bit-exact, and the reference model
+computes exactly what is written here. The design itself is described in the
+Goldfinch-RDP specification.
 
-The RTL is SystemVerilog under rtl/ (top, tile, xform, common), one module per file named after it, one statement per line. Own SRAM models are in sim/, the reference model in model/, generated vectors in tests/cases/, the top-level testbench in tb/ and unit tests in tests/unit/.
 
-Synchronous active-high internal reset ``rst`` derived from active-low ``rst_n`` ports; no async resets anywhere.
+Ports
+-----
 
-Clocks and resets
------------------
+All signals are active high unless the name ends in ``_n``. Inputs are
+sampled and outputs change at the rising edge of the clock given.
 
-core_clk 941 ps, fabric_clk 2.0 ns async. core_rst_n / fabric_rst_n async at pins -> two-flop synchronizer
-(sync_2ff wrapper, plain flops, no async reset) -> synchronous reset in its domain. Top pipelines synchronized
-core reset (one register stage per partition, reset value asserted) to each partition's rst_n.
+.. list-table:: Clocks, resets and scan (south edge)
+   :header-rows: 1
+   :widths: 20 8 8 16 48
 
-Wrappers (rtl/common)
----------------------
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - core clock, 941 ps
+   * - ``fabric_clk``
+     - in
+     - 1
+     - own
+     - fabric clock, 2.0 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - fabric domain reset
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, held at 0 in functional operation
+   * - ``scan_in[87:0]``
+     - in
+     - 88
+     - shift
+     - scan chain inputs
+   * - ``scan_out[87:0]``
+     - out
+     - 88
+     - shift
+     - scan chain outputs
 
-- sram_sp_256x64(clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]) -> fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in).
-  Read: ce=1,we=0 at edge t -> rdata valid after edge t (captured by a register at edge t+1).
-- sram_tp_64x64(clk, wen, waddr[5:0], wdata[63:0], ren, raddr[5:0], rdata[63:0]) -> fakeregfile_64x64
-  (wclk, rclk both = clk, wen_in, waddr_in, wdata_in, wmask_in = all ones, ren_in, raddr_in, rdata_out).
-- sram_tp_32x46: same with 5-bit addresses, 46-bit data -> fakeregfile_32x46.
-- clock_gate(clk, enable, test_enable, gclk) -> ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK); test_enable = scan_en.
-- sync_2ff #(RESET_VALUE)(clk, rst, d, q): two plain flops; rst (synchronous, may be 0) loads RESET_VALUE.
-- reset_sync(clk, rst_n_in, rst): two plain flops sampling the pin; rst = !second stage. (no reset of its own)
-Own simulation models in sim/: fakeram_256x64.sv, fakeregfile_64x64.sv, fakeregfile_32x46.sv. Plain write;
-read output registered; when not read-enabled in a cycle (ce=0, or we=1 for the single-port; ren=0 for two-port)
-the output becomes X after that edge. Same port names as the kit's LEF.
+.. list-table:: Ingress (west edge)
+   :header-rows: 1
+   :widths: 20 8 8 16 48
 
-Top ports (goldfinch)
----------------------
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a sample is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block accepts the offered sample, registered
+   * - ``in_data[63:0]``
+     - in
+     - 64
+     - ``core_clk``
+     - sample and reciprocal, see Ingress
+   * - ``in_sof``
+     - in
+     - 1
+     - ``core_clk``
+     - the sample is the first of a frame
+   * - ``in_beam[5:0]``
+     - in
+     - 6
+     - ``core_clk``
+     - beam position of the frame, read with ``in_sof``
 
-core_clk, fabric_clk, core_rst_n, fabric_rst_n, scan_en, scan_in[87:0], scan_out[87:0];
-in_valid, in_ready, in_data[63:0], in_sof, in_beam[5:0];
-rpt_valid, rpt_ready, rpt_data[63:0];
-ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hburst[2:0], ahb_hprot[3:0],
-ahb_hwdata[31:0], ahb_hready, ahb_hreadyout, ahb_hrdata[31:0], ahb_hresp.
-Scan: scan_in[15:0] -> u_xform, scan_in[16*(t+1)+15 : 16*(t+1)] -> u_tile t, scan_in[87:80] top's own chains.
-In RTL the partition scan_out ports are tied 0 inside the partitions; top passes them through; top's own scan_out[87:80] tied 0.
-in_data: [15:0] sample I, [31:16] sample Q, [47:32] reciprocal I, [63:48] reciprocal Q, all signed.
+.. list-table:: Reports (east edge)
+   :header-rows: 1
+   :widths: 20 8 8 16 48
 
-range_xform ports
------------------
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a record is offered
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the receiver takes the offered record
+   * - ``rpt_data[63:0]``
+     - out
+     - 64
+     - ``core_clk``
+     - detection or frame-end record, see Reports
 
-core_clk, rst_n, scan_en, scan_in[15:0], scan_out[15:0]; in_* as top;
-frm_cfg_ready (core has configuration since core reset), frm_hold (do not accept a new in_sof),
-frm_ifft_scale[6:0], frm_alpha[2:0], frm_clear, frm_rank[4:0], frm_scale[7:0], frm_limit[11:0] (current config, latched at accepted in_sof);
-rng_valid, rng_data[31:0] ({Q,I}, 16 bits each), rng_bin[6:0] (true range bin), rng_sym[4:0], rng_sof (first output of frame),
-rng_beam[5:0], rng_alpha[2:0], rng_clear, rng_rank[4:0], rng_scale[7:0], rng_limit[11:0] (valid with rng_sof);
-sts_sof_taken, sts_frame_end, sts_drop, sts_sof_err (one-cycle pulses), sts_busy.
+.. list-table:: AHB-Lite subordinate (north edge)
+   :header-rows: 1
+   :widths: 20 8 8 16 48
 
-bank_tile ports (parameter CFAR_WINDOW = 16, even, 12..24)
-----------------------------------------------------------
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - subordinate select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - 12
+     - ``fabric_clk``
+     - byte address in the 4 KB window
+   * - ``ahb_htrans[1:0]``
+     - in
+     - 2
+     - ``fabric_clk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fabric_clk``
+     - write transfer
+   * - ``ahb_hsize[2:0]``
+     - in
+     - 3
+     - ``fabric_clk``
+     - transfer size
+   * - ``ahb_hburst[2:0]``
+     - in
+     - 3
+     - ``fabric_clk``
+     - burst type, ignored
+   * - ``ahb_hprot[3:0]``
+     - in
+     - 4
+     - ``fabric_clk``
+     - protection, ignored
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - 32
+     - ``fabric_clk``
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - the previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - this subordinate's transfer completes
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - 32
+     - ``fabric_clk``
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - 0 OKAY, 1 ERROR
 
-core_clk, rst_n, scan_en, scan_in[15:0], scan_out[15:0], tile_id[1:0];
-smp_valid, smp_data[31:0], smp_bin[4:0] (local bin = bin>>2), smp_sym[4:0], smp_sof, smp_beam[5:0], smp_alpha[2:0], smp_clear;
-frm_dop_start (pulse), frm_cfar_start (pulse), frm_map_sel (map buffer read by CFAR/bank service), frm_issue (global issue enable),
-frm_rank[4:0], frm_scale[7:0] (held during CFAR);
-lrq_valid, lrq_addr[7:0], lrq_bank[1:0], lrq_lane[1:0]; lrs_valid, lrs_data[15:0];
-brq_valid, brq_addr[7:0], brq_lane[1:0]; brs_valid, brs_data[15:0], brs_lane[1:0];
-det_valid, det_data[43:0] = {range[6:0], doppler[4:0], threshold[15:0], magnitude[15:0]}, det_eof (lane finished frame);
-sts_ct_done (own last sample of a frame written), sts_ctrd_done (Doppler finished reading CT buffer),
-sts_map_done (map buffer written), sts_cfar_done (lane issued and retired all cells) - pulses.
+The scan ports are grouped by level, and no chain mixes clock domains.
 
-Map read path (8 cycles, fixed)
--------------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
-Edge0 tile k lrq_ register; edge1 top request crossbar register; edge2 tile b brq_ input register drives SRAM pins;
-edge3 SRAM; edge4 read data register beside SRAM; edge5 brs_ output register (field brq_lane selected);
-edge6 top return crossbar register (routed by brs_lane); edge7 tile k lrs_ input register; edge8 window input.
-Cell (d, r): bank r mod 4, address (r>>2)*8 + (d mod 8), field d/8 (= lane k) -> bits [16*k +: 16].
+   * - Scan ports
+     - Level
+     - Chains
+   * - ``[15:0]``
+     - ``u_xform``
+     - 16
+   * - ``[16t + 31 : 16t + 16]``
+     - ``u_tile``\ t, t = 0 to 3
+     - 16 each
+   * - ``[87:80]``
+     - top
+     - 8
 
-Numerics (bit-exact, model = reference)
----------------------------------------
 
-round_shift(v,k) = (v + (k>0 ? 1<<(k-1) : 0)) >> k (arithmetic). sat_w clamps to [-2^(w-1), 2^(w-1)-1].
-recip_mult: pr = sat32(si*ri - sq*rq), pi = sat32(si*rq + sq*ri).
-FFT (DIF radix-2^2, natural in, bit-reversed out, N=2^n): vector x, stages s=1..n, span h_s = N/2^s.
-Stage s: for each block of 2h, j<h: a=x[j], b=x[j+h]; x[j]=a+b; x[j+h]=a-b.
-  Odd stage s (stage A of a pair, s<n): after the butterfly, element at block position p with p>=h and (p-h)>=h/2 is rotated
-  by -j (forward FFT: (r,i)->(i,-r)) or +j (inverse: (r,i)->(-i,r)). Then every element: sat_w(round_shift(., sh_s)).
-  Even stage s (stage B): butterfly, sat_w(round_shift(., sh_s)); then twiddle with block size M=2*h_{s-1}=4h:
-  position p in block of M, q=p div h, j0 = p mod h, e = j0*[0,2,1,3][q]; if e != 0: multiply by
-  (c + i*sn) with c=round(cos(2pi e/M)*16384), sn = -round(sin(2pi e/M)*16384) (forward) or +round(...) (inverse),
-  Python round() half-even is NOT used: use floor(x*16384+0.5). product (full precision) -> sat_w(round_shift(.,14)).
-  Last stage when n odd (span 1): butterfly, scaling, no twiddle. Output position m holds bin bitrev_n(m).
-Range IFFT (n=7, inverse): w=23 all stages; sh_1 = 10 + S[0], sh_s = S[s-1] (S = ifft_scale bits); output to 16 bits:
-  sat16(round_shift(v,7)). Input = recip_mult product (32-bit).
-Doppler FFT (n=5, forward): input 16-bit, stage s width w_s = 16+s, sh_s = 0. Output 21-bit.
-Clutter: per beam position p (6 bits) and local bin: y = sat16(x - B); B' = B + ((x - B) >> alpha) (arith, per component).
-  Unseen position: at symbol 0 B := x first (so y=0). Position marked seen at the tile's end of that frame.
-  smp_clear (frame flag): all marks cleared at that frame's start, before use.
-Magnitude: mag = min(65535, (max(|I|,|Q|) + (min(|I|,|Q|) >> 2)) >> 4) on the 21-bit Doppler output.
-Map: map[d][r] for Doppler bin d (0..31) and range bin r (0..127).
-CFAR (W = CFAR_WINDOW, half G=W/2+2): lane k handles rows d = 8k..8k+7 in order, and r increasing.
-  For cut c in 0..127: references c-G..c-3 and c+3..c+G (W cells); outside 0..127 = 0xFFFF (padding, no read), p = padded count.
-  rank_eff = clamp(rank,1,W); k_eff = min(rank_eff, W-p); T = k_eff-th smallest reference (1-based).
-  Detect if mag[c]*16 > scale*T (scale unsigned 8 bits, 4.4 fixed point). Record threshold = T, magnitude = mag[c].
-  Scan r = 0..129+W/2 per row (cut = r - G); CFAR work 8*(130+W/2) cycles plus pipeline.
+Ingress
+-------
 
-Frames, sequencing, configuration
----------------------------------
+A sample is transferred in a ``core_clk`` cycle in which ``in_valid`` and
+``in_ready`` are both high. The sample word holds four signed 16-bit values.
 
-Frame = 4096 accepted samples: 32 symbols x 128 subcarriers, symbol-major. Accepted sample with in_sof while idle starts a frame
-(in_beam read then). While idle, samples without in_sof are accepted and dropped (sts_drop). in_sof inside a frame: sts_sof_err, sample used as data.
-IFFT advances only on accepted samples; drain with in_ready low after a frame's last sample when no next in_sof waits (outputs past frame discarded).
-in_ready low in reset, until the configuration has arrived twice after core reset (frm_cfg_ready), and at a frame boundary while frm_hold.
-frm_hold (frame_seq): high while any tile has not finished reading (sts_ctrd_done) the CT buffer of frame N-2, when frame N would start.
-Doppler of frame F in tile t starts (frm_dop_start) when tile t's CT of F is done and CFAR of F-2 is done. CFAR of F starts when all
-four tiles' map of F is done and CFAR of F-1 is done. Tiles toggle CT write buffer on own smp_sof; Doppler toggles its read buffer and
-map write buffer per dop start. All phase toggles reset to 0.
-Configuration: fabric register file -> core by a four-phase req/ack crossing that runs continuously (a new transfer whenever idle),
-data from a holding register without reset loaded only when req and synchronized ack are both low; source ack synchronizer resets to 1,
-sink req synchronizer to 0. Status crosses back the same way into snapshot registers (all counters from one core cycle).
-frm_clear: CTRL write of 1 toggles a bit in the config word; core side sets a pending flag on a change; taken by the next accepted in_sof (sts_sof_taken clears it).
-Report merge: per-lane queues; round robin one record a cycle; per frame the first DET_LIMIT detections are emitted, later ones counted
-(discarding up to four a cycle); frame-end record after all four det_eof and their detections. frm_issue low when any lane queue
-lacks room for its in-flight cells. Report FIFO (64 deep, sram_tp_64x64) then rpt_valid/ready.
-Record: detection = {2'b01, beam[5:0], doppler[4:0], range[6:0], frame[11:0], threshold[15:0], magnitude[15:0]};
-frame end = {2'b10, beam[5:0], detections[11:0], frame[11:0], dropped[15:0], 16'h0}. Frame number counts accepted frames since core reset, from 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
-AHB register map (fabric_clk, 4 KB window, word registers)
-----------------------------------------------------------
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - sample I
+   * - ``[31:16]``
+     - sample Q
+   * - ``[47:32]``
+     - reciprocal of the transmitted symbol, I
+   * - ``[63:48]``
+     - reciprocal of the transmitted symbol, Q
 
-0x000 ID RO 0x4746_0100; 0x004 CTRL W: bit0 clutter clear (reads 0); 0x008 CFAR RW [4:0] rank (default 12), [15:8] scale (default 0x30);
-0x00C CLUTTER RW [2:0] alpha (default 3); 0x010 IFFT RW [6:0] scale bits (default 0x7F); 0x014 DET_LIMIT RW [11:0] (default 3839; a write above 3839 stores 3839);
-0x018 STATUS RO [0] core configuration applied; 0x020 FRAMES RO [15:0]; 0x024 IN_DROPS RO; 0x028 SOF_ERRORS RO; 0x02C DET_DROPS RO.
-Byte/halfword writes change only their lanes; hsize > word, misaligned, unmapped address, or a write to an RO register -> two-cycle ERROR.
-IDLE/BUSY -> OKAY. While the internal fabric reset is asserted, ahb_hreadyout is low; the manager holds its address phase, taken once the reset ends.
+A frame is 4,096 accepted samples, 32 OFDM symbols of 128 subcarriers in
+symbol order. Sample n of symbol s is the (128s + n)-th sample of the frame,
+counting from 0. Frames are delimited by count and checked against ``in_sof``.
+
+While no frame is open, an accepted sample with ``in_sof`` high opens a frame
+and is its sample 0. ``in_beam`` is read with that sample only. An accepted
+sample without ``in_sof`` while no frame is open is dropped and counted in
+``IN_DROPS``. Inside a frame, an accepted sample with ``in_sof`` high is
+counted in ``SOF_ERRORS`` and is otherwise used as data of the open frame. The
+frame closes after its 4,096th accepted sample.
+
+A missing ``in_sof`` therefore loses the whole frame, whose samples are
+counted as drops. An extra ``in_sof`` costs nothing but a count. A frame that
+the modem restarts early is repaired by the count. For example, if a new
+``in_sof`` arrives after 100 samples, it is counted as an error, its first
+3,996 samples complete the open frame, and its last 100 samples are dropped
+because they arrive with no frame open. The next ``in_sof`` then starts a
+correct frame.
+
+``in_ready`` is high except in these cases:
+
+* while the core domain is in reset
+* after a core reset, until the core has received a configuration transfer
+  that started after the reset (see Configuration and status)
+* during a drain
+* at a frame boundary, from the cycle after a frame's last accepted sample,
+  while any tile has not finished reading the corner-turn buffer that the next
+  frame would fill
+
+In steady state with ``in_valid`` held high, one sample is accepted every
+cycle and frames start every 4,096 cycles.
+
+The range transform releases the second half of a symbol only as the next
+symbol enters. When a frame's last sample has been accepted and no sample with
+``in_sof`` is offered in the next cycle, the transform drains. It holds
+``in_ready`` low, pushes zeros through until the frame's last symbol has left,
+and discards everything beyond it. A drain lasts about one symbol plus the
+pipeline. An ``in_sof`` offered during a drain waits until it ends.
+
+
+Reports
+-------
+
+A record is transferred in a ``core_clk`` cycle in which ``rpt_valid`` and
+``rpt_ready`` are both high. Once raised, ``rpt_valid`` and ``rpt_data`` stay
+unchanged until the record is taken, except in a core reset. A frame gives one
+detection record for each admitted detection, in the order below, and then
+one frame-end record.
+
+.. list-table:: Detection record
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[63:62]``
+     - type
+     - ``2'b01``
+   * - ``[61:56]``
+     - beam
+     - ``in_beam`` of the frame
+   * - ``[55:51]``
+     - doppler
+     - Doppler bin d, 0 to 31
+   * - ``[50:44]``
+     - range
+     - range bin of the cell under test, 0 to 127
+   * - ``[43:32]``
+     - frame
+     - frame number
+   * - ``[31:16]``
+     - threshold
+     - selected reference value T
+   * - ``[15:0]``
+     - magnitude
+     - magnitude of the cell under test
+
+.. list-table:: Frame-end record
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[63:62]``
+     - type
+     - ``2'b10``
+   * - ``[61:56]``
+     - beam
+     - ``in_beam`` of the frame
+   * - ``[55:44]``
+     - detections
+     - number of detection records of the frame
+   * - ``[43:32]``
+     - frame
+     - frame number
+   * - ``[31:16]``
+     - dropped
+     - detections of the frame beyond its limit
+   * - ``[15:0]``
+     - zero
+     - always 0
+
+The frame number counts the frames accepted since the last core reset,
+starting from 0, modulo 4,096.
+
+The detection limit of a frame is the ``DET_LIMIT`` value that the frame
+latched at its ``in_sof``. It is at most 3,839. The first detections of the
+frame, up to the limit, are admitted and give records, and the rest are
+counted in the frame-end record's ``dropped`` field and in ``DET_DROPS``. A
+limit of 0 leaves only the frame-end record.
+
+The detections of a frame are admitted in a fixed order, which does not
+depend on back-pressure. With W = ``CFAR_WINDOW``, G = W/2 + 2 and
+L = 130 + W/2, the detection of lane k at cut c in row d = 8k + i has the step
+number n = iL + c + G + k. Detections are admitted in increasing n, and
+detections with equal n in increasing k. This is the order in which they leave
+the lanes.
+
+The records leave in this order:
+
+* Each lane's records leave in its own order, row by row from d = 8k to
+  8k + 7 and by increasing range bin within a row.
+* Records of different lanes are merged round robin, one a cycle. Their
+  interleaving depends on timing and is free. A checker therefore compares the
+  records of each lane (d / 8) separately.
+* The frame-end record is the last record of its frame, and all records of a
+  frame leave before any record of the next frame.
+
+
+Registers
+---------
+
+The registers occupy a 4 KB window on ``fabric_clk``. All registers are 32
+bits wide at word addresses. Bits not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4746_0100
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - W
+     - 0x0000_0000
+     - [0] clutter clear, reads as 0
+   * - 0x008
+     - ``CFAR``
+     - RW
+     - 0x0000_300C
+     - [4:0] rank, [15:8] scale
+   * - 0x00C
+     - ``CLUTTER``
+     - RW
+     - 0x0000_0003
+     - [2:0] alpha, the background step size
+   * - 0x010
+     - ``IFFT``
+     - RW
+     - 0x0000_007F
+     - [6:0] S, one scaling bit for each IFFT stage
+   * - 0x014
+     - ``DET_LIMIT``
+     - RW
+     - 0x0000_0EFF
+     - [11:0] detection limit a frame, at most 3,839
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [0] the core holds the current configuration
+   * - 0x020
+     - ``FRAMES``
+     - RO
+     - 0x0000_0000
+     - [15:0] frames accepted
+   * - 0x024
+     - ``IN_DROPS``
+     - RO
+     - 0x0000_0000
+     - [15:0] samples dropped while no frame was open
+   * - 0x028
+     - ``SOF_ERRORS``
+     - RO
+     - 0x0000_0000
+     - [15:0] ``in_sof`` inside a frame
+   * - 0x02C
+     - ``DET_DROPS``
+     - RO
+     - 0x0000_0000
+     - [15:0] detections beyond the limit, all frames
+
+The defaults are rank 12, scale 0x30 (3.0), alpha 3, S = 0x7F and a limit of
+3,839. A write to ``DET_LIMIT`` above 3,839 stores 3,839. The value written
+is the 12-bit field after the written byte lanes have been merged into it. A
+write of 1 to ``CTRL[0]`` requests a clutter clear, and a write of 0 has no
+effect.
+
+The four counters are 16 bits wide, saturate at 0xFFFF and are cleared by a
+core reset. They count in the core domain and are read from a snapshot (see
+Configuration and status).
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high. Byte and halfword writes change only their own byte lanes, and
+reads return the whole word on ``ahb_hrdata``. Good transfers complete with
+no wait state and an OKAY response. IDLE and BUSY transfers get OKAY and have
+no effect. These transfers get a two-cycle ERROR response and change nothing:
+
+* a size larger than a word
+* an address that is not aligned to the size
+* an address with no register
+* a write to a read-only register
+
+A read after a completed write to the same register returns the value stored
+by the write.
+
+
+Configuration and status
+------------------------
+
+Every frame is processed under exactly one configuration. The core latches
+rank, scale, alpha, S, the detection limit and the clear request when it
+accepts the frame's ``in_sof``, and that copy stays with the frame through
+all stages. A later write does not affect frames in flight.
+
+The register file sends its whole content to the core by transfers that
+follow one another continuously. A write reaches the first frame whose
+``in_sof`` is accepted after a transfer that started after the write has
+completed. ``STATUS[0]`` tells software when this is the case. It reads 0
+after each completed write to ``CTRL``, ``CFAR``, ``CLUTTER``, ``IFFT`` or
+``DET_LIMIT`` and after a fabric reset, and reads 1 once a transfer that
+started after the last of these has completed. A frame whose ``in_sof`` is
+accepted after ``STATUS[0]`` has read 1 uses the new values. A frame accepted
+before the write completes uses the old ones, and a frame accepted in between
+uses the values of one transfer or the other. ``STATUS[0]`` reads 1 within 100
+``fabric_clk`` cycles of a write.
+
+Writes to several registers are not applied together, and a frame may see a
+part of them. To have a frame use a whole set, software writes the set, waits
+until ``STATUS[0]`` reads 1 and only then lets the modem send the frame.
+
+A clutter clear travels as a toggle bit in the configuration word. The core
+takes a change of the bit as a clear request and attaches it to the next
+frame whose ``in_sof`` it accepts. That frame clears all seen marks at its
+start, before use, and all beam positions are learned again (see Numerics).
+The frame in progress when ``CTRL`` is written is not affected. Two clears
+written without ``STATUS[0]`` reading 1 between them can cancel each other.
+Software therefore waits for ``STATUS[0]`` to read 1 after a clear before it
+writes the next one.
+
+The counters cross to the fabric domain as a snapshot of all four, taken in
+one core cycle. A read returns the latest snapshot, which lags the counters by
+the crossing time. After the last change of a counter the snapshot shows the
+final value within 100 ``fabric_clk`` cycles.
+
+
+Resets
+------
+
+Each reset pin is asynchronous and must be held low for at least four cycles
+of its own clock, with that clock running. Inside, each reset is synchronized
+to its own clock and acts synchronously. The two domains can be reset
+together or alone, in any order. SRAM contents are never reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Core reset alone
+     - Fabric reset alone
+   * - ``in_ready``
+     - low in reset, then low until a configuration transfer that started
+       after the reset has completed
+     - unchanged
+   * - open frame
+     - dropped, and the block waits for a new ``in_sof``, so the rest of an
+       interrupted frame is counted in ``IN_DROPS``
+     - unchanged
+   * - frames in flight and their records
+     - discarded, report FIFO emptied
+     - unchanged
+   * - ``rpt_valid``
+     - low in reset, and a record on offer is withdrawn
+     - unchanged
+   * - frame number
+     - restarts at 0
+     - unchanged
+   * - counters
+     - cleared
+     - counted on, snapshots read 0 until the next status transfer
+   * - clutter backgrounds
+     - all beam positions unseen
+     - unchanged
+   * - core configuration
+     - replaced by the next transfer before any frame is accepted
+     - kept until a transfer carries the defaults, which then apply from the
+       next accepted ``in_sof``
+   * - register file
+     - kept
+     - defaults
+   * - ``STATUS[0]``
+     - unchanged
+     - 0 until a transfer that started after the reset has completed
+   * - AHB transfers
+     - served as usual
+     - held with ``ahb_hreadyout`` low while the internal reset is asserted,
+       then completed on the reset values
+
+After a core reset ``in_ready`` waits for a transfer. When both domains are
+reset, it therefore rises only after both have left reset. A fabric reset
+returns the clear toggle to 0. If an odd number of clears has
+been written since the last fabric reset, the toggle was 1, and the core sees
+the change as a clear request for its next frame.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after a reset ends is served normally. An AHB transfer in the first
+cycle after the fabric reset ends completes with no wait state, and a sample
+offered in the first cycle after the core reset ends waits for ``in_ready``.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - AHB write to a configuration register while frames run
+     - The frames keep the configuration they latched at their ``in_sof``.
+       The write reaches the first frame whose ``in_sof`` is accepted after a
+       transfer that started after it has completed, as told by
+       ``STATUS[0]``.
+   * - several writes to one register between two transfers
+     - Only the value held when a transfer starts reaches the core. An
+       intermediate value may not be used by any frame.
+   * - AHB read of a counter while it counts
+     - All four counters are read from one core cycle. The snapshot lags by
+       the crossing time.
+   * - ``CTRL`` clear while a frame runs
+     - The running frame is not affected. The next frame accepted after the
+       toggle has crossed clears all seen marks at its start. Two clears
+       without ``STATUS[0]`` reading 1 between them can cancel.
+   * - two lanes and one map bank
+     - Never in one cycle, because lane k lags lane 0 by k cells. There is
+       no arbitration.
+   * - lane reads and the Doppler write of a map
+     - Never the same buffer, because a frame's Doppler phase starts only
+       after the CFAR two frames earlier is done.
+   * - clutter background read and write in one single-port bank
+     - The read takes the bank. The write waits in a one-entry holding
+       register and is written in the next cycle in which the bank is not
+       read. Results are unchanged.
+   * - report FIFO full
+     - With ``rpt_ready`` low the FIFO fills, then the lane queues fill, then
+       the issue enable stops all four lanes together. The CFAR then delays
+       the next Doppler phases, and ``in_ready`` drops at the next frame
+       boundary under the corner-turn hold rule. No sample or record is lost.
+   * - new frame and an unread corner-turn buffer
+     - ``in_ready`` is held low at the frame boundary until all four tiles
+       have read out the buffer that the new frame will fill.
+   * - ``in_sof`` during a drain
+     - Waits with ``in_ready`` low until the drain ends.
+   * - frame-end record and the next frame's detections
+     - The frame-end record leaves first.
+   * - detections beyond the limit in one cycle
+     - Admitted in the order of the step number n, then lane k (see
+       Reports).
+   * - AHB transfer during a fabric reset
+     - Held with wait states and completed after the reset ends.
+   * - reset of one side during a configuration or status transfer
+     - The word is never torn. The receiving side gets either the whole old
+       word or the whole new one, and transfers resume once both sides are out
+       of reset.
+
+
+Numerics
+--------
+
+Integers are two's complement, and ``>>`` is an arithmetic shift, which
+rounds towards minus infinity. A complex value has components I (real) and Q
+(imaginary), and each operation below applies to each component unless it
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Definition
+   * - round_shift(v, k)
+     - (v + 2^(k-1)) >> k for k > 0, and v for k = 0
+   * - sat_w(v)
+     - v clamped to the range -2^(w-1) to 2^(w-1) - 1
+   * - bitrev_n(m)
+     - the n-bit value m with its bits in reverse order
+
+**Reciprocal multiply.** For a sample (si, sq) and its reciprocal (ri, rq),
+the product is pr = sat_32(si x ri - sq x rq) and
+pi = sat_32(si x rq + sq x ri).
+
+**FFT.** Both FFTs are decimation-in-frequency radix-2\ :sup:`2` transforms of
+N = 2^n points with natural input order. The vector x passes stages s = 1 to
+n. Stage s has span h = N / 2^s, width w_s and shift sh_s, and does four steps
+in this order:
+
+1. Butterfly. In each block of 2h elements, for each position j from 0 to
+   h - 1 of the block, with a at position j and b at position j + h, position
+   j becomes a + b and position j + h becomes a - b.
+2. Trivial rotation, only when s is odd and s < n. Every element (xr, xi) at
+   position p of its block of 2h with p >= h and p - h >= h/2 is rotated by a
+   quarter turn. It becomes (xi, -xr) in the forward transform and (-xi, xr)
+   in the inverse transform.
+3. Scaling. Each element becomes sat_w(round_shift(v, sh_s)).
+4. Twiddle, only when s is even. For an element at position p of its block of
+   M = 4h, with q = p div h and j0 = p mod h, the exponent is
+   e = j0 x [0, 2, 1, 3][q]. If e is not 0, the element (xr, xi) is
+   multiplied by the coefficient c + sn sqrt(-1), where
+   c = floor(cos(2 pi e / M) x 16384 + 0.5) and
+   sn = -floor(sin(2 pi e / M) x 16384 + 0.5) in the forward transform or
+   +floor(sin(2 pi e / M) x 16384 + 0.5) in the inverse transform. The
+   products are kept at full precision, and the element becomes
+   (sat_w(round_shift(xr c - xi sn, 14)),
+   sat_w(round_shift(xr sn + xi c, 14))).
+
+The coefficients use floor(x + 0.5), not round-half-to-even. When n is odd,
+the last stage has span 1 and does only the butterfly and the scaling. Output
+position m holds bin bitrev_n(m).
+
+**Range IFFT.** n = 7, inverse, applied to the 128 products of one symbol.
+All stages have w_s = 23. The shifts are sh_1 = 10 + S[0] and sh_s = S[s - 1]
+for s = 2 to 7, where S is the frame's ``IFFT`` value. Each output becomes
+sat_16(round_shift(v, 7)). Output position m holds range bin bitrev_7(m).
+
+**Clutter filter.** For beam position p and range bin r, with background B and
+input x from the range IFFT, the output is y = sat_16(x - B), and B becomes
+B + ((x - B) >> alpha), with x - B computed exactly. Each tile keeps a seen
+mark for each of the 64 beam positions. In a frame whose position is unseen,
+symbol 0 first sets B = x, which makes its output 0, and the position is
+marked seen at the tile's end of that frame. A frame that carries a clear
+request clears all marks at its start, before use. A core reset leaves all
+positions unseen.
+
+**Doppler FFT.** n = 5, forward, applied to the 32 clutter outputs of one
+range bin, symbol 0 first. Stage s has w_s = 16 + s and sh_s = 0, and the
+output has 21 bits a component.
+
+**Magnitude.** For a Doppler output (I, Q),
+mag = min(65535, (max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 2)) >> 4).
+The map holds mag[d][r] for Doppler bin d from 0 to 31 and range bin r from 0
+to 127.
+
+**CFAR.** W = ``CFAR_WINDOW`` and G = W/2 + 2. Lane k tests rows
+d = 8k to 8k + 7 in order, and each cut c from 0 to 127 in a row. The
+references of cut c are the cells from c - G to c - 3 and from c + 3 to c + G,
+W cells in all. A reference outside 0 to 127 takes the value 0xFFFF and counts
+as padded, and p is the number of padded references. The rank used is
+k_eff = min(clamp(rank, 1, W), W - p), and T is the k_eff-th smallest
+reference, counting from 1. The cut is a detection when
+mag[c] x 16 > scale x T, all unsigned, which makes scale a 4.4 fixed-point
+factor.
+The record carries T as the threshold and mag[c] as the magnitude.
+
+
+Partition ports
+---------------
+
+All partition ports are on ``core_clk``, except the scan ports, and each one
+is registered inside its partition. An input goes straight into a flop and an
+output comes straight from a flop. ``rst_n`` is the synchronized core reset,
+active low, driven by a register in the top. In RTL the partitions tie their
+``scan_out`` ports to 0, and the chains are stitched by the flow.
+
+.. list-table:: range_xform, ``in_`` on the west edge, others on the east edge
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Name
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - scan chain outputs
+   * - ``in_valid``, ``in_ready``, ``in_data[63:0]``, ``in_sof``,
+       ``in_beam[5:0]``
+     - as top
+     - as top
+     - the top's ingress ports, connected straight through
+   * - ``frm_cfg_ready``
+     - in
+     - 1
+     - the core has received a configuration transfer that started after its
+       reset
+   * - ``frm_hold``
+     - in
+     - 1
+     - accept no new frame, the corner-turn hold rule
+   * - ``frm_ifft_scale[6:0]``
+     - in
+     - 7
+     - current S
+   * - ``frm_alpha[2:0]``
+     - in
+     - 3
+     - current alpha
+   * - ``frm_clear``
+     - in
+     - 1
+     - a clear request is pending
+   * - ``frm_rank[4:0]``
+     - in
+     - 5
+     - current rank
+   * - ``frm_scale[7:0]``
+     - in
+     - 8
+     - current scale
+   * - ``frm_limit[11:0]``
+     - in
+     - 12
+     - current detection limit
+   * - ``rng_valid``
+     - out
+     - 1
+     - a range sample is valid
+   * - ``rng_data[31:0]``
+     - out
+     - 32
+     - range sample, Q in [31:16] and I in [15:0]
+   * - ``rng_bin[6:0]``
+     - out
+     - 7
+     - range bin r
+   * - ``rng_sym[4:0]``
+     - out
+     - 5
+     - symbol
+   * - ``rng_sof``
+     - out
+     - 1
+     - first output of a frame
+   * - ``rng_beam[5:0]``, ``rng_alpha[2:0]``, ``rng_clear``,
+       ``rng_rank[4:0]``, ``rng_scale[7:0]``, ``rng_limit[11:0]``
+     - out
+     - 6, 3, 1, 5, 8, 12
+     - the frame's beam and configuration as latched at its ``in_sof``, valid
+       with ``rng_sof``
+   * - ``sts_sof_taken``
+     - out
+     - 1
+     - pulse, an ``in_sof`` opened a frame
+   * - ``sts_frame_end``
+     - out
+     - 1
+     - pulse, a frame's last sample was accepted
+   * - ``sts_drop``
+     - out
+     - 1
+     - pulse, a sample was dropped with no frame open
+   * - ``sts_sof_err``
+     - out
+     - 1
+     - pulse, an ``in_sof`` arrived inside a frame
+   * - ``sts_busy``
+     - out
+     - 1
+     - a frame is open or the transform is draining
+
+The ``frm_`` configuration inputs carry the core's current configuration. The
+transform latches them when it accepts an ``in_sof`` and returns them on the
+``rng_`` outputs with the frame's first range sample. The top clears its
+pending clear request on ``sts_sof_taken``. The range samples of a symbol
+leave in bit-reversed order, so outputs 32t to 32t + 31 all have
+r mod 4 = bitrev_2(t).
+
+``bank_tile`` has one parameter, ``CFAR_WINDOW``, which is even, from 12 to 24,
+and 16 by default.
+
+.. list-table:: bank_tile, all on the north edge
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Name
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - scan chain outputs
+   * - ``tile_id[1:0]``
+     - in
+     - 2
+     - tile number k, tied by the top
+   * - ``smp_valid``
+     - in
+     - 1
+     - a range sample for this tile is valid
+   * - ``smp_data[31:0]``
+     - in
+     - 32
+     - range sample, Q in [31:16] and I in [15:0]
+   * - ``smp_bin[4:0]``
+     - in
+     - 5
+     - local range bin, r >> 2
+   * - ``smp_sym[4:0]``
+     - in
+     - 5
+     - symbol
+   * - ``smp_sof``
+     - in
+     - 1
+     - the tile's first sample of a frame
+   * - ``smp_beam[5:0]``
+     - in
+     - 6
+     - beam position of the frame
+   * - ``smp_alpha[2:0]``
+     - in
+     - 3
+     - alpha of the frame
+   * - ``smp_clear``
+     - in
+     - 1
+     - the frame carries a clear request
+   * - ``frm_dop_start``
+     - in
+     - 1
+     - pulse, start the Doppler phase, which toggles the corner-turn read
+       buffer and the map write buffer
+   * - ``frm_cfar_start``
+     - in
+     - 1
+     - pulse, start the CFAR lane
+   * - ``frm_map_sel``
+     - in
+     - 1
+     - map buffer served to the lanes
+   * - ``frm_issue``
+     - in
+     - 1
+     - issue enable, common to all lanes
+   * - ``frm_rank[4:0]``
+     - in
+     - 5
+     - rank of the frame in CFAR, held during its CFAR
+   * - ``frm_scale[7:0]``
+     - in
+     - 8
+     - scale of the frame in CFAR, held during its CFAR
+   * - ``lrq_valid``
+     - out
+     - 1
+     - lane read request
+   * - ``lrq_addr[7:0]``
+     - out
+     - 8
+     - map word address
+   * - ``lrq_bank[1:0]``
+     - out
+     - 2
+     - bank, the tile that holds the cell
+   * - ``lrq_lane[1:0]``
+     - out
+     - 2
+     - requesting lane, k
+   * - ``lrs_valid``
+     - in
+     - 1
+     - returned cell is valid
+   * - ``lrs_data[15:0]``
+     - in
+     - 16
+     - returned cell
+   * - ``brq_valid``
+     - in
+     - 1
+     - bank read request
+   * - ``brq_addr[7:0]``
+     - in
+     - 8
+     - map word address
+   * - ``brq_lane[1:0]``
+     - in
+     - 2
+     - requesting lane, which selects the field
+   * - ``brs_valid``
+     - out
+     - 1
+     - bank read data is valid
+   * - ``brs_data[15:0]``
+     - out
+     - 16
+     - the selected field
+   * - ``brs_lane[1:0]``
+     - out
+     - 2
+     - lane to return the field to
+   * - ``det_valid``
+     - out
+     - 1
+     - a detection, one cycle each
+   * - ``det_data[43:0]``
+     - out
+     - 44
+     - [43:37] range, [36:32] doppler, [31:16] threshold, [15:0] magnitude
+   * - ``det_eof``
+     - out
+     - 1
+     - pulse after the lane's last detection of a frame
+   * - ``sts_ct_done``
+     - out
+     - 1
+     - pulse, the tile's last sample of a frame is written to the corner turn
+   * - ``sts_ctrd_done``
+     - out
+     - 1
+     - pulse, the Doppler phase has read its corner-turn buffer
+   * - ``sts_map_done``
+     - out
+     - 1
+     - pulse, the map buffer of a frame is written
+   * - ``sts_cfar_done``
+     - out
+     - 1
+     - pulse, the lane has issued and retired all cells, in the cycle of
+       ``det_eof``
+
+The top forwards each range sample to tile r mod 4 one cycle after
+``rng_``, with the local bin r >> 2. Each tile sees its own first sample of a
+frame with ``smp_sof``, and ``smp_beam``, ``smp_alpha`` and ``smp_clear`` are
+valid with it and held for the frame. The phase selects toggled by
+``frm_dop_start`` and the corner-turn write buffer, which toggles on
+``smp_sof``, start at 0 after reset.
+
+Lane k scans its rows after ``frm_cfar_start``. It takes one step in each
+cycle in which ``frm_issue`` is high, and it starts k steps after lane 0. At
+step r of a row the entering cell is r. For r up to 127 the lane requests cell
+(d, r) with ``lrq_addr`` = (r >> 2) x 8 + (d mod 8), ``lrq_bank`` = r mod 4
+and ``lrq_lane`` = k. Cells from 128 on are padding and make no request, and
+the window starts each row filled with padding for the cells before 0. The
+top lowers ``frm_issue`` when any lane queue lacks room for all cells in
+flight, so the lanes need no credit port. A lane's detections leave on
+``det_`` in cell order.
+
+A bank returns field ``brq_lane`` of word ``brq_addr``, bits
+[16 x lane + 15 : 16 x lane], of the map buffer selected by ``frm_map_sel``.
+The read timing is fixed, and the table gives the cycle in which each port
+holds a request that lane k issues in cycle 0. Cycle n runs from edge n to
+edge n + 1 of the map read path in the Goldfinch-RDP specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - Cycle
+     - Driven by
+   * - ``lrq_`` of tile k
+     - 0
+     - lane register in tile k (edge 0)
+   * - ``brq_`` of tile b
+     - 1
+     - request crossbar register in the top (edge 1)
+   * - ``brs_`` of tile b
+     - 5
+     - bank read data register in tile b (edge 5)
+   * - ``lrs_`` of tile k
+     - 6
+     - return crossbar register in the top (edge 6)
+
+Tile k registers ``lrs_`` at edge 7, and the cell enters the window at edge 8,
+so each read takes 8 cycles for all 16 lane and bank pairs.

@@ -1,0 +1,10 @@
+Goldfinch-RDP
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

@@ -1,0 +1,802 @@
+Goldfinch-RDP specification
+===========================
+
+Goldfinch-RDP turns one sensing beam-frame from the modem into a list of
+detections. A frame is 32 OFDM symbols of 128 comb subcarriers with 16-bit I/Q
+samples, and each sample arrives with the reciprocal of its transmitted symbol.
+The transform partition multiplies each sample by its reciprocal and runs a
+128-point range IFFT on each symbol. Range bin r is sent to bank tile r mod 4.
+Each of the four tiles removes static clutter from its 32 range bins,
+corner-turns them, runs a 32-point Doppler FFT on each and writes a 32 x 32
+magnitude map. Each tile also holds one ordered-statistic CFAR lane, which
+scans 8 of the 32 Doppler rows along range and reads all four maps through a
+crossbar in the top. The top merges the four lanes' detections into one 64-bit
+report stream and holds a 32-bit AHB-Lite register port on the fabric clock.
+The block runs at 1.0625 GHz (941 ps) in ASAP7 and accepts one frame every
+4,096 cycles, one sample a cycle. The SoC carries two of these blocks, one for
+each 400 MHz carrier.
+
+Everything seen at the ports and registers, including the bit-exact numerics,
+is specified in the Goldfinch-RDP interface. No synthesis, placement or
+sign-off run has been made yet. The areas, cell counts and timing shares in
+this document are estimates, to be corrected from the first synthesis and the
+first placed top.
+
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 24 16 30
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Contents
+   * - top
+     - ``goldfinch``
+     - one
+     - 10,000 of its own
+     - crossbar, range distribution, frame sequencing, report merge and FIFO,
+       AHB registers, reset synchronizers
+   * - bank tile
+     - ``bank_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - 20,000
+     - clutter filter, corner turn, Doppler FFT, magnitude, map, one CFAR lane
+   * - transform
+     - ``range_xform``
+     - ``u_xform``
+     - 23,000
+     - ingress, reciprocal multiply, range IFFT
+
+The unique cells are 10,000 + 20,000 + 23,000 = 53,000, and the placed cells
+are 10,000 + 4 x 20,000 + 23,000 = 113,000. Tile k holds the range bins with
+r mod 4 = k and CFAR lane k. Tiles 0 and 1 form the south row (west, east) and
+tiles 2 and 3 the north row. Each tile reads k from its two-bit ``tile_id``
+input, which the top ties. All four instances are therefore one hardened
+block.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 941 ps
+     - the whole data path in both partitions, the crossbar, sequencing and
+       report merge
+   * - ``fabric_clk``
+     - 2.0 ns, asynchronous to ``core_clk``
+     - the AHB-Lite subordinate and its register file, in the top only
+
+No clock is divided or generated inside the block. Setup uncertainty is 3% of
+each period (28.3 ps on ``core_clk``, 60 ps on ``fabric_clk``) and hold
+uncertainty is 8 ps. Timing is signed off at SS, 0.63 V and 100 C with on-chip
+variation, and hold also at FF.
+
+Two modes are signed off. In ``func`` the two clocks run at their own periods
+and ``scan_en`` is held at 0 by case analysis. In ``shift`` both clocks run at
+10 ns, ``scan_en`` is free and the scan ports are timed at 4 ns each way.
+
+Each reset pin (``core_rst_n``, ``fabric_rst_n``, active low) is asynchronous
+at the pin. It is sampled by a two-flop synchronizer in its own domain and then
+used as a synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. The clocks must therefore run while a reset is asserted. The top
+registers the synchronized core reset once more for each partition and drives
+the partition's ``rst_n`` port from that register, and each partition registers
+it once again inside. SRAM contents are never reset.
+
+A reset of either domain leaves the other domain running. A core reset alone
+stops the data path, drops any partial frame, empties the report FIFO, clears
+the counters and marks all clutter backgrounds as not yet seen, while the
+register file keeps its values. A fabric reset alone returns the register file
+to its defaults, and the core keeps running with the configuration it last
+received until the defaults have crossed. No port accepts a transfer while the
+logic behind it is in reset. ``in_ready`` and ``rpt_valid`` are low in a core
+reset, and ``ahb_hreadyout`` is low in a fabric reset. An AHB transfer waits
+until the register file is out of reset. The effect at each port is listed in
+the Goldfinch-RDP interface, section Resets.
+
+Configuration crosses from the fabric domain to the core as a word qualified by
+a four-phase request and acknowledge. The crossing runs continuously and starts
+a new transfer whenever it is idle. The fabric side loads a holding register,
+which has no reset, only while its request and the synchronized acknowledge
+are both low. A reset of either side therefore cannot change the word that a
+transfer carries. The source's acknowledge synchronizer resets to 1 and the
+sink's request synchronizer to 0, so a side leaving reset raises no request
+until it has seen the other side idle. After a core reset the core accepts a
+frame only once a transfer that started after its reset has completed.
+Status crosses back to the fabric domain in the same way, and all four
+counters are copied in one core cycle.
+
+The core latches the configuration when a frame's ``in_sof`` sample is
+accepted, and that copy travels with the frame. The transform switches its
+IFFT scaling as the frame's first sample passes each stage, the clutter step
+size travels with the range samples, and the sequencer keeps one copy for each
+later phase in flight. Every frame is therefore processed under exactly one
+configuration.
+
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 20 28
+
+   * - Stage
+     - Unit
+     - Level
+     - Rate
+     - Width
+   * - ingress
+     - ``ingress_skid``
+     - transform
+     - 1 sample a cycle
+     - 64-bit word, registered ``in_ready``
+   * - reciprocal
+     - ``recip_mult``
+     - transform
+     - 1 a cycle
+     - 16 x 16 complex, 32-bit product
+   * - range IFFT
+     - ``range_fft`` with seven ``fft_stage``
+     - transform
+     - 1 a cycle
+     - 23 bits a component, 16 at the output
+   * - distribution
+     - ``range_dist``
+     - top
+     - 1 a cycle, bursts of 32 a tile
+     - 32-bit I/Q
+   * - clutter
+     - ``clutter_filter``
+     - tile
+     - 1 a cycle in bursts
+     - 16 bits a component
+   * - corner turn
+     - ``corner_turn``
+     - tile
+     - write and read 1 a cycle
+     - two 16-bit samples a word
+   * - Doppler FFT
+     - ``doppler_fft``
+     - tile
+     - 1 a cycle, 1,024 a frame
+     - 17 to 21 bits a component
+   * - magnitude
+     - ``magnitude``
+     - tile
+     - 1 a cycle
+     - 16-bit result
+   * - map
+     - ``map_buffer``
+     - tile
+     - write 1 a cycle, bank read 1 a cycle
+     - four 16-bit cells a word
+   * - CFAR lane
+     - ``cfar_lane`` with ``os_window``
+     - tile
+     - 1 cell a cycle
+     - ``CFAR_WINDOW`` + 5 sorted entries
+   * - crossbar
+     - ``map_xbar``
+     - top
+     - 4 requests and 4 returns a cycle
+     - 8-bit address, 16-bit cell
+   * - report merge
+     - ``report_merge``
+     - top
+     - 1 record a cycle
+     - 64-bit record
+   * - registers
+     - ``ahb_regs``, ``cfg_sync``
+     - top
+     - AHB-Lite
+     - 32-bit
+   * - sequencing
+     - ``frame_seq``
+     - top
+     - per frame
+     - phase starts and buffer selects
+
+The IFFT is a radix-2\ :sup:`2` single-path delay feedback pipeline with
+delays of 64, 32, 16, 8, 4, 2 and 1 words. Its first stage works on the 32-bit
+product, and its 64-deep delay word is 64 bits wide. The first stage rounds to
+23 bits a component, which makes the 32-deep delay word 46 bits wide, and the
+later stages keep 23 bits with one programmable scaling bit each. The output
+is rounded to 16 bits a component. The Doppler FFT uses the same stage with
+delays of 16, 8, 4, 2 and 1 words in flops and grows by one bit a stage, from
+16 to 21 bits. It is clock-gated while it has nothing in flight.
+
+Both FFTs produce their outputs in bit-reversed order. For the range IFFT,
+output m of a symbol holds range bin bitrev7(m), so outputs 32t to 32t + 31
+all fall in one tile. The bursts of a symbol reach tiles 0, 2, 1 and 3 in that
+order, and tile 3 finishes a frame 96 cycles after tile 0.
+
+The IFFT advances only on accepted samples, so samples n and n + 64 stay
+paired across ``in_valid`` gaps. A single-path delay feedback pipeline
+releases the second half of a symbol only while the next symbol enters. When a
+frame has ended and the modem pauses, the transform therefore drains. It
+advances on zero input with ``in_ready`` low until the frame's last symbol has
+left and discards the outputs beyond it. A drain starts only when no next
+frame is waiting and leaves the sustained rate unchanged.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 22 20 16 22
+
+   * - Level
+     - Count
+     - Macro
+     - Wrapper
+     - Size (um)
+     - Use
+   * - tile
+     - 4
+     - ``fakeram_256x64``
+     - ``sram_sp_256x64``
+     - 16.72 x 42
+     - corner turn, two buffers of two
+   * - tile
+     - 2
+     - ``fakeram_256x64``
+     - ``sram_sp_256x64``
+     - 16.72 x 42
+     - magnitude map, one a buffer
+   * - tile
+     - 4
+     - ``fakeram_256x64``
+     - ``sram_sp_256x64``
+     - 16.72 x 42
+     - clutter background
+   * - transform
+     - 1
+     - ``fakeregfile_64x64``
+     - ``sram_tp_64x64``
+     - 8.36 x 28
+     - 64-deep IFFT delay
+   * - transform
+     - 1
+     - ``fakeregfile_32x46``
+     - ``sram_tp_32x46``
+     - 6.08 x 16.8
+     - 32-deep IFFT delay
+   * - top
+     - 1
+     - ``fakeregfile_64x64``
+     - ``sram_tp_64x64``
+     - 8.36 x 28
+     - report FIFO
+
+The block holds 4 x 10 + 2 + 1 = 43 macros. A ``fakeram_256x64`` is 702.2
+um\ :sup:`2`, and a tile carries 7,022 um\ :sup:`2` of macros. The transform
+carries 234.1 + 102.1 = 336 um\ :sup:`2` and the top 234 um\ :sup:`2`, for
+28,660 um\ :sup:`2` in all.
+
+The corner-turn buffer holds 32 bins x 32 symbols = 1,024 samples, which is
+two SRAMs of 256 words with two samples a word. The map buffer holds 32 bins x
+32 Doppler cells in one SRAM with four cells a word. The clutter background
+holds 64 beam positions x 32 bins = 2,048 samples, two a word, in four banks.
+
+Each macro is used through a wrapper in the common RTL, and the wrappers are
+the only place that names a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Wrapper
+     - Behaviour
+   * - ``sram_sp_256x64``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
+       ``rdata[63:0]``. A read with ``ce`` high and ``we`` low at edge t gives
+       ``rdata`` after that edge, to be registered at edge t + 1. A write
+       replaces the whole word. After a cycle with ``ce`` low or ``we`` high
+       ``rdata`` is unknown.
+   * - ``sram_tp_64x64``, ``sram_tp_32x46``
+     - ``clk``, ``wen``, ``waddr``, ``wdata``, ``ren``, ``raddr``, ``rdata``.
+       Read and write are independent in each cycle. A read of the address
+       written in the same cycle returns the old word. After a cycle with
+       ``ren`` low ``rdata`` is unknown.
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gclk`` on
+       ``ICGx1_ASAP7_75t_L``, with ``test_enable`` on ``scan_en``
+   * - ``sync_2ff``
+     - two plain flops with a synchronous reset to ``RESET_VALUE``
+   * - ``reset_sync``
+     - two plain flops sampling the reset pin, top only
+
+The kit's simulation model of ``fakeram_256x64`` ORs the new data into the
+stored word. A second write of a clutter background word would then return
+the OR of both values. The fakeregfiles ship no usable model. The project
+therefore keeps its own model for all three macros, with a plain write and an
+unknown output when the macro is not read, and uses it in all simulations and
+as the macros' model in sign-off. The models keep the port names of the kit's
+LEF. The two-port wrappers drive both macro clocks from ``clk`` and tie the
+write mask to all ones.
+
+The kit's Liberty for these macros is typical only. Their paths carry a 10%
+derate, and figures that rest on them are estimates. Each
+``fakeram_256x64`` input needs 50 ps of hold. The SRAM clock pins are driven
+from an earlier point of the clock tree than the registers that feed them, so
+most of that hold is met by skew rather than by delay cells, and the read path
+pays for it in setup.
+
+
+Map read path
+-------------
+
+Lane k reads cell (d, r) from the map of tile r mod 4. The word address is
+(r >> 2) x 8 + (d mod 8), and the cell is field d / 8 of the 64-bit word. Lane
+k scans rows 8k to 8k + 7 and only ever reads field k. The lane number
+that travels with a request selects the field.
+
+Because every read goes through the crossbar, the own bank's included, the
+latency is the same for all 16 lane and bank pairs. It is 8 cycles, with one
+register at each edge below and no spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - lane read address with lane number (``lrq_``)
+     - tile k, output port
+   * - 1
+     - request crossbar
+     - top, spine centre
+   * - 2
+     - bank address, drives the SRAM pins (``brq_``)
+     - tile b, input port
+   * - 3
+     - SRAM address latch
+     - map SRAM of tile b
+   * - 4
+     - map read data, beside the SRAM
+     - tile b
+   * - 5
+     - bank read data, field selected (``brs_``)
+     - tile b, output port
+   * - 6
+     - return crossbar
+     - top, spine centre
+   * - 7
+     - lane read data (``lrs_``)
+     - tile k, input port
+   * - 8
+     - window input
+     - tile k
+
+All lanes issue in lockstep under one issue enable from the top, and lane k
+lags lane 0 by k cells. In a cycle where lane 0 enters cell r, lane k enters
+cell r - k, which lies in bank (r - k) mod 4, so the four lanes always address
+four different banks and no arbitration is needed. A stall holds all four
+lanes for whole cycles and never changes their offsets. Requests in flight
+always complete. The return path has no flow control, and the lane keeps
+eight slots for cells in flight.
+
+The longest hops are edges 0 to 1 and 1 to 2. A tile's ports lie in the
+middle third of its spine edge, from 37.3 to 74.7 um along it, so the farthest
+port is about 80 um from the spine centre in x and 14 um in y in all
+placements. Inside a tile, edges 2 to 3 and 4 to 5 cross up to a tile width
+between the port band and the farthest map SRAM on M6, where a third of the
+tracks belong to the top.
+
+
+CFAR
+----
+
+With W = ``CFAR_WINDOW``, the window spans G = W/2 + 2 cells on each side of
+the cell under test. The W reference cells are those from c - G to c - 3 and
+from c + 3 to c + G, and the two cells on each side of the cell under test are
+guard cells. A row is scanned from r = 0 to r = 129 + W/2, and the cell under
+test is c = r - G. Each cell from 0 to 127 is tested once with its full
+window. Cells outside 0 to 127 enter the window as 0xFFFF and issue no read.
+
+At a cell with p padded references the rank used is min(k, W - p), where k is
+the programmed rank clamped to 1 to W. An edge cell is then tested against its
+largest real reference instead of against the padding value, which no 16-bit
+magnitude could exceed. Since p is at most W/2, the rank used is at least 1.
+
+The sorted window holds the reference cells, the guard cells and the cell
+under test, W + 5 entries (21 at W = 16), each with its age. In each cycle it
+takes one insertion and one removal in a single-cycle loop. The rank selection
+skips guard and test entries by age and is pipelined after the loop. A
+detection is declared when 16 x magnitude exceeds scale x the selected
+reference value.
+
+A lane scans 8 rows of 130 + W/2 steps each, and a frame's CFAR work is
+8 x (130 + W/2) cycles plus the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - W
+     - Steps a row
+     - Cycles a frame before the pipeline
+   * - 12
+     - 136
+     - 1,088
+   * - 16
+     - 138
+     - 1,104
+   * - 24
+     - 142
+     - 1,136
+
+The pipeline adds the 8-cycle read, the three-cycle lag of lane 3, the window
+and the rank selection, about 16 cycles, and the CFAR takes about 1,120 cycles
+a frame at W = 16.
+
+
+Frame sequencing and throughput
+-------------------------------
+
+Three frames are in flight. Frame N is in ingress, transform, clutter and
+corner-turn write, frame N - 1 is in corner-turn read, Doppler FFT and map
+write, and frame N - 2 is in CFAR and reports. The frame start and beam
+position travel with the range stream, and each tile swaps its corner-turn
+write buffer and selects its background position on its own first sample of a
+frame. A tile therefore does not wait for a round trip through the sequencer at
+a frame boundary. The sequencer follows the ingress boundary and the four
+corner-turn boundaries separately, and it starts the phases by these rules:
+
+* The Doppler phase of frame F in tile t starts when tile t has written frame
+  F into the corner turn and the CFAR of frame F - 2 is done, because the map
+  buffer that frame F writes is the one that frame F - 2 was read from.
+* The CFAR of frame F starts when all four maps of frame F are written and the
+  CFAR of frame F - 1 is done.
+* A new frame is accepted only when every tile has finished reading the
+  corner-turn buffer that the new frame will fill, which holds frame N - 2
+  when frame N would start. Until then ``in_ready`` stays low at the frame
+  boundary.
+
+The frame period is set by ingress at 32 x 128 = 4,096 cycles. The Doppler
+phase reads 32 bins x 32 symbols = 1,024 words and pushes 32 flush cycles,
+1,056 cycles plus the FFT and magnitude pipeline, about 1,100 cycles. The CFAR
+takes about 1,120 cycles. Both are far below 4,096. In steady state no phase
+waits, and ``in_ready`` stays high. From a frame's last sample to its
+frame-end record takes about 145 + 1,100 + 1,120 = 2,365 cycles when reports
+are not held back, where about 145 cycles pass between a frame's last sample
+and its last corner-turn write.
+
+A frame's CFAR may run until the Doppler phase two frames later wants its map
+buffer. A CFAR that is held back longer by report back-pressure delays that
+Doppler phase, which delays the reading of its corner-turn buffer, and the
+hold rule above then stops ingress at the next frame boundary. No sample or
+record is lost on the way.
+
+Each detection gives one record and each frame one frame-end record. The
+report port moves one record a cycle, so a frame of 4,096 cycles can carry at
+most 4,096 records. The detection limit is at most 3,839. A frame then gives
+at most 3,839 + 1 = 3,840 records, 15/16 of a record a cycle, and leaves
+4,096 - 3,840 = 256 cycles a frame to recover a backlog after ``rpt_ready``
+has been low. Detections beyond the limit are counted in the frame-end record.
+The merge can discard up to four of them a cycle, so they never hold the lanes
+back.
+
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Item
+     - Size
+     - Basis
+   * - tile
+     - 112 x 112 um
+     - two macro rows and a 28 um port band, five macro columns and three
+       channels
+   * - transform
+     - 55 x 109 um
+     - 55% utilization at 1:2
+   * - spine
+     - 28 um high
+     - the report FIFO height and the tile port band
+   * - channels
+     - 10 um, 4 um at the die edges
+     - at most 12 um
+   * - die
+     - 307 x 260 um
+     - aspect 1.18
+
+The tile holds its ten macros as two rows of five columns. Five columns are
+5 x 16.72 = 83.6 um wide, which leaves 112 - 83.6 = 28.4 um for three channels
+of about 9.5 um. The macros have all their pins on one short edge and are
+placed R0 or MY only. Two pairs of columns face each other pin edge to pin
+edge across a channel, and the fifth column faces a channel at the core edge.
+Each channel faces the pins of up to four macros, about 4 x 139 = 556 signal
+pins, and its rows hold the SRAM interface registers and any hold buffers that
+skew does not remove. Two macro rows are 2 x 42 = 84 um high, and a 28 um band
+along the port edge holds the port registers, the CFAR lane and the Doppler
+FFT, which gives 84 + 28 = 112 um. The two map SRAMs sit in the row next to the
+port band, closest to the ports they serve. Macros sit flush with the core edge
+where the rows beside them would be too short for taps, and carry halos
+elsewhere.
+
+All tile ports lie on the north edge, the spine side, within its middle third.
+A tile has 218 ports, and 37.3 um of edge at one M5 pin every third
+track (0.144 um) gives 259 places. Tiles 0 and 1 are placed R0 and tiles 2 and
+3 MX, so one pin plan serves all four and each port is the same distance from
+the spine centre.
+
+The transform's cells are estimated at 3,100 um\ :sup:`2`. At 55% they need
+3,100 / 0.55 = 5,636 um\ :sup:`2`, plus 336 um\ :sup:`2` of macros, about 5,970
+um\ :sup:`2`. At 1:2 that gives 55 x 109 = 5,995 um\ :sup:`2`. The ``in_``
+ports sit on its west edge and all other ports on its east edge.
+
+The die is 4 + 55 + 10 + 112 + 10 + 112 + 4 = 307 um wide and
+4 + 112 + 28 + 112 + 4 = 260 um high, 79,820 um\ :sup:`2` with an aspect of
+1.18. The transform sits on the west edge, centred on the spine. The AHB
+subordinate and the register file sit in the top's area above it, under the
+AHB pins, and the reset synchronizers and clock roots in the area below it.
+The four tiles form a 2 x 2 east of the transform around the spine. The spine
+runs from the transform's east edge to the east die edge. It is logic, not a
+plain channel, and holds the range distribution at its west end, the crossbar
+registers at its centre and the report merge at its east end. The report FIFO
+(8.36 x 28 um, pins facing west) sits at the spine's east end, clear of the
+east tiles' port third. The tile placements are snapped to the reserved M6
+grid (see Layers and power), which sets the south tiles at y = 4.032 um and the
+north tiles at y = 144.160 um. The spine is then 28.128 um high and leaves
+0.064 um above and below the FIFO, and the die is 260.16 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Area (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - Cells (um\ :sup:`2`, estimate)
+     - Utilization
+   * - tile
+     - 12,544
+     - 7,022
+     - 2,900
+     - 2,900 / 5,522 = 52.5%
+   * - transform
+     - 5,995
+     - 336
+     - 3,100
+     - 3,100 / 5,659 = 54.8%
+   * - top (own)
+     - 23,649
+     - 234
+     - 1,500
+     - low, set by the channels and spine
+
+Utilization is the standard-cell area, taps included, over the core area less
+the macro area, as measured by the project's floorplan check. The targets at
+RTL freeze are 52% in a tile and 55% in the transform. The cell areas above
+come from the planned cell counts at about 0.14 um\ :sup:`2` a cell and are
+replaced by the synthesized areas, after which the outlines follow from the
+targets. The die is set by the tiles, the transform and the channels, and the
+top's own cells fit in the spine and the two areas beside the transform.
+
+Pins of the top lie by edge, with ingress on the west, reports on the east,
+AHB on the north, and clocks, resets and scan on the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Edge
+     - Group
+     - Pins
+     - Edge length
+   * - west
+     - ingress
+     - 73
+     - 260 um, facing the transform
+   * - east
+     - reports
+     - 66
+     - 260 um
+   * - north
+     - AHB-Lite
+     - 93
+     - 55 um above the transform
+   * - south
+     - clocks, resets, scan
+     - 181
+     - 307 um
+
+
+Layers and power
+----------------
+
+Partitions route on M1 to M6 and leave every third M6 track to the top. The
+top routes signals on M1 to M7 and runs the crossbar, range and report buses
+over the tiles on M7 and the reserved M6 tracks rather than widen the
+channels. M8 and M9 carry power only.
+
+M6 is horizontal with a 0.064 um pitch, and the kit's track plan starts it
+0.016 um above the origin. A tile's 112 um height holds exactly
+112 / 0.064 = 1,750 tracks, numbered 0 to 1,749. The top owns the tracks whose
+number is a multiple of 3, one every 0.192 um, which is 584 tracks a tile and
+leaves 1,166 to the tile. Because 1,749 is a multiple of 3, track i and track
+1,749 - i are either both reserved or both free, so the reserved set maps onto
+itself under MX. A tile placed R0 has its origin at a multiple of 0.192 um on
+the top's grid, and a tile placed MX has its origin 0.032 um below a multiple
+of 0.192 um. In both cases its reserved tracks land on the top's tracks 0, 3,
+6 and so on, which the top reserves in the same way.
+
+M6 allows widths of 0.032, 0.16, 0.288 um and more, and any wire wider than
+0.032 um needs 0.072 um of spacing. A 0.16 um strap with its spacing covers
+0.16 + 2 x 0.072 = 0.304 um, about five tracks. No strap wider than the
+minimum fits between two reserved tracks 0.192 um apart. The partitions' M6
+supply wires are therefore drawn at 0.032 um on their own tracks only, two
+wires between each pair of reserved tracks. A band of twelve tracks
+(0.768 um) carries 8 x 0.032 = 0.256 um of metal, about 90% of one 0.288 um
+strap, and blocks none of its four reserved tracks. Partition grids use M1
+and M2 rails, M5 straps and these M6 wires, which carry the supply pins. The
+top adds M7 straps that land on the partition pins about every 10 um, and an
+M8 and M9 mesh. Supply enters on M9 at the bump sites, one per rail every
+50 um in x and y, and the IR analysis feeds only those points.
+
+The static drop limit is 3% of the supply on each rail. The drops of the two
+levels add along any path from a bump to a partition cell, so the limit is
+shared as 2.0% in the top and 1.0% in each partition, 12.6 mV and 6.3 mV at
+0.63 V. For IR analysis each ``fakeram_256x64`` counts 1.5 mW and each
+fakeregfile 1.0 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Macros
+     - Macro power
+     - At 0.63 V
+   * - tile
+     - 10 x 1.5 mW
+     - 15.0 mW
+     - 23.8 mA
+   * - transform
+     - 2 x 1.0 mW
+     - 2.0 mW
+     - 3.2 mA
+   * - top
+     - 1 x 1.0 mW
+     - 1.0 mW
+     - 1.6 mA
+   * - block
+     - 43 macros
+     - 63.0 mW
+     - 100 mA
+
+A tile covers about 112 x 112 / (50 x 50) = 5 bump sites a rail, and its macros
+draw about 4.8 mA a site. The cell power comes from the sustained workload's
+activity and is not known until that run.
+
+
+Test structures
+---------------
+
+The design is full scan with ASAP7 scan flops and clock gating. Chains hold at
+most 400 flops, and no chain mixes clock domains. Chains are stitched by
+placement at each level, with the ports declared in the RTL. Each partition
+has 16 chains and the top 8 of its own. The partitions' chains pass straight
+to top-level scan ports, which gives the top 5 x 16 + 8 = 88 scan inputs and
+88 scan outputs. The top's eight chains are split between its core and fabric
+flops.
+
+Sixteen chains of 400 hold 6,400 flops in a partition, and the top's eight
+hold 3,200. To keep 10% margin a partition must stay below 5,800 flops, which
+is checked at the first synthesis. Clock gates are ICG cells behind the
+``clock_gate`` wrapper with their test enable on ``scan_en``. Synchronizers
+are behind a wrapper, and no chain ends at a synchronizer's first stage.
+
+
+Threshold voltages
+------------------
+
+Flops and clock buffers use LVT. SLVT is used on critical paths up to 28% of
+the cells at each level, and RVT wherever the slack allows.
+
+
+Sizing
+------
+
+``CFAR_WINDOW`` is a parameter of ``bank_tile``, planned at 16 and accepted
+from 12 to 24 in even steps. It moves the size of the design more than any
+other choice, through the sorted window of W + 5 entries. Across that range the
+CFAR takes at most 1,136 cycles plus the pipeline, far below the 4,096-cycle
+frame, and throughput is unchanged. After the first synthesis W is set within
+the range to bring the design nearest 113,000 placed cells. If the count is
+still off, the planned sizes in this document are corrected. Logic is never
+added to reach a size.
+
+The specification's limits set the sign-off size check at 40,000 cells for a
+tile, 46,000 for the transform and 20,000 for the top, twice the estimates
+under Levels and names, and a synthesized level may have at most 1.5 times
+these.
+
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition. An input port goes
+straight into a flop and an output port comes straight from a flop. A port
+path is therefore a register in one partition, a wire in the top, and at most
+one register in the top. The budgets below give each side a share of the
+941 ps period, counted from the mean clock arrival at the registers. They hold
+for all four tile placements because each tile port is the same distance from
+the spine centre. The figures are to be confirmed by the first placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 24 24
+
+   * - Path
+     - Partition share
+     - Top share
+     - Partition constraint
+   * - top register to partition input (``smp_``, ``frm_``, ``brq_``,
+       ``lrs_``, ``rst_n``)
+     - 35% (329 ps)
+     - 65% (612 ps)
+     - input delay 612 ps
+   * - partition output to top register (``rng_``, ``lrq_``, ``brs_``,
+       ``det_``, ``sts_``)
+     - 35% (329 ps)
+     - 65% (612 ps)
+     - output delay 612 ps
+   * - west pins to transform ``in_`` inputs
+     - 35% (332 ps)
+     - 515 ps outside and 94 ps of top wire
+     - input delay 609 ps
+   * - transform ``in_ready`` to the west pin
+     - 35% (332 ps)
+     - 94 ps of top wire and 515 ps outside
+     - output delay 609 ps
+   * - scan ports in ``shift`` (10 ns)
+     - 5.0 ns
+     - 4.0 ns outside and 1.0 ns of top wire
+     - input and output delay 5.0 ns
+
+The partition's share covers the wire between pin and flop, setup or clock to
+output, and the uncertainty. The top's share covers its register's clock to
+output or setup, the spine wire of up to about 95 um and its buffers.
+Minimum delays are zero, and each level meets hold on its own side. The
+``tile_id`` inputs are constants and are not timed. The clock arrival at
+each port register is held within the specification's skew limit of the
+mean, so both ends of a port path see the same clock.
+
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration, which includes the locked
+limits. The partitions are hardened and signed off first, then the top, and
+flat timing across both levels with extracted parasitics is run by the
+project's own script. The top's testbench is written from the
+Goldfinch-RDP interface. Its sustained workload run prints
+``frame_interval_cycles``, the longest gap between accepted frame starts in
+steady state, which must be at most 4,096, and gives the activity for power.
+The project's own scripts cover the scan shift simulation through all chains,
+the four-state reset simulation, the map read latency of all 16 lane and bank
+pairs, utilization, channel widths, pin edges, macro orientation, the M6
+reservation, chain lengths, the SLVT share and the sum of the two levels' IR
+drops. None of these has been run yet.
