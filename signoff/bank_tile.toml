@@ -1,2 +1,15 @@
 include = "signoff/bank_tile.limits.toml"
 design = "designs/bank_tile.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# used only by the rest of the design in the top's bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
