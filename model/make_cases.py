@@ -13,7 +13,7 @@ from goldfinch import cfar, top, xform
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SYMBOLS = 32
 SUBCARRIERS = 128
-WINDOW = 16
+WINDOW = 12
 PHASES = 16
 NOISE = 2000
 
