@@ -1,0 +1,1157 @@
+module goldfinch_tb;
+
+    localparam int SAMPLES = 4096;
+    localparam int MAX_FRAMES = 16;
+    localparam int MAX_RECORDS = 65536;
+    localparam int STALL_CYCLES = 20000;
+
+    localparam logic [11:0] REG_ID = 12'h000;
+    localparam logic [11:0] REG_CTRL = 12'h004;
+    localparam logic [11:0] REG_CFAR = 12'h008;
+    localparam logic [11:0] REG_CLUTTER = 12'h00C;
+    localparam logic [11:0] REG_IFFT = 12'h010;
+    localparam logic [11:0] REG_LIMIT = 12'h014;
+    localparam logic [11:0] REG_STATUS = 12'h018;
+    localparam logic [11:0] REG_FRAMES = 12'h020;
+    localparam logic [11:0] REG_IN_DROPS = 12'h024;
+    localparam logic [11:0] REG_SOF_ERRORS = 12'h028;
+    localparam logic [11:0] REG_DET_DROPS = 12'h02C;
+
+    localparam logic [31:0] ID_VALUE = 32'h4746_0100;
+    localparam logic [31:0] CFAR_DEFAULT = 32'h0000_300C;
+    localparam logic [31:0] CLUTTER_DEFAULT = 32'h0000_0003;
+    localparam logic [31:0] IFFT_DEFAULT = 32'h0000_007F;
+    localparam logic [31:0] LIMIT_DEFAULT = 32'h0000_0EFF;
+
+    localparam logic [1:0] IDLE = 2'b00;
+    localparam logic [1:0] BUSY = 2'b01;
+    localparam logic [1:0] NONSEQ = 2'b10;
+
+    // ports
+    logic core_clk = 1'b0;
+    logic fabric_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic fabric_rst_n = 1'b0;
+    logic scan_en = 1'b0;
+    logic [87:0] scan_in = '0;
+    logic [87:0] scan_out;
+
+    logic in_valid = 1'b0;
+    logic in_ready;
+    logic [63:0] in_data = '0;
+    logic in_sof = 1'b0;
+    logic [5:0] in_beam = '0;
+
+    logic rpt_valid;
+    logic rpt_ready = 1'b0;
+    logic [63:0] rpt_data;
+
+    logic ahb_hsel = 1'b0;
+    logic [11:0] ahb_haddr = '0;
+    logic [1:0] ahb_htrans = IDLE;
+    logic ahb_hwrite = 1'b0;
+    logic [2:0] ahb_hsize = 3'd2;
+    logic [2:0] ahb_hburst = 3'd0;
+    logic [3:0] ahb_hprot = 4'b0011;
+    logic [31:0] ahb_hwdata = '0;
+    logic ahb_hreadyout;
+    logic [31:0] ahb_hrdata;
+    logic ahb_hresp;
+
+    goldfinch dut (
+        .core_clk     (core_clk),
+        .fabric_clk   (fabric_clk),
+        .core_rst_n   (core_rst_n),
+        .fabric_rst_n (fabric_rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .in_valid     (in_valid),
+        .in_ready     (in_ready),
+        .in_data      (in_data),
+        .in_sof       (in_sof),
+        .in_beam      (in_beam),
+        .rpt_valid    (rpt_valid),
+        .rpt_ready    (rpt_ready),
+        .rpt_data     (rpt_data),
+        .ahb_hsel     (ahb_hsel),
+        .ahb_haddr    (ahb_haddr),
+        .ahb_htrans   (ahb_htrans),
+        .ahb_hwrite   (ahb_hwrite),
+        .ahb_hsize    (ahb_hsize),
+        .ahb_hburst   (ahb_hburst),
+        .ahb_hprot    (ahb_hprot),
+        .ahb_hwdata   (ahb_hwdata),
+        .ahb_hready   (ahb_hreadyout),
+        .ahb_hreadyout(ahb_hreadyout),
+        .ahb_hrdata   (ahb_hrdata),
+        .ahb_hresp    (ahb_hresp)
+    );
+
+    // run options
+    string test_name = "workload";
+    string case_name = "";
+    int seed = 1;
+    int frame_limit = 0;
+    int valid_gap = 0;
+    int ready_gap = 0;
+    longint stall_until = 0;
+    bit check_interval = 1'b0;
+    bit junk_config = 1'b0;
+    bit malformed = 1'b0;
+
+    // clocks
+    real core_period = 0.941;
+
+    initial begin
+        real high;
+        void'($value$plusargs("period_ns=%f", core_period));
+        high = $floor(core_period * 500.0) / 1000.0;
+        forever begin
+            #(core_period - high) core_clk = 1'b1;
+            #(high) core_clk = 1'b0;
+        end
+    end
+
+    // odd offset so that fabric edges sweep across the core_clk cycle
+    initial begin
+        #(0.7071);
+        forever begin
+            #(1.0) fabric_clk = ~fabric_clk;
+        end
+    end
+
+    longint core_cycle = 0;
+    longint fabric_cycle = 0;
+    longint last_progress = 0;
+    longint cycle_budget = 200000;
+
+    always @(posedge core_clk) core_cycle <= core_cycle + 1;
+    always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+    bit failed = 1'b0;
+
+    task automatic fail(input string reason);
+        if (!failed) begin
+            $display("BENCH FAIL %s (test %s, core cycle %0d)", reason, test_name, core_cycle);
+        end
+        failed = 1'b1;
+        $finish;
+    endtask
+
+    // case data
+    logic [31:0] info [0:1];
+    logic [63:0] frame_words [0:MAX_FRAMES-1];
+    logic [63:0] samples [0:MAX_FRAMES*SAMPLES-1];
+    logic [63:0] expected [0:MAX_RECORDS-1];
+    int frames = 0;
+    int record_count = 0;
+    int frame_first [MAX_FRAMES];
+    int frame_end [MAX_FRAMES];
+    longint expected_det_drops = 0;
+
+    task automatic load_case();
+        string folder;
+        int total;
+        int first;
+        int f;
+
+        folder = {"tests/cases/", case_name};
+        info[0] = '0;
+        info[1] = '0;
+        $readmemh({folder, "/info.hex"}, info);
+        total = int'(info[0]);
+        record_count = int'(info[1]);
+        if (total < 1 || total > MAX_FRAMES || record_count < total || record_count > MAX_RECORDS) begin
+            fail($sformatf("case %s: info.hex gives %0d frames and %0d records", case_name, total, record_count));
+            return;
+        end
+        $readmemh({folder, "/frames.hex"}, frame_words, 0, total - 1);
+        $readmemh({folder, "/samples.hex"}, samples, 0, total * SAMPLES - 1);
+        $readmemh({folder, "/expect.hex"}, expected, 0, record_count - 1);
+
+        // frames of the expected stream
+        f = 0;
+        first = 0;
+        for (int i = 0; i < record_count; i++) begin
+            if (expected[i][63:62] == 2'b10) begin
+                if (f < MAX_FRAMES) begin
+                    frame_first[f] = first;
+                    frame_end[f] = i;
+                end
+                f++;
+                first = i + 1;
+            end else if (expected[i][63:62] != 2'b01) begin
+                fail($sformatf("case %s: expect.hex line %0d holds %h, neither detection nor frame end", case_name, i + 1, expected[i]));
+                return;
+            end
+        end
+        if (f != total || first != record_count) begin
+            fail($sformatf("case %s: expect.hex holds %0d frame ends for %0d frames", case_name, f, total));
+            return;
+        end
+
+        frames = total;
+        if (frame_limit > 0 && frame_limit < frames) begin
+            frames = frame_limit;
+        end
+        for (int i = 0; i < frames; i++) begin
+            expected_det_drops += longint'(expected[frame_end[i]][31:16]);
+        end
+        cycle_budget = 60000 + longint'(frames) * 16000;
+        $display("case %s: %0d frames, %0d records", case_name, frames, frame_end[frames - 1] + 1);
+    endtask
+
+    // report checking
+    bit checker_on = 1'b0;
+    bit rpt_random = 1'b1;
+    int observed_frame = 0;
+    int lane_next [4];
+    longint records_seen = 0;
+
+    task automatic checker_restart();
+        observed_frame = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_next[lane] = frame_first[0];
+        end
+    endtask
+
+    function automatic string describe(input logic [63:0] record);
+        if (record[63:62] == 2'b01) begin
+            return $sformatf("%h (detection beam %0d doppler %0d range %0d frame %0d threshold %0d magnitude %0d)", record,
+                             record[61:56], record[55:51], record[50:44], record[43:32], record[31:16], record[15:0]);
+        end
+        if (record[63:62] == 2'b10) begin
+            return $sformatf("%h (frame end beam %0d detections %0d frame %0d dropped %0d)", record,
+                             record[61:56], record[55:44], record[43:32], record[31:16]);
+        end
+        return $sformatf("%h", record);
+    endfunction
+
+    task automatic take_record(input logic [63:0] record);
+        int lane;
+        int index;
+        int last;
+
+        records_seen++;
+        last_progress = core_cycle;
+        if (observed_frame >= frames) begin
+            fail($sformatf("record %s after the last frame", describe(record)));
+        end
+        last = frame_end[observed_frame];
+        case (record[63:62])
+            2'b01: begin
+                lane = int'(record[55:54]);
+                index = lane_next[lane];
+                while (index < last && expected[index][55:54] != lane[1:0]) begin
+                    index++;
+                end
+                if (index >= last) begin
+                    fail($sformatf("frame %0d lane %0d: unexpected detection %s", observed_frame, lane, describe(record)));
+                end
+                if (expected[index] !== record) begin
+                    fail($sformatf("frame %0d lane %0d: expected %s, got %s", observed_frame, lane, describe(expected[index]), describe(record)));
+                end
+                lane_next[lane] = index + 1;
+            end
+            2'b10: begin
+                for (int k = 0; k < 4; k++) begin
+                    for (int i = lane_next[k]; i < last; i++) begin
+                        if (expected[i][55:54] == k[1:0]) begin
+                            fail($sformatf("frame %0d: frame end %s arrived before detection %s", observed_frame, describe(record), describe(expected[i])));
+                        end
+                    end
+                end
+                if (expected[last] !== record) begin
+                    fail($sformatf("frame %0d: expected %s, got %s", observed_frame, describe(expected[last]), describe(record)));
+                end
+                observed_frame++;
+                if (observed_frame < frames) begin
+                    for (int k = 0; k < 4; k++) begin
+                        lane_next[k] = frame_first[observed_frame];
+                    end
+                end
+            end
+            default: begin
+                fail($sformatf("frame %0d: record %h of unknown kind", observed_frame, record));
+            end
+        endcase
+    endtask
+
+    always @(posedge core_clk) begin
+        if (checker_on) begin
+            if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1) begin
+                fail("rpt_valid is unknown");
+            end
+            if (rpt_valid && rpt_ready) begin
+                take_record(rpt_data);
+            end
+        end
+    end
+
+    always @(negedge core_clk) begin
+        if (rpt_random) begin
+            rpt_ready = core_cycle >= stall_until && ($urandom % 100) >= ready_gap;
+        end
+    end
+
+    // ports held quiet in reset
+    bit core_quiet_check = 1'b0;
+    bit fabric_quiet_check = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_quiet_check && in_ready !== 1'b0) begin
+            fail("in_ready is not low while the core is in reset or waiting for its configuration");
+        end
+        if (core_quiet_check && rpt_valid !== 1'b0) begin
+            fail("rpt_valid is not low while the core is in reset");
+        end
+    end
+
+    always @(posedge fabric_clk) begin
+        if (fabric_quiet_check && ahb_hreadyout !== 1'b0) begin
+            fail("ahb_hreadyout is not low while the fabric domain is in reset");
+        end
+    end
+
+    // ingress
+    longint ingress_accepted = 0;
+    longint ingress_cycle = 0;
+    bit ingress_abort = 1'b0;
+    bit ingress_done = 1'b0;
+    int frames_started = 0;
+    int config_ready = 0;
+    int current_frame = 0;
+    int current_sample = 0;
+    int drops_sent = 0;
+    int sof_errors_sent = 0;
+    longint frame_start_cycle [MAX_FRAMES];
+    bit frame_waited [MAX_FRAMES];
+
+    always @(posedge core_clk) begin
+        if (in_valid && in_ready === 1'b1) begin
+            ingress_accepted++;
+            ingress_cycle = core_cycle;
+            last_progress = core_cycle;
+        end
+    end
+
+    // drivers start at a falling edge and poll at falling edges, after the rising-edge monitors have run
+    task automatic present(input logic [63:0] data, input logic sof, input logic [5:0] beam);
+        longint target;
+
+        if (ingress_abort) begin
+            return;
+        end
+        while (valid_gap > 0 && ($urandom % 100) < valid_gap) begin
+            in_valid = 1'b0;
+            in_sof = 1'b0;
+            @(negedge core_clk);
+            if (ingress_abort) begin
+                return;
+            end
+        end
+        in_valid = 1'b1;
+        in_data = data;
+        in_sof = sof;
+        in_beam = beam;
+        target = ingress_accepted + 1;
+        do begin
+            @(negedge core_clk);
+        end while (ingress_accepted < target && !ingress_abort);
+    endtask
+
+    task automatic ingress_idle();
+        in_valid = 1'b0;
+        in_sof = 1'b0;
+        @(negedge core_clk);
+    endtask
+
+    function automatic bit extra_sof(input int f, input int s);
+        if (!malformed) begin
+            return 1'b0;
+        end
+        return (f == 0 && s == SAMPLES - 1) || (f == 1 && s == 1) || (f == 2 && s == 2000);
+    endfunction
+
+    function automatic int drops_before(input int f);
+        if (!malformed) begin
+            return 0;
+        end
+        if (f == 0) begin
+            return 5;
+        end
+        if (f == 2) begin
+            return 3;
+        end
+        if (f == frames) begin
+            return 2;
+        end
+        return 0;
+    endfunction
+
+    task automatic send_drops(input int count);
+        for (int i = 0; i < count; i++) begin
+            present({$urandom, $urandom}, 1'b0, 6'($urandom));
+            if (ingress_abort) begin
+                return;
+            end
+            drops_sent++;
+        end
+    endtask
+
+    task automatic send_frames(input int first);
+        logic sof;
+        logic [5:0] beam;
+
+        ingress_done = 1'b0;
+        @(negedge core_clk);
+        for (int f = first; f < frames; f++) begin
+            send_drops(drops_before(f));
+            frame_waited[f] = config_ready < f + 1;
+            while (config_ready < f + 1 && !ingress_abort) begin
+                ingress_idle();
+            end
+            if (ingress_abort) begin
+                return;
+            end
+            for (int s = 0; s < SAMPLES; s++) begin
+                current_frame = f;
+                current_sample = s;
+                sof = s == 0 || extra_sof(f, s);
+                beam = s == 0 ? frame_words[f][5:0] : 6'($urandom);
+                present(samples[f * SAMPLES + s], sof, beam);
+                if (ingress_abort) begin
+                    return;
+                end
+                if (s == 0) begin
+                    frame_start_cycle[f] = ingress_cycle;
+                    frames_started = f + 1;
+                end else if (sof) begin
+                    sof_errors_sent++;
+                end
+            end
+        end
+        send_drops(drops_before(frames));
+        in_valid = 1'b0;
+        in_sof = 1'b0;
+        ingress_done = 1'b1;
+    endtask
+
+    // ahb manager
+    longint ahb_taken = 0;
+    longint ahb_done = 0;
+    bit ahb_data_phase = 1'b0;
+    bit ahb_idle_phase = 1'b0;
+    bit ahb_error_first = 1'b0;
+    int ahb_waits = 0;
+    logic [31:0] ahb_last_rdata = '0;
+    logic ahb_last_error = 1'b0;
+
+    always @(posedge fabric_clk) begin
+        if (fabric_rst_n && !fabric_quiet_check) begin
+            if (ahb_idle_phase) begin
+                if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+                    fail("an IDLE or BUSY transfer did not get a zero-wait OKAY");
+                end
+                ahb_idle_phase = 1'b0;
+            end
+            if (ahb_data_phase) begin
+                if (ahb_hreadyout === 1'b1) begin
+                    if (ahb_hresp === 1'b1 && !ahb_error_first) begin
+                        fail($sformatf("ERROR response at 0x%03h is not two cycles long", ahb_haddr));
+                    end
+                    if (ahb_hresp !== 1'b1 && ahb_error_first) begin
+                        fail("ERROR response ended with OKAY");
+                    end
+                    ahb_last_rdata = ahb_hrdata;
+                    ahb_last_error = ahb_hresp;
+                    ahb_data_phase = 1'b0;
+                    ahb_error_first = 1'b0;
+                    ahb_done++;
+                    last_progress = core_cycle;
+                end else if (ahb_hreadyout === 1'b0) begin
+                    if (ahb_hresp === 1'b1) begin
+                        ahb_error_first = 1'b1;
+                    end else if (ahb_error_first) begin
+                        fail("ERROR response dropped before its second cycle");
+                    end
+                end else begin
+                    fail("ahb_hreadyout is unknown");
+                end
+            end
+            if (ahb_hreadyout === 1'b1 && ahb_hsel) begin
+                if (ahb_htrans == NONSEQ) begin
+                    ahb_data_phase = 1'b1;
+                    ahb_taken++;
+                end else begin
+                    ahb_idle_phase = 1'b1;
+                end
+            end else if (ahb_hsel && ahb_htrans == NONSEQ) begin
+                ahb_waits++;
+            end
+        end
+    end
+
+    task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
+        ahb_hsel = 1'b1;
+        ahb_haddr = address;
+        ahb_htrans = NONSEQ;
+        ahb_hwrite = write;
+        ahb_hsize = size;
+        ahb_hburst = 3'd0;
+        ahb_waits = 0;
+    endtask
+
+    task automatic ahb_finish(input bit write, input logic [31:0] data, output logic [31:0] rdata, output bit error);
+        longint target;
+
+        target = ahb_taken + 1;
+        do begin
+            @(negedge fabric_clk);
+        end while (ahb_taken < target);
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        if (write) begin
+            ahb_hwdata = data;
+        end
+        target = ahb_done + 1;
+        do begin
+            @(negedge fabric_clk);
+        end while (ahb_done < target);
+        rdata = ahb_last_rdata;
+        error = ahb_last_error;
+    endtask
+
+    task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit error);
+        @(negedge fabric_clk);
+        ahb_address(write, address, size);
+        ahb_finish(write, data, rdata, error);
+    endtask
+
+    task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit error;
+        ahb_access(1'b1, address, 3'd2, data, rdata, error);
+        if (error) begin
+            fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, address));
+        end
+    endtask
+
+    task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+        bit error;
+        ahb_access(1'b0, address, 3'd2, 32'h0, rdata, error);
+        if (error) begin
+            fail($sformatf("read of 0x%03h got ERROR", address));
+        end
+        if ($isunknown(rdata)) begin
+            fail($sformatf("read of 0x%03h returned %h", address, rdata));
+        end
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] rdata;
+        ahb_read(address, rdata);
+        if (rdata !== value) begin
+            fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, rdata, value));
+        end
+    endtask
+
+    task automatic wait_status();
+        logic [31:0] rdata;
+        for (int i = 0; i < 2000; i++) begin
+            ahb_read(REG_STATUS, rdata);
+            if (rdata[0] || config_abort) begin
+                return;
+            end
+        end
+        fail("STATUS[0] stayed low after a configuration write");
+    endtask
+
+    // configuration per frame
+    logic [31:0] shadow_cfar = CFAR_DEFAULT;
+    logic [31:0] shadow_clutter = CLUTTER_DEFAULT;
+    logic [31:0] shadow_ifft = IFFT_DEFAULT;
+    logic [31:0] shadow_limit = LIMIT_DEFAULT;
+    int clear_writes = 0;
+    bit config_abort = 1'b0;
+    bit config_busy = 1'b0;
+    bit config_hold = 1'b0;
+
+    task automatic shadow_defaults();
+        shadow_cfar = CFAR_DEFAULT;
+        shadow_clutter = CLUTTER_DEFAULT;
+        shadow_ifft = IFFT_DEFAULT;
+        shadow_limit = LIMIT_DEFAULT;
+    endtask
+
+    task automatic update(input logic [11:0] address, input logic [31:0] value, inout logic [31:0] shadow, inout bit changed);
+        if (value !== shadow) begin
+            ahb_write(address, value);
+            shadow = value;
+            changed = 1'b1;
+        end
+    endtask
+
+    task automatic program_frame(input int f, input bit settle);
+        logic [63:0] word;
+        logic [31:0] limit;
+        bit changed;
+
+        word = frame_words[f];
+        limit = {20'h0, word[51:40]};
+        if (limit > LIMIT_DEFAULT) begin
+            limit = LIMIT_DEFAULT;
+        end
+        changed = 1'b0;
+        update(REG_CFAR, {16'h0, word[23:16], 3'b000, word[12:8]}, shadow_cfar, changed);
+        update(REG_CLUTTER, {29'h0, word[26:24]}, shadow_clutter, changed);
+        update(REG_IFFT, {25'h0, word[38:32]}, shadow_ifft, changed);
+        update(REG_LIMIT, limit, shadow_limit, changed);
+        if (word[56]) begin
+            ahb_write(REG_CTRL, 32'h1);
+            clear_writes++;
+            changed = 1'b1;
+        end
+        if (changed && settle) begin
+            wait_status();
+        end
+    endtask
+
+    task automatic write_junk();
+        logic [31:0] value;
+        value = $urandom;
+        ahb_write(REG_CFAR, value);
+        shadow_cfar = value & 32'h0000_FF1F;
+        value = $urandom;
+        ahb_write(REG_CLUTTER, value);
+        shadow_clutter = value & 32'h7;
+        value = $urandom;
+        ahb_write(REG_IFFT, value);
+        shadow_ifft = value & 32'h7F;
+        value = $urandom & 32'h7FF;
+        ahb_write(REG_LIMIT, value);
+        shadow_limit = value;
+    endtask
+
+    task automatic configure_frames(input int first);
+        for (int f = first; f < frames; f++) begin
+            while ((frames_started < f || config_hold) && !config_abort) begin
+                @(negedge fabric_clk);
+            end
+            if (config_abort) begin
+                return;
+            end
+            config_busy = 1'b1;
+            if (junk_config && f > 0) begin
+                write_junk();
+                repeat ($urandom % 600) @(negedge fabric_clk);
+            end
+            program_frame(f, 1'b1);
+            config_busy = 1'b0;
+            config_ready = f + 1;
+        end
+    endtask
+
+    // watchdog
+    initial begin
+        forever begin
+            @(posedge core_clk);
+            if (core_cycle - last_progress > STALL_CYCLES) begin
+                fail($sformatf("watchdog: nothing moved for %0d cycles (frames started %0d, frames reported %0d of %0d, records %0d)",
+                               STALL_CYCLES, frames_started, observed_frame, frames, records_seen));
+            end
+            if (core_cycle > cycle_budget) begin
+                fail($sformatf("watchdog: run exceeded %0d cycles (frames started %0d, frames reported %0d of %0d)",
+                               cycle_budget, frames_started, observed_frame, frames));
+            end
+        end
+    end
+
+    // end of run
+    task automatic expect_counters();
+        logic [31:0] got [4];
+        logic [31:0] want [4];
+        logic [11:0] address [4];
+        bit same;
+
+        address = '{REG_FRAMES, REG_IN_DROPS, REG_SOF_ERRORS, REG_DET_DROPS};
+        want[0] = frames_started > 65535 ? 32'hFFFF : 32'(frames_started);
+        want[1] = drops_sent > 65535 ? 32'hFFFF : 32'(drops_sent);
+        want[2] = sof_errors_sent > 65535 ? 32'hFFFF : 32'(sof_errors_sent);
+        want[3] = expected_det_drops > 65535 ? 32'hFFFF : 32'(expected_det_drops);
+        for (int attempt = 0; attempt < 50; attempt++) begin
+            same = 1'b1;
+            for (int i = 0; i < 4; i++) begin
+                ahb_read(address[i], got[i]);
+                same &= got[i] === want[i];
+            end
+            if (same) begin
+                return;
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (got[i] !== want[i]) begin
+                fail($sformatf("counter 0x%03h reads %0d, expected %0d", address[i], got[i], want[i]));
+            end
+        end
+    endtask
+
+    task automatic finish_stream();
+        longint longest;
+        longint gap;
+
+        while (observed_frame < frames || !ingress_done) begin
+            @(posedge core_clk);
+        end
+        repeat (500) @(posedge core_clk);
+        expect_counters();
+        expect_read(REG_STATUS, 32'h1);
+
+        if (check_interval) begin
+            longest = 0;
+            for (int f = 1; f < frames; f++) begin
+                gap = frame_start_cycle[f] - frame_start_cycle[f - 1];
+                if (frame_waited[f]) begin
+                    $display("frame %0d waited for its configuration; its interval of %0d cycles is not counted", f, gap);
+                end else if (gap > longest) begin
+                    longest = gap;
+                end
+            end
+            $display("FIGURE frame_interval_cycles %0d", longest);
+            if (longest > SAMPLES) begin
+                fail($sformatf("frame starts %0d cycles apart, more than %0d", longest, SAMPLES));
+            end
+        end
+    endtask
+
+    task automatic start_stream(input int first_frame, input int first_config);
+        fork
+            send_frames(first_frame);
+            configure_frames(first_config);
+        join_none
+    endtask
+
+    // core reset in mid-traffic
+    task automatic core_reset_run();
+        start_stream(0, 0);
+        while ((records_seen == 0 || current_sample <= 100) && frames_started < 3) begin
+            @(posedge core_clk);
+        end
+        $display("core reset at frame %0d sample %0d after %0d records", current_frame, current_sample, records_seen);
+
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        ingress_abort = 1'b1;
+        config_abort = 1'b1;
+        in_valid = 1'b1;
+        in_sof = 1'b0;
+        in_data = {$urandom, $urandom};
+        rpt_random = 1'b0;
+        rpt_ready = 1'b1;
+
+        // the pin passes a synchronizer and a pipeline stage before the core sees it
+        repeat (10) @(negedge core_clk);
+        core_quiet_check = 1'b1;
+        checker_on = 1'b0;
+        checker_restart();
+        checker_on = 1'b1;
+        frames_started = 0;
+        drops_sent = 0;
+        sof_errors_sent = 0;
+
+        while (config_busy) begin
+            @(negedge fabric_clk);
+        end
+        program_frame(0, 1'b0);
+        repeat (300) @(negedge core_clk);
+
+        // first cycle after reset
+        core_rst_n = 1'b1;
+        in_valid = 1'b1;
+        in_sof = 1'b1;
+        in_beam = frame_words[0][5:0];
+        in_data = samples[0];
+        ingress_abort = 1'b0;
+        config_abort = 1'b0;
+        config_ready = 1;
+        rpt_random = 1'b1;
+        fork
+            begin
+                repeat (8) @(negedge core_clk);
+                core_quiet_check = 1'b0;
+            end
+        join_none
+        start_stream(0, 1);
+        finish_stream();
+    endtask
+
+    // fabric reset in mid-traffic
+    task automatic fabric_reset_run();
+        logic [31:0] rdata;
+        bit error;
+
+        if (frames < 4) begin
+            fail("fabric_reset needs a case of four frames or more");
+        end
+        start_stream(0, 0);
+        while (frames_started < 2 || current_sample < SAMPLES - 200) begin
+            @(posedge core_clk);
+        end
+        config_hold = 1'b1;
+        while (config_ready < 3 || config_busy) begin
+            @(negedge fabric_clk);
+        end
+        if (clear_writes % 2 == 1 && !frame_words[3][56]) begin
+            fail("fabric_reset: the clear bit returns to zero in reset, so the case must request clear an even number of times before frame 3");
+        end
+        $display("fabric reset at frame %0d sample %0d", current_frame, current_sample);
+
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        repeat (4) @(negedge fabric_clk);
+        fabric_quiet_check = 1'b1;
+        repeat (150) @(negedge fabric_clk);
+        if (frames_started < 3) begin
+            fail("frame 2 did not start while the fabric domain was in reset");
+        end
+        fabric_quiet_check = 1'b0;
+
+        // first cycle after reset
+        fabric_rst_n = 1'b1;
+        ahb_address(1'b0, REG_CFAR, 3'd2);
+        ahb_finish(1'b0, 32'h0, rdata, error);
+        if (error || rdata !== CFAR_DEFAULT) begin
+            fail($sformatf("first access after fabric reset read 0x%08h (error %0d), expected 0x%08h", rdata, error, CFAR_DEFAULT));
+        end
+        if (ahb_waits == 0) begin
+            fail("first access after fabric reset was taken while the domain was still in reset");
+        end
+        expect_read(REG_ID, ID_VALUE);
+        expect_read(REG_CTRL, 32'h0);
+        expect_read(REG_CLUTTER, CLUTTER_DEFAULT);
+        expect_read(REG_IFFT, IFFT_DEFAULT);
+        expect_read(REG_LIMIT, LIMIT_DEFAULT);
+        shadow_defaults();
+        clear_writes = 0;
+        config_hold = 1'b0;
+        finish_stream();
+    endtask
+
+    // register port
+    task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
+        logic [31:0] rdata;
+        bit error;
+        ahb_access(write, address, size, 32'hFFFF_FFFF, rdata, error);
+        if (!error) begin
+            fail($sformatf("%s of size %0d at 0x%03h got OKAY, expected ERROR", write ? "write" : "read", size, address));
+        end
+    endtask
+
+    task automatic write_sized(input logic [11:0] address, input logic [2:0] size, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit error;
+        ahb_access(1'b1, address, size, data, rdata, error);
+        if (error) begin
+            fail($sformatf("write of size %0d at 0x%03h got ERROR", size, address));
+        end
+    endtask
+
+    task automatic expect_sized(input logic [11:0] address, input logic [2:0] size, input logic [31:0] value);
+        logic [31:0] rdata;
+        logic [31:0] mask;
+        bit error;
+        ahb_access(1'b0, address, size, 32'h0, rdata, error);
+        mask = size == 3'd0 ? 32'hFF << (8 * address[1:0]) : 32'hFFFF << (8 * address[1:0]);
+        if (error || (rdata & mask) !== (value & mask)) begin
+            fail($sformatf("read of size %0d at 0x%03h gave 0x%08h (error %0d), expected 0x%08h in its lanes", size, address, rdata, error, value));
+        end
+    endtask
+
+    task automatic quiet_transfer(input logic select, input logic [1:0] kind, input logic [11:0] address);
+        @(negedge fabric_clk);
+        ahb_hsel = select;
+        ahb_haddr = address;
+        ahb_htrans = kind;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+        @(negedge fabric_clk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        ahb_hwdata = 32'h0000_1234;
+        @(negedge fabric_clk);
+    endtask
+
+    task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] data, input logic [11:0] read_address,
+                                   output logic [31:0] rdata);
+        longint target;
+        @(negedge fabric_clk);
+        ahb_address(1'b1, write_address, 3'd2);
+        target = ahb_taken + 1;
+        do begin
+            @(negedge fabric_clk);
+        end while (ahb_taken < target);
+        ahb_hwdata = data;
+        ahb_address(1'b0, read_address, 3'd2);
+        target = ahb_taken + 1;
+        do begin
+            @(negedge fabric_clk);
+        end while (ahb_taken < target);
+        if (ahb_last_error) begin
+            fail($sformatf("pipelined write to 0x%03h got ERROR", write_address));
+        end
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+        target = ahb_done + 1;
+        do begin
+            @(negedge fabric_clk);
+        end while (ahb_done < target);
+        rdata = ahb_last_rdata;
+        if (ahb_last_error) begin
+            fail($sformatf("pipelined read of 0x%03h got ERROR", read_address));
+        end
+    endtask
+
+    task automatic ahb_run();
+        logic [31:0] rdata;
+        bit error;
+
+        // defaults
+        expect_read(REG_CTRL, 32'h0);
+        expect_read(REG_CFAR, CFAR_DEFAULT);
+        expect_read(REG_CLUTTER, CLUTTER_DEFAULT);
+        expect_read(REG_IFFT, IFFT_DEFAULT);
+        expect_read(REG_LIMIT, LIMIT_DEFAULT);
+        wait_status();
+        expect_read(REG_FRAMES, 32'h0);
+        expect_read(REG_IN_DROPS, 32'h0);
+        expect_read(REG_SOF_ERRORS, 32'h0);
+        expect_read(REG_DET_DROPS, 32'h0);
+
+        // word writes
+        ahb_write(REG_CFAR, 32'hFFFF_FFFF);
+        expect_read(REG_CFAR, 32'h0000_FF1F);
+        ahb_write(REG_CLUTTER, 32'hFFFF_FFFF);
+        expect_read(REG_CLUTTER, 32'h0000_0007);
+        ahb_write(REG_IFFT, 32'hFFFF_FFFF);
+        expect_read(REG_IFFT, 32'h0000_007F);
+        ahb_write(REG_LIMIT, 32'hFFFF_FFFF);
+        expect_read(REG_LIMIT, LIMIT_DEFAULT);
+        ahb_write(REG_CFAR, 32'h0);
+        ahb_write(REG_CLUTTER, 32'h0);
+        ahb_write(REG_IFFT, 32'h0);
+        ahb_write(REG_LIMIT, 32'h0);
+        expect_read(REG_CFAR, 32'h0);
+        expect_read(REG_CLUTTER, 32'h0);
+        expect_read(REG_IFFT, 32'h0);
+        expect_read(REG_LIMIT, 32'h0);
+        ahb_write(REG_CFAR, 32'h0000_A515);
+        expect_read(REG_CFAR, 32'h0000_A515);
+        ahb_write(REG_CLUTTER, 32'h0000_0005);
+        expect_read(REG_CLUTTER, 32'h0000_0005);
+        ahb_write(REG_IFFT, 32'h0000_0055);
+        expect_read(REG_IFFT, 32'h0000_0055);
+        ahb_write(REG_LIMIT, 32'd3840);
+        expect_read(REG_LIMIT, LIMIT_DEFAULT);
+        ahb_write(REG_LIMIT, 32'd3839);
+        expect_read(REG_LIMIT, 32'd3839);
+        ahb_write(REG_LIMIT, 32'h0000_0123);
+        expect_read(REG_LIMIT, 32'h0000_0123);
+        wait_status();
+
+        // byte and halfword lanes
+        write_sized(REG_CFAR + 12'd1, 3'd0, 32'h0000_3C00);
+        expect_read(REG_CFAR, 32'h0000_3C15);
+        write_sized(REG_CFAR, 3'd0, 32'h0000_00EA);
+        expect_read(REG_CFAR, 32'h0000_3C0A);
+        write_sized(REG_CFAR, 3'd1, 32'h0000_5A13);
+        expect_read(REG_CFAR, 32'h0000_5A13);
+        write_sized(REG_CFAR + 12'd2, 3'd1, 32'hFFFF_0000);
+        write_sized(REG_CFAR + 12'd3, 3'd0, 32'hFF00_0000);
+        expect_read(REG_CFAR, 32'h0000_5A13);
+        write_sized(REG_LIMIT, 3'd1, 32'h0000_0ABC);
+        expect_read(REG_LIMIT, 32'h0000_0ABC);
+        write_sized(REG_LIMIT, 3'd0, 32'h0000_0055);
+        expect_read(REG_LIMIT, 32'h0000_0A55);
+        write_sized(REG_LIMIT + 12'd1, 3'd0, 32'h0000_0300);
+        expect_read(REG_LIMIT, 32'h0000_0355);
+        write_sized(REG_IFFT, 3'd0, 32'h0000_00FF);
+        expect_read(REG_IFFT, 32'h0000_007F);
+        write_sized(REG_IFFT + 12'd1, 3'd0, 32'h0000_0000);
+        write_sized(REG_IFFT + 12'd2, 3'd1, 32'h0000_0000);
+        expect_read(REG_IFFT, 32'h0000_007F);
+        write_sized(REG_LIMIT + 12'd2, 3'd1, 32'h0000_0000);
+        expect_read(REG_LIMIT, 32'h0000_0355);
+        write_sized(REG_CLUTTER + 12'd2, 3'd1, 32'h0007_0000);
+        write_sized(REG_CLUTTER, 3'd1, 32'h0000_0002);
+        expect_read(REG_CLUTTER, 32'h0000_0002);
+        expect_sized(REG_ID + 12'd3, 3'd0, ID_VALUE);
+        expect_sized(REG_ID + 12'd2, 3'd0, ID_VALUE);
+        expect_sized(REG_ID + 12'd2, 3'd1, ID_VALUE);
+        expect_sized(REG_ID, 3'd1, ID_VALUE);
+        expect_sized(REG_CFAR + 12'd1, 3'd0, 32'h0000_5A13);
+        expect_sized(REG_CFAR, 3'd0, 32'h0000_5A13);
+        expect_sized(REG_LIMIT, 3'd1, 32'h0000_0355);
+        wait_status();
+
+        // error responses leave every register as it was
+        expect_error(1'b1, REG_ID, 3'd2);
+        expect_error(1'b1, REG_ID + 12'd1, 3'd0);
+        expect_error(1'b1, REG_STATUS, 3'd2);
+        expect_error(1'b1, REG_FRAMES, 3'd2);
+        expect_error(1'b1, REG_IN_DROPS, 3'd1);
+        expect_error(1'b1, REG_SOF_ERRORS, 3'd2);
+        expect_error(1'b1, REG_DET_DROPS, 3'd2);
+        expect_error(1'b0, 12'h01C, 3'd2);
+        expect_error(1'b1, 12'h01C, 3'd2);
+        expect_error(1'b0, 12'h030, 3'd2);
+        expect_error(1'b1, 12'h100, 3'd2);
+        expect_error(1'b0, 12'hFFC, 3'd2);
+        expect_error(1'b1, REG_CFAR + 12'd2, 3'd2);
+        expect_error(1'b0, REG_CFAR + 12'd1, 3'd2);
+        expect_error(1'b1, REG_CFAR + 12'd1, 3'd1);
+        expect_error(1'b0, REG_LIMIT + 12'd3, 3'd1);
+        expect_error(1'b1, REG_CFAR, 3'd3);
+        expect_error(1'b0, REG_CFAR, 3'd3);
+        expect_error(1'b1, REG_LIMIT, 3'd7);
+        expect_read(REG_ID, ID_VALUE);
+        expect_read(REG_CFAR, 32'h0000_5A13);
+        expect_read(REG_LIMIT, 32'h0000_0355);
+        expect_read(REG_FRAMES, 32'h0);
+        expect_read(REG_IN_DROPS, 32'h0);
+        expect_read(REG_SOF_ERRORS, 32'h0);
+        expect_read(REG_DET_DROPS, 32'h0);
+
+        // idle, busy and unselected transfers write nothing
+        quiet_transfer(1'b1, IDLE, REG_CFAR);
+        quiet_transfer(1'b1, BUSY, REG_CFAR);
+        quiet_transfer(1'b0, NONSEQ, REG_CFAR);
+        expect_read(REG_CFAR, 32'h0000_5A13);
+
+        // pipelined write then read
+        write_then_read(REG_CFAR, 32'h0000_6E07, REG_STATUS, rdata);
+        if (rdata[0] !== 1'b0) begin
+            fail("STATUS[0] reads 1 straight after a configuration write");
+        end
+        wait_status();
+        write_then_read(REG_CLUTTER, 32'h0000_0006, REG_CLUTTER, rdata);
+        if (rdata !== 32'h0000_0006) begin
+            fail($sformatf("read straight after a write returned 0x%08h, expected 0x00000006", rdata));
+        end
+        write_then_read(REG_CTRL, 32'h0000_0001, REG_STATUS, rdata);
+        if (rdata[0] !== 1'b0) begin
+            fail("STATUS[0] reads 1 straight after a clear command");
+        end
+        expect_read(REG_CTRL, 32'h0);
+        wait_status();
+        ahb_access(1'b0, REG_CFAR, 3'd2, 32'h0, rdata, error);
+        if (error || rdata !== 32'h0000_6E07) begin
+            fail($sformatf("CFAR reads 0x%08h after the pipelined write", rdata));
+        end
+    endtask
+
+    // main sequence
+    initial begin
+        logic [31:0] first_read;
+        bit first_error;
+
+        void'($value$plusargs("test=%s", test_name));
+        case (test_name)
+            "workload": case_name = "sustained";
+            "malformed", "core_reset": case_name = "targets";
+            "stall": case_name = "storm";
+            "fabric_reset": case_name = "config_change";
+            default: case_name = test_name;
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("frames=%d", frame_limit));
+        void'($urandom(seed));
+
+        case (test_name)
+            "workload", "single", "edge_rank", "fabric_reset": begin
+                check_interval = test_name == "workload";
+            end
+            "storm": begin
+                ready_gap = 2;
+                check_interval = 1'b1;
+            end
+            "targets": begin
+                valid_gap = 10;
+                ready_gap = 20;
+            end
+            "malformed": begin
+                valid_gap = 5;
+                ready_gap = 10;
+                malformed = 1'b1;
+            end
+            "config_change": begin
+                ready_gap = 5;
+                junk_config = 1'b1;
+            end
+            "clear": begin
+                valid_gap = 3;
+            end
+            "core_reset": begin
+                ready_gap = 10;
+            end
+            "stall": begin
+                ready_gap = 10;
+                stall_until = 20000;
+            end
+            "ahb": begin
+            end
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+            end
+        endcase
+        void'($value$plusargs("valid_gap=%d", valid_gap));
+        void'($value$plusargs("ready_gap=%d", ready_gap));
+        void'($value$plusargs("stall=%d", stall_until));
+
+        if (test_name != "ahb") begin
+            load_case();
+            checker_restart();
+        end
+
+        // reset both domains
+        repeat (12) @(negedge core_clk);
+        core_quiet_check = 1'b1;
+        fabric_quiet_check = 1'b1;
+        repeat (12) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        checker_on = 1'b1;
+        repeat (4) @(negedge core_clk);
+        fabric_quiet_check = 1'b0;
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+        fork
+            begin
+                repeat (2) @(negedge fabric_clk);
+                core_quiet_check = 1'b0;
+            end
+        join_none
+        ahb_address(1'b0, REG_ID, 3'd2);
+        ahb_finish(1'b0, 32'h0, first_read, first_error);
+        if (first_error || first_read !== ID_VALUE) begin
+            fail($sformatf("ID read in the first cycle after reset gave 0x%08h (error %0d)", first_read, first_error));
+        end
+        last_progress = core_cycle;
+
+        case (test_name)
+            "ahb": ahb_run();
+            "core_reset": core_reset_run();
+            "fabric_reset": fabric_reset_run();
+            default: begin
+                start_stream(0, 0);
+                finish_stream();
+            end
+        endcase
+        if (!failed) begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
