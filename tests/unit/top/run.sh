@@ -79,6 +79,7 @@ run_bench xbar tb_xbar pass
 run_bench xbar_collision tb_xbar assert +collide
 
 build_bench tb_merge \
+    "$root/rtl/common/clock_gate.sv" "$root/sim/ICGx1_ASAP7_75t_L.sv" \
     "$root/rtl/top/flop_fifo.sv" "$root/rtl/top/report_fifo.sv" "$root/rtl/top/report_merge.sv" \
     "$root/rtl/common/sram_tp_64x64.sv" "$root/sim/fakeregfile_64x64.sv" "$here/tb_merge.sv"
 run_bench merge tb_merge pass

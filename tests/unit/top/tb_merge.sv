@@ -26,7 +26,7 @@ module tb_merge;
     logic [63:0]      rpt_data;
 
     report_merge u_merge (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .scan_en(1'b0),
         .det_valid(det_valid), .det_data(det_data), .det_eof(det_eof), .issue(issue_top),
         .cfar_start(cfar_start), .frame_beam(frame_beam), .frame_number(frame_number),
         .frame_limit(frame_limit), .queue_room(queue_room), .frame_room(frame_room),
