@@ -1,7 +1,9 @@
 LEVELS := bank_tile range_xform goldfinch
 
-.PHONY: test unit bench
+.PHONY: test unit bench mutants ci
 test: unit bench
+
+ci: test mutants
 
 unit:
 	bash tests/unit/run.sh
@@ -12,5 +14,8 @@ bench:
 		signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
 	done
 	@echo "$(words $(LEVELS)) passed, 0 failed"
+
+mutants:
+	signoff run signoff/goldfinch.toml --only mutants --out build/signoff-mutants/goldfinch
 
 include flow/flow.mk
