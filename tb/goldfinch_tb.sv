@@ -33,8 +33,8 @@ module goldfinch_tb;
     logic core_rst_n = 1'b0;
     logic fabric_rst_n = 1'b0;
     logic scan_en = 1'b0;
-    logic [87:0] scan_in = '0;
-    logic [87:0] scan_out;
+    logic [91:0] scan_in = '0;
+    logic [91:0] scan_out;
 
     logic in_valid = 1'b0;
     logic in_ready;
@@ -99,6 +99,7 @@ module goldfinch_tb;
     bit check_interval = 1'b0;
     bit junk_config = 1'b0;
     bit malformed = 1'b0;
+    int held_frame = 0;
 
     // clocks
     real core_period = 0.941;
@@ -206,6 +207,7 @@ module goldfinch_tb;
     bit checker_on = 1'b0;
     bit rpt_random = 1'b1;
     int observed_frame = 0;
+    longint frame_end_cycle [MAX_FRAMES];
     int lane_next [4];
     longint records_seen = 0;
 
@@ -265,6 +267,7 @@ module goldfinch_tb;
                 if (expected[last] !== record) begin
                     fail($sformatf("frame %0d: expected %s, got %s", observed_frame, describe(expected[last]), describe(record)));
                 end
+                frame_end_cycle[observed_frame] = core_cycle;
                 observed_frame++;
                 if (observed_frame < frames) begin
                     for (int k = 0; k < 4; k++) begin
@@ -328,11 +331,56 @@ module goldfinch_tb;
     longint frame_start_cycle [MAX_FRAMES];
     bit frame_waited [MAX_FRAMES];
 
+    longint frame_last_cycle [MAX_FRAMES];
+
     always @(posedge core_clk) begin
         if (in_valid && in_ready === 1'b1) begin
             ingress_accepted++;
             ingress_cycle = core_cycle;
             last_progress = core_cycle;
+        end
+    end
+
+    // frames as the port delimits them, by count from an in_sof that opens one
+    bit port_open = 1'b0;
+    bit in_ready_was_high = 1'b0;
+    int port_count = 0;
+    longint port_close_cycle = -10;
+    longint port_open_lag = 0;
+    bit strict_boundary = 1'b0;
+    int boundary_leaks = 0;
+
+    // the transform lowers in_ready only once the next frame's first two samples have passed the
+    // port, when they follow the last sample at once; that is tolerated here unless +strict_boundary
+    always @(posedge core_clk) begin
+        if (!core_rst_n || core_quiet_check) begin
+            port_open = 1'b0;
+            port_count = 0;
+        end else begin
+            if (port_open && in_ready !== 1'b1) begin
+                if (strict_boundary || port_count > 2 || port_open_lag > 2) begin
+                    fail($sformatf("in_ready is low inside an open frame, after %0d of its samples", port_count));
+                end else if (in_ready_was_high) begin
+                    boundary_leaks++;
+                    $display("in_ready fell after %0d samples of a frame that opened %0d cycles after the last frame closed",
+                             port_count, port_open_lag);
+                end
+            end
+            in_ready_was_high = in_ready === 1'b1;
+            if (in_valid && in_ready === 1'b1) begin
+                if (!port_open && in_sof) begin
+                    port_open_lag = core_cycle - port_close_cycle;
+                end
+                if (port_open || in_sof) begin
+                    port_open = 1'b1;
+                    port_count++;
+                end
+                if (port_count == SAMPLES) begin
+                    port_open = 1'b0;
+                    port_count = 0;
+                    port_close_cycle = core_cycle;
+                end
+            end
         end
     end
 
@@ -427,7 +475,10 @@ module goldfinch_tb;
                 if (s == 0) begin
                     frame_start_cycle[f] = ingress_cycle;
                     frames_started = f + 1;
-                end else if (sof) begin
+                end else if (s == SAMPLES - 1) begin
+                    frame_last_cycle[f] = ingress_cycle;
+                end
+                if (s != 0 && sof) begin
                     sof_errors_sent++;
                 end
             end
@@ -708,6 +759,19 @@ module goldfinch_tb;
         repeat (500) @(posedge core_clk);
         expect_counters();
         expect_read(REG_STATUS, 32'h1);
+
+        if (held_frame > 0 && held_frame < frames) begin
+            for (int f = 0; f < frames; f++) begin
+                $display("frame %0d: first sample at %0d, last at %0d, frame end record at %0d", f, frame_start_cycle[f],
+                         frame_last_cycle[f], frame_end_cycle[f]);
+            end
+            gap = frame_last_cycle[held_frame] - frame_last_cycle[held_frame - 1] - SAMPLES;
+            $display("frame %0d held %0d cycles at its boundary", held_frame, gap);
+            if (gap < 200) begin
+                fail($sformatf("frame %0d was held only %0d cycles, so the run no longer waits on an unread corner-turn buffer",
+                               held_frame, gap));
+            end
+        end
 
         if (check_interval) begin
             longest = 0;
@@ -1059,8 +1123,8 @@ module goldfinch_tb;
         void'($value$plusargs("test=%s", test_name));
         case (test_name)
             "workload": case_name = "sustained";
-            "malformed", "core_reset": case_name = "targets";
-            "stall": case_name = "storm";
+            "malformed": case_name = "targets";
+            "stall", "core_reset": case_name = "backlog";
             "fabric_reset": case_name = "config_change";
             default: case_name = test_name;
         endcase
@@ -1098,7 +1162,8 @@ module goldfinch_tb;
             end
             "stall": begin
                 ready_gap = 10;
-                stall_until = 20000;
+                stall_until = 12000;
+                held_frame = 4;
             end
             "ahb": begin
             end
@@ -1109,6 +1174,7 @@ module goldfinch_tb;
         void'($value$plusargs("valid_gap=%d", valid_gap));
         void'($value$plusargs("ready_gap=%d", ready_gap));
         void'($value$plusargs("stall=%d", stall_until));
+        strict_boundary = $test$plusargs("strict_boundary");
 
         if (test_name != "ahb") begin
             load_case();

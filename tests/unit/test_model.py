@@ -172,8 +172,9 @@ class CasesTest(unittest.TestCase):
     def test_cases_current(self):
         cases = os.path.join(ROOT, "tests", "cases")
         with tempfile.TemporaryDirectory() as scratch:
-            subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_cases.py"), "--out", scratch],
-                           check=True, stdout=subprocess.DEVNULL)
+            for generator in (os.path.join(ROOT, "model", "make_cases.py"),
+                              os.path.join(ROOT, "tests", "make_backlog_case.py")):
+                subprocess.run([sys.executable, generator, "--out", scratch], check=True, stdout=subprocess.DEVNULL)
             names = sorted(os.listdir(scratch))
             self.assertEqual(names, sorted(os.listdir(cases)))
             for name in names:
