@@ -51,14 +51,14 @@ sampled and outputs change at the rising edge of the clock given.
      - 1
      - shift
      - scan shift enable, held at 0 in functional operation
-   * - ``scan_in[87:0]``
+   * - ``scan_in[91:0]``
      - in
-     - 88
+     - 92
      - shift
      - scan chain inputs
-   * - ``scan_out[87:0]``
+   * - ``scan_out[91:0]``
      - out
-     - 88
+     - 92
      - shift
      - scan chain outputs
 

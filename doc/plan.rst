@@ -33,27 +33,29 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (first synthesis)
      - Contents
    * - top
      - ``goldfinch``
      - one
-     - 10,000 of its own
+     - 16,479 of its own
      - crossbar, range distribution, frame sequencing, report merge and FIFO,
        AHB registers, reset synchronizers
    * - bank tile
      - ``bank_tile``
      - ``u_tile0`` to ``u_tile3``
-     - 20,000
+     - 33,017
      - clutter filter, corner turn, Doppler FFT, magnitude, map, one CFAR lane
    * - transform
      - ``range_xform``
      - ``u_xform``
-     - 23,000
+     - 56,297
      - ingress, reciprocal multiply, range IFFT
 
-The unique cells are 10,000 + 20,000 + 23,000 = 53,000, and the placed cells
-are 10,000 + 4 x 20,000 + 23,000 = 113,000. Tile k holds the range bins with
+The unique cells are 16,479 + 33,017 + 56,297 = 105,793, and the placed cells
+before buffering are 16,479 + 4 x 33,017 + 56,297 = 204,844. The counts come
+from the first synthesis with ``CFAR_WINDOW`` = 12 (see Sizing) and include
+the macros. Tile k holds the range bins with
 r mod 4 = k and CFAR lane k. Tiles 0 and 1 form the south row (west, east) and
 tiles 2 and 3 the north row. Each tile reads k from its two-bit ``tile_id``
 input, which the top ties. All four instances are therefore one hardened
@@ -697,14 +699,17 @@ Test structures
 The design is full scan with ASAP7 scan flops and clock gating. Chains hold at
 most 400 flops, and no chain mixes clock domains. Chains are stitched by
 placement at each level, with the ports declared in the RTL. Each partition
-has 16 chains and the top 8 of its own. The partitions' chains pass straight
-to top-level scan ports, which gives the top 5 x 16 + 8 = 88 scan inputs and
-88 scan outputs. The top's eight chains are split between its core and fabric
-flops.
+has 16 chains and the top 12 of its own. The partitions' chains pass straight
+to top-level scan ports, which gives the top 5 x 16 + 12 = 92 scan inputs and
+92 scan outputs. Eleven of the top's chains take its core flops and one its
+fabric flops.
 
-Sixteen chains of 400 hold 6,400 flops in a partition, and the top's eight
-hold 3,200. To keep 10% margin a partition must stay below 5,800 flops, which
-is checked at the first synthesis. Clock gates are ICG cells behind the
+Sixteen chains of 400 hold 6,400 flops in a partition, and the top's twelve
+hold 4,800. To keep 10% margin a partition must stay below 5,800 flops and the
+top's core flops below 3,960. The first synthesis gave 4,498 flops in a tile,
+5,676 in the transform and 4,304 in the top, of which the four lane queues of
+the report merge hold 2,688. The top was planned with eight chains, which
+cannot hold that count, so it has twelve. Clock gates are ICG cells behind the
 ``clock_gate`` wrapper with their test enable on ``scan_en``. Synchronizers
 are behind a wrapper, and no chain ends at a synchronizer's first stage.
 
@@ -724,14 +729,26 @@ from 12 to 24 in even steps. It moves the size of the design more than any
 other choice, through the sorted window of W + 5 entries. Across that range the
 CFAR takes at most 1,136 cycles plus the pipeline, far below the 4,096-cycle
 frame, and throughput is unchanged. After the first synthesis W is set within
-the range to bring the design nearest 113,000 placed cells. If the count is
-still off, the planned sizes in this document are corrected. Logic is never
+the range to bring the design nearest 113,000 placed cells. Logic is never
 added to reach a size.
 
+The planned sizes were 20,000 cells for a tile, 23,000 for the transform and
+10,000 for the top, 113,000 placed. The first synthesis at W = 16 gave 34,414,
+56,297 and 22,648, about 216,000 placed. Every level was over its estimate,
+so W is set to 12, the end of the range nearest the plan, which brings the tile
+to 33,017. The top's lane queues were then given clock-gated entries in place
+of a hold multiplexer on every bit, which brought the top from 22,648 to
+16,479. The planned sizes under Levels and names are corrected to these counts.
+The multipliers dominate the rest: the two twiddle multipliers and the
+reciprocal multiplier hold 26,500 of the transform's cells and the Doppler
+twiddle multiplier 7,500 of a tile's. Booth encoding was tried on both
+partitions and saved under 1% in the tile and added 3% in the transform, so it
+is not used. The counts per unit are kept with the run records.
+
 The specification's limits set the sign-off size check at 40,000 cells for a
-tile, 46,000 for the transform and 20,000 for the top, twice the estimates
-under Levels and names, and a synthesized level may have at most 1.5 times
-these.
+tile, 46,000 for the transform and 20,000 for the top, and a synthesized level
+may have at most 1.5 times these, 60,000, 69,000 and 30,000. Every level is
+within its bar.
 
 
 Partition port budgets
