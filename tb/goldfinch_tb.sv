@@ -626,6 +626,7 @@ module goldfinch_tb;
     logic [31:0] shadow_ifft = IFFT_DEFAULT;
     logic [31:0] shadow_limit = LIMIT_DEFAULT;
     int clear_writes = 0;
+    int config_writes = 0;
     bit config_abort = 1'b0;
     bit config_busy = 1'b0;
     bit config_hold = 1'b0;
@@ -640,6 +641,7 @@ module goldfinch_tb;
     task automatic update(input logic [11:0] address, input logic [31:0] value, inout logic [31:0] shadow, inout bit changed);
         if (value !== shadow) begin
             ahb_write(address, value);
+            config_writes++;
             shadow = value;
             changed = 1'b1;
         end
@@ -799,12 +801,45 @@ module goldfinch_tb;
 
     // core reset in mid-traffic
     task automatic core_reset_run();
+        int writes;
+
+        if (frame_words[0] == frame_words[1] || frame_words[0] == frame_words[2]) begin
+            fail("core_reset needs a case whose frame 0 configuration differs from frames 1 and 2");
+        end
         start_stream(0, 0);
         while ((records_seen == 0 || current_sample <= 100) && frames_started < 3) begin
             @(posedge core_clk);
         end
         $display("core reset at frame %0d sample %0d after %0d records", current_frame, current_sample, records_seen);
 
+        // frame 0's configuration is written while the core is in reset
+        core_reset_begin();
+        while (config_busy) begin
+            @(negedge fabric_clk);
+        end
+        writes = config_writes;
+        program_frame(0, 1'b0);
+        writes = config_writes - writes;
+        $display("%0d configuration writes during the core reset", writes);
+        if (writes == 0) begin
+            fail("no configuration write fell into the core reset");
+        end
+        repeat (300) @(negedge core_clk);
+        core_reset_end();
+        finish_stream();
+
+        // the register file already holds frame 0's configuration, and nothing is written in reset
+        program_frame(0, 1'b1);
+        frames = 1;
+        expected_det_drops = longint'(expected[frame_end[0]][31:16]);
+        $display("core reset with frame 0's configuration held in the register file");
+        core_reset_begin();
+        repeat (300) @(negedge core_clk);
+        core_reset_end();
+        finish_stream();
+    endtask
+
+    task automatic core_reset_begin();
         @(negedge core_clk);
         core_rst_n = 1'b0;
         ingress_abort = 1'b1;
@@ -824,14 +859,10 @@ module goldfinch_tb;
         frames_started = 0;
         drops_sent = 0;
         sof_errors_sent = 0;
+    endtask
 
-        while (config_busy) begin
-            @(negedge fabric_clk);
-        end
-        program_frame(0, 1'b0);
-        repeat (300) @(negedge core_clk);
-
-        // first cycle after reset
+    // a sample with in_sof waits at the port from the first cycle after the reset
+    task automatic core_reset_end();
         core_rst_n = 1'b1;
         in_valid = 1'b1;
         in_sof = 1'b1;
@@ -848,7 +879,6 @@ module goldfinch_tb;
             end
         join_none
         start_stream(0, 1);
-        finish_stream();
     endtask
 
     // fabric reset in mid-traffic
@@ -1113,6 +1143,43 @@ module goldfinch_tb;
         if (error || rdata !== 32'h0000_6E07) begin
             fail($sformatf("CFAR reads 0x%08h after the pipelined write", rdata));
         end
+
+        // a write held through a fabric reset completes after it and is kept
+        held_through_fabric_reset(1'b1, REG_IFFT, 32'h0000_002A, rdata, error);
+        if (error) begin
+            fail("write held through a fabric reset got ERROR");
+        end
+        expect_read(REG_IFFT, 32'h0000_002A);
+        expect_read(REG_CFAR, CFAR_DEFAULT);
+        expect_read(REG_CLUTTER, CLUTTER_DEFAULT);
+        wait_status();
+
+        // a read held through a fabric reset returns the default
+        ahb_write(REG_CFAR, 32'h0000_2209);
+        held_through_fabric_reset(1'b0, REG_CFAR, 32'h0, rdata, error);
+        if (error || rdata !== CFAR_DEFAULT) begin
+            fail($sformatf("read held through a fabric reset gave 0x%08h (error %0d), expected 0x%08h", rdata, error, CFAR_DEFAULT));
+        end
+        expect_read(REG_IFFT, IFFT_DEFAULT);
+        wait_status();
+    endtask
+
+    // the address phase is driven while the fabric domain is in reset and must wait it out
+    task automatic held_through_fabric_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                             output logic [31:0] rdata, output bit error);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        repeat (4) @(negedge fabric_clk);
+        fabric_quiet_check = 1'b1;
+        ahb_address(write, address, 3'd2);
+        repeat (20) @(negedge fabric_clk);
+        fabric_quiet_check = 1'b0;
+        fabric_rst_n = 1'b1;
+        ahb_finish(write, data, rdata, error);
+        if (ahb_waits == 0) begin
+            fail($sformatf("%s at 0x%03h held through a fabric reset was taken without a wait state", write ? "write" : "read",
+                           address));
+        end
     endtask
 
     // main sequence
@@ -1159,6 +1226,9 @@ module goldfinch_tb;
             end
             "core_reset": begin
                 ready_gap = 10;
+                if (frame_limit == 0) begin
+                    frame_limit = 3;
+                end
             end
             "stall": begin
                 ready_gap = 10;
