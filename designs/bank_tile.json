@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/bank_tile/setup.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/bank_tile.func.sdc",
       "constraints/bank_tile.shift.sdc"

@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/goldfinch/setup.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/goldfinch.func.sdc",
       "constraints/goldfinch.shift.sdc"

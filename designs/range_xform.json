@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/range_xform/setup.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/range_xform.func.sdc",
       "constraints/range_xform.shift.sdc"
