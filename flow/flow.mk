@@ -1,5 +1,5 @@
 BUILD ?= build
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 FLOW_VTS ?= L
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -24,6 +24,13 @@ export FLOW_VTS
 export LIBS_SS = $(call driver_lib,SS) $(call cell_libs,SS,$(FLOW_VTS))
 export LIBS_FF = $(call driver_lib,FF) $(call cell_libs,FF,$(FLOW_VTS))
 export LIBS_TT = $(call driver_lib,TT) $(call cell_libs,TT,$(FLOW_VTS))
+
+# placement and repair may also swap to SLVT on critical paths
+REPAIR_VTS ?= SL
+export REPAIR_VTS
+export REPAIR_LIBS_SS = $(call cell_libs,SS,$(REPAIR_VTS))
+export REPAIR_LIBS_FF = $(call cell_libs,FF,$(REPAIR_VTS))
+export REPAIR_LIBS_TT = $(call cell_libs,TT,$(REPAIR_VTS))
 
 # synthesis settings
 export SYNTH_LIBS = $(call cell_libs,SS,$(FLOW_VTS))
@@ -111,7 +118,9 @@ early-$(1): $(B)/placed.odb
 	signoff run signoff/$(1).toml --early $(B)/placed.odb --out $(BUILD)/signoff-early/$(1)
 
 image-$(1): $(B)/placed.odb
-	$(RUN_$(1)) DATABASE=$(B)/placed.odb IMAGE=$(B)/$(1).png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/image.tcl
+	$(RUN_$(1)) DATABASE=$(B)/placed.odb IMAGE=$(B)/$(1)_placed.png \
+	IMAGE_LABEL="$(1) placed at $$$$(git rev-parse --short HEAD)" \
+	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init flow/image.tcl
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_flow,$(block))))

@@ -1,0 +1,36 @@
+# floorplan
+# The width holds five macro columns and their channels. The height follows
+# from the netlist, and taps and placement repair added 3% to the cells of
+# the first placement.
+set outline_width 112.05
+set utilization_target 52
+set repair_allowance 1.03
+set sram_base 0.288
+set macro_halo 1.0
+set sram_channel 9.5
+set logic_bands {{0 84.288 112.05 1000}}
+set macro_orientations {R0 MY}
+set max_plain_channel 12
+
+# pins
+# every port sits on the north edge, in its middle third
+set pin_rules {{* top 0.3333 0.6667}}
+
+# power grid
+set grid_script partition_grid.tcl
+
+# routing
+# the top owns every third M6 track, those at 0.016 um in each 0.192 um, so
+# the tile keeps the tracks at 0.080 and 0.144
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+set m6_track_pitch 0.192
+set m6_track_offsets {0.080 0.144}
+
+# placement
+set place_density 0.64
+
+# scan
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set max_chain_length 400

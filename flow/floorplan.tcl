@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# netlist and constraints
+read_verilog $build/synth.v
+link_design $block_name
+read_constraints $root/constraints/$block_name.func.sdc
+check_constraints
+report_stage synth
+
+# synthesis buffers
+# ABC strings high fanout nets through chains of small buffers; they are
+# taken out here and the nets are buffered again after placement.
+remove_buffers
+
+# outline
+# A block is sized from its netlist: the cells, with scan flops in place of
+# plain ones and an allowance for repair, fill utilization_target of the
+# rows beside the macros. The core starts one row up and the die ends
+# 0.016 um above the last row, so the outer rails and their vias stay inside.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$scan getWidth] * [$scan getHeight] / 1e6}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set core_needed [expr {$cell_area * $repair_allowance / ($utilization_target / 100.0) + $macro_area}]
+if {[info exists outline_width]} {
+    set core_width $outline_width
+} else {
+    set core_width [expr {ceil(sqrt($core_needed / $outline_aspect) / 0.054) * 0.054}]
+}
+set core_height [expr {ceil($core_needed / $core_width / 0.27) * 0.27}]
+set core_width [format %.3f $core_width]
+set die_height [format %.3f [expr {$core_height + 0.27 + 0.016}]]
+set die_area [list 0 0 $core_width $die_height]
+set core_area [list 0 0.27 $core_width $die_height]
+puts [format "outline %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros at %s%%" \
+    $core_width $die_height $cell_area $macro_area $utilization_target]
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
+source $platform/openRoad/make_tracks.tcl
+use_cells
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# reserved M6 tracks
+if {[info exists m6_track_offsets]} {
+    set m6 [$tech findLayer M6]
+    odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+    foreach offset $m6_track_offsets {
+        make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $offset -y_pitch $m6_track_pitch
+    }
+}
+
+# macros
+source $flow_dir/$block_name/floorplan.tcl
+
+# macro legality
+# Macros must sit fixed inside the core, on the manufacturing grid, in an
+# allowed orientation and clear of each other.
+set grid [$tech getManufacturingGrid]
+set core [$block getCoreArea]
+set placed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $name is not placed and fixed"
+    }
+    if {[$inst getOrient] ni $macro_orientations} {
+        fail "macro $name is placed [$inst getOrient], allowed are $macro_orientations"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $placed {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "macros $name and [$other getName] overlap"
+        }
+    }
+    lappend placed $inst
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# rules give the span on each edge as fractions of its length
+# and each port follows the first rule that matches it
+set ruled [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach rule $pin_rules {
+        if {[string match [lindex $rule 0] [$bterm getName]]} {
+            dict lappend ruled $rule [$bterm getName]
+            break
+        }
+    }
+}
+dict for {rule names} $ruled {
+    lassign $rule pattern edge from to
+    set length [expr {$edge in {top bottom} ? $core_width : $die_height}]
+    set_io_pin_constraint -pin_names $names \
+        -region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# scan flops
+# The netlist holds DFFHQN flops. Each becomes the SDFH of the same drive
+# with SE on scan_en; SI stays open until the chains are stitched after
+# global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set name [$inst getName]
+    $inst rename ${name}.plain
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    foreach pin {CLK D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$scan findITerm $pin] connect $net
+        }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+}
+
+report_stage floorplan
+write_db $build/floorplan.odb
