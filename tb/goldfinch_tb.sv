@@ -1023,8 +1023,9 @@ module goldfinch_tb;
         expect_read(REG_SOF_ERRORS, 32'h0);
         expect_read(REG_DET_DROPS, 32'h0);
 
-        // word writes
+        // word writes, and STATUS[0] falls with each completed one
         ahb_write(REG_CFAR, 32'hFFFF_FFFF);
+        expect_read(REG_STATUS, 32'h0);
         expect_read(REG_CFAR, 32'h0000_FF1F);
         ahb_write(REG_CLUTTER, 32'hFFFF_FFFF);
         expect_read(REG_CLUTTER, 32'h0000_0007);
@@ -1052,6 +1053,12 @@ module goldfinch_tb;
         expect_read(REG_LIMIT, 32'd3839);
         ahb_write(REG_LIMIT, 32'h0000_0123);
         expect_read(REG_LIMIT, 32'h0000_0123);
+        wait_status();
+        ahb_write(REG_IFFT, 32'h0000_0055);
+        expect_read(REG_STATUS, 32'h0);
+        wait_status();
+        ahb_write(REG_CTRL, 32'h0000_0000);
+        expect_read(REG_STATUS, 32'h0);
         wait_status();
 
         // byte and halfword lanes

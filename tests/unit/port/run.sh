@@ -25,15 +25,24 @@ if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assi
     exit 1
 fi
 
-# in_ready must fall in the cycle after a frame's last sample when the next frame is held at
-# its boundary, so no sample of the held frame may pass the port
-log="$build/boundary.log"
-timeout 300 "$build/obj/Vgoldfinch_tb" +test=stall +strict_boundary >"$log" 2>&1
-status=$?
-grep -v "^-\|^$\|^SIGNOFF" "$log" | tail -5
-if [ "$status" -eq 0 ] && [ "$(grep -v '^-\|^$\|^SIGNOFF' "$log" | tail -1)" = "BENCH PASS" ]; then
-    echo "port_boundary passed"
-else
-    echo "port_boundary FAILED"
-    exit 1
-fi
+# boundary: in_ready must fall in the cycle after a frame's last sample when the next frame is held
+# at its boundary, so no sample of the held frame passes the port
+# held_config: frame 5's configuration is written once frame 4's in_sof has been accepted, which
+# must not reach frame 4, however long frame 4 is held
+failed=0
+for name in boundary held_config; do
+    plusargs=(+test=stall)
+    [ "$name" = boundary ] && plusargs+=(+strict_boundary)
+    [ "$name" = held_config ] && plusargs+=(+case=held_config)
+    log="$build/$name.log"
+    timeout 300 "$build/obj/Vgoldfinch_tb" "${plusargs[@]}" >"$log" 2>&1
+    status=$?
+    grep -v "^-\|^$\|^SIGNOFF" "$log" | tail -3
+    if [ "$status" -eq 0 ] && [ "$(grep -v '^-\|^$\|^SIGNOFF' "$log" | tail -1)" = "BENCH PASS" ]; then
+        echo "port_$name passed"
+    else
+        echo "port_$name FAILED"
+        failed=$((failed + 1))
+    fi
+done
+exit "$failed"
