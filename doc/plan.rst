@@ -741,9 +741,14 @@ of a hold multiplexer on every bit, which brought the top from 22,648 to
 16,479. The planned sizes under Levels and names are corrected to these counts.
 The multipliers dominate the rest: the two twiddle multipliers and the
 reciprocal multiplier hold 26,500 of the transform's cells and the Doppler
-twiddle multiplier 7,500 of a tile's. Booth encoding was tried on both
-partitions and saved under 1% in the tile and added 3% in the transform, so it
-is not used. The counts per unit are kept with the run records.
+twiddle multiplier 7,500 of a tile's. They also set the critical paths. At the
+first synthesis their partial products missed the period at the slow corner by
+up to 396 ps, so each product is formed from four coefficient slices with a
+pair-sum stage, one more cycle in each multiplier, and the synthesis maps these
+two units to Booth-encoded multipliers with a carry-save tree. That costs 1,400
+cells in a tile and 4,700 in the transform and leaves the transform's products
+about 29 ps short before placement.
+The counts per unit are kept with the run records.
 
 The specification's limits set the sign-off size check at 40,000 cells for a
 tile, 46,000 for the transform and 20,000 for the top, and a synthesized level

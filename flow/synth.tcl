@@ -27,7 +27,21 @@ foreach module $::env(BLACKBOXES) {
 }
 
 # generic synthesis, units kept apart
-synth -top $design -run :fine
+synth -top $design -run :coarse
+
+# multipliers
+# the generic array multiplier chains its row adders, which left the twiddle
+# and reciprocal products 114 ps short at the slow corner, so those two units
+# get Booth encoding with a carry-save tree before the rest of the coarse pass
+yosys proc
+opt_expr
+opt_clean
+opt
+wreduce
+peepopt
+opt_clean
+booth fft_cmul* recip_mult*
+synth -top $design -run coarse:fine
 synth -top $design -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
