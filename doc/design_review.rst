@@ -5,19 +5,23 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and each fault found is kept below with its
 failing case. Rows 1 to 12 come from the review of the plan and rows 13 to 17
 from a second review of the architecture as changed by those fixes. Each fix
-is part of the Goldfinch-RDP specification. No covering test or run has been
-made yet, and all rows stand as planned.
+is part of the Goldfinch-RDP specification.
+
+The last column names the bench runs (``test=``) and unit tests that exercise
+each case on the RTL and gives their result. Bench runs are those of the
+sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows that
+depend on a placed or routed design are not yet covered, because no placement
+has been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 28 8 30 22 8
+   :widths: 4 30 8 30 28
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Status
    * - 1
      - With back-to-back frames, tile 0 receives the next frame's first
        samples one cycle after tile 3's last sample of the previous frame. A
@@ -29,9 +33,9 @@ made yet, and all rows stand as planned.
        tile swaps its buffer on its own first sample of a frame. The
        sequencer starts each tile's Doppler phase from that tile's done flag
        and the CFAR from all four.
-     - ``test=targets`` (back-to-back frames at alternating beam positions
-       against the model), ``test=workload`` (``frame_interval_cycles``)
-     - planned
+     - ``test=workload``, back-to-back frames at beam positions 10 and 11,
+       every record against the model and ``frame_interval_cycles`` of
+       4,096: passes
    * - 2
      - The kit's model of ``fakeram_256x64`` ORs new data into the stored
        word. A second write of a clutter background returns the OR of both
@@ -42,9 +46,8 @@ made yet, and all rows stand as planned.
      - The project keeps its own model of all three macros, with a plain
        write and an unknown output when not read, and uses it in all
        simulations and in sign-off.
-     - ``tests/unit/sram`` (write twice, read the last value, unknown output
-       when not enabled)
-     - planned
+     - ``tests/unit/sram``: passes. Every bench run uses the project's
+       models through the sign-off configuration.
    * - 3
      - A single-path delay feedback IFFT releases the second half of the last
        symbol only as the next symbol enters. If the modem sends one frame and
@@ -54,9 +57,8 @@ made yet, and all rows stand as planned.
      - high
      - The IFFT advances on accepted samples and drains on zero input, with
        ``in_ready`` low, when a frame has ended and no next frame waits.
-     - ``test=single`` (one frame, reports before the watchdog),
-       ``test=targets`` (``in_valid`` gaps inside frames)
-     - planned
+     - ``test=single`` (one frame, then nothing), ``test=targets``
+       (``in_valid`` gaps inside frames): both pass
    * - 4
      - The core resets while it holds a status request and the fabric's
        acknowledge is high. Its acknowledge synchronizer restarts at 0, it
@@ -66,9 +68,9 @@ made yet, and all rows stand as planned.
      - Each source's acknowledge synchronizer resets to 1, so no request is
        raised before the acknowledge has been seen low. Each sink's request
        synchronizer resets to 0.
-     - ``test=core_reset``, ``test=fabric_reset`` (reset in mid-traffic,
-       access in the first cycle after, configuration and status read back)
-     - planned
+     - ``test=core_reset``, ``test=fabric_reset``, ``tests/unit/top``
+       (``regs``): pass. ``tests/unit/crossing``: ``crossing_words``
+       passes, ``crossing_delivery`` fails, see row 17.
    * - 5
      - M6 has a 0.064 um pitch, and the top owns a track every 0.192 um. A
        stock 0.16 um strap with its spacing covers five tracks and a 0.288 um
@@ -78,9 +80,7 @@ made yet, and all rows stand as planned.
      - Partition M6 supply wires are drawn at minimum width on the
        partition's own tracks only. The top's M7 straps land on them about
        every 10 um.
-     - ``make check-floorplan`` on each routed partition (no partition shape
-       on a reserved track), partition IR in the flow runs
-     - planned
+     - not yet covered
    * - 6
      - A row scan to r = 137 tests cell 127 only when W/2 + 2 is 10. At
        W = 24 cells 124 to 127 of every row never see a full window, 128 cells
@@ -88,9 +88,8 @@ made yet, and all rows stand as planned.
      - high
      - Each row is scanned from r = 0 to 129 + W/2, and the CFAR takes
        8 x (130 + W/2) cycles plus the pipeline.
-     - ``tests/unit/lane`` at W = 12, 16 and 24, each cell of each row
-       against the model
-     - planned
+     - ``tests/unit/lane`` at W = 12, 16 and 24, every cell of every row
+       against the model: passes
    * - 7
      - A configuration applied at the start of frame N also reaches the CFAR
        of frame N - 2 and the Doppler phase of frame N - 1, and the IFFT
@@ -99,9 +98,8 @@ made yet, and all rows stand as planned.
      - medium
      - The configuration is latched at each frame's ``in_sof`` and travels
        with the frame. The sequencer keeps one copy for each phase in flight.
-     - ``test=config_change`` (rank, scale, alpha and S written while frames
-       flow, one configuration per frame in the model)
-     - planned
+     - ``test=config_change``, every register rewritten at random while
+       frames flow: passes
    * - 8
      - A detection limit of 4,095 plus the frame-end record fills all 4,096
        cycles of a frame, so a cycle with ``rpt_ready`` low is never
@@ -110,9 +108,8 @@ made yet, and all rows stand as planned.
      - medium
      - The limit is at most 3,839, 15/16 of a record a cycle, which leaves
        256 cycles a frame to recover.
-     - ``test=storm`` (detections at the limit with ``rpt_ready`` gaps,
-       ``frame_interval_cycles`` and each frame-end record's count)
-     - planned
+     - ``test=storm``, a frame at the limit of 3,839 with ``rpt_ready``
+       low 2% of cycles, ``frame_interval_cycles`` of 4,096: passes
    * - 9
      - Background word j is read at burst cycle 2j and written L cycles later,
        and word j + 4 of the same bank is read at 2j + 8. With L = 8 or 16
@@ -120,9 +117,8 @@ made yet, and all rows stand as planned.
      - medium
      - Reads fall on even burst cycles and writes on odd ones, with an odd
        distance between them.
-     - assertion in ``clutter_filter`` that no bank is read and written in one
-       cycle, active in all bench runs
-     - planned
+     - assertion in ``clutter_filter``, active in every bench run, and
+       ``tests/unit/tile``: pass
    * - 10
      - At W = 16 a cell at r = 2 has eight padded references of 0xFFFF. At
        rank 12 the order statistic is 0xFFFF, which no 16-bit magnitude can
@@ -130,9 +126,7 @@ made yet, and all rows stand as planned.
        bins 0 to 9 and 118 to 127.
      - medium
      - The rank used at a cell with p padded references is min(k, W - p).
-     - ``test=edge_rank`` (targets in the first and last ten range bins at
-       rank W and 3W/4)
-     - planned
+     - ``test=edge_rank``: passes
    * - 11
      - At 16.72 x 42 um a 112 um tile holds two macros a column and six a
        row, so the eight corner-turn and clutter SRAMs cannot all sit behind
@@ -142,57 +136,71 @@ made yet, and all rows stand as planned.
      - Two rows of five columns, pin edges paired across two channels of
        about 9.5 um and one at the core edge, map SRAMs next to a 28 um port
        band, SRAM clocks early so that skew covers most of the hold.
-     - first placed tile in the flow runs, with channel utilization and
-       hold-buffer count in its run record, ``make check-floorplan``
-     - planned
+     - not yet covered
    * - 12
      - An outline of 315 x 252 um is 1.25:1, because a 12 um east channel
        existed only for the report FIFO.
      - medium
      - A 28 um spine holds the FIFO at its east end and the east margin is
        4 um, which gives 307 x 260 um, 1.18:1.
-     - ``make check-floorplan`` on the top (outline, aspect, channel widths)
-     - planned
+     - not yet covered
    * - 13
-     - After a report stall, a new frame overwrites corner-turn data that the
-       Doppler FFT has not yet read.
+     - Reports are stalled until cycle 12,000 behind a frame at the detection
+       limit. Frame 0's CFAR ends near cycle 16,300, so frame 2's Doppler
+       phase starts late and is still reading its corner-turn buffer when
+       frame 4 arrives at the 16,384-cycle boundary. Frame 4's first burst
+       would overwrite that buffer.
      - high
-     - ``in_ready`` is held low at a frame boundary until all four tiles have
-       finished reading the corner-turn buffer that the new frame will fill.
-     - ``test=storm`` with long ``rpt_ready`` gaps, ``tests/unit/top``
-     - planned
+     - ``in_ready`` is held low at a frame boundary until every tile has read
+       out the corner-turn buffer that the next frame fills (``frm_hold``).
+     - ``test=stall`` on the six-frame ``backlog`` case: frame 4 is held
+       800 cycles and every record matches, passes. With ``frm_hold`` tied
+       low the corner-turn assertion fires. ``tests/unit/port`` fails in
+       both runs. In ``port_boundary``, ``in_ready`` falls only after frame
+       4's first two samples have been accepted, where the interface has it
+       fall in the cycle after frame 3's last sample. In
+       ``port_held_config``, frame 4's ``in_sof`` waits through the hold
+       after the port has accepted it, and frame 4 is processed with the
+       configuration written afterwards for frame 5.
    * - 14
-     - An ``in_valid`` gap inside a burst shifts the clutter schedule, so a
-       background read and write meet in one single-port bank.
+     - A gap in ``in_valid`` moves a background read onto the cycle of a
+       background write, and both need the one address of the single-port
+       banks.
      - high
-     - A one-entry write holding register takes the write and completes it
-       in the next cycle in which the bank is not read.
-     - assertion in ``clutter_filter``, ``test=targets`` and ``test=clear``
-       (``in_valid`` gaps), ``tests/unit/tile``
-     - planned
+     - A one-entry holding register takes the write and completes it in the
+       next cycle without a read.
+     - ``test=targets``, ``test=clear`` and ``test=malformed``
+       (``in_valid`` gaps), which fail when the holding register is
+       disabled, and ``tests/unit/tile`` (355 collisions resolved): pass
    * - 15
-     - After a core reset alone, the core runs with its default configuration
-       while the register file still holds the programmed values.
+     - After a core reset alone the core accepts a frame with its own stale
+       or default configuration while the register file holds other values.
      - high
-     - The configuration crossing runs continuously, and after a reset the
-       core accepts a frame only once a transfer that started after its reset
-       has completed.
-     - ``test=core_reset``
-     - planned
+     - After a core reset the core takes ``in_ready`` high only once a
+       transfer that started after its reset has arrived, and a write made
+       during the reset reaches the first frame.
+     - ``test=core_reset``: frame 0's configuration, different in every
+       field from frames 1 and 2, is written in reset, then a second reset
+       follows with it already in the register file. Passes, and fails when
+       the core is ready after its first transfer.
    * - 16
      - AHB writes issued while the internal fabric reset is asserted complete
-       with OKAY and are lost.
+       with OKAY and are lost, and a read returns 0.
      - medium
      - ``ahb_hreadyout`` is low while the internal fabric reset is asserted,
-       so the transfer waits and completes after the reset.
-     - ``test=fabric_reset``, ``test=ahb``
-     - planned
+       so the address phase waits and completes on the reset values.
+     - ``test=ahb`` (a write and a read held through fabric resets, the write
+       kept and the read giving the default) and ``test=fabric_reset``
+       (first read after the reset): pass
    * - 17
-     - A fabric reset during a configuration transfer can change the data
-       while the core captures it, so the core loads a torn word.
+     - A fabric reset in the middle of a configuration transfer changes the
+       word while the core captures it, and the core loads a torn word. The
+       status crossing has the same hazard.
      - high
-     - The data comes from a holding register without reset, loaded only
-       while the request and the synchronized acknowledge are both low. The
-       status crossing works the same way.
-     - ``test=fabric_reset``, ``test=core_reset``
-     - planned
+     - Each crossing sends from a holding register without reset, loaded
+       only while the request and the synchronized acknowledge are both low.
+     - ``tests/unit/crossing``: ``crossing_words`` (whole words only, under
+       random resets of either side) passes. ``crossing_delivery`` fails:
+       after a core reset of four to ten cycles the fabric can acknowledge a
+       status request that the reset withdrew, and the core counts its next
+       status word as delivered, so that word is skipped.
