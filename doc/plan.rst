@@ -115,7 +115,12 @@ which has no reset, only while its request and the synchronized acknowledge
 are both low. A reset of either side therefore cannot change the word that a
 transfer carries. The source's acknowledge synchronizer resets to 1 and the
 sink's request synchronizer to 0, so a side leaving reset raises no request
-until it has seen the other side idle. After a core reset the core accepts a
+until it has seen the other side idle. The source also starts a transfer only
+after the acknowledge has been low for a quiet time longer than the round trip
+(6 fabric cycles for configuration, 16 core cycles for status). A request that a
+reset cut short, or a sink reset that dropped the acknowledge early, can
+otherwise return a late acknowledge that closes the next handshake before the
+sink has taken its word. After a core reset the core accepts a
 frame only once a transfer that started after its reset has completed.
 Status crosses back to the fabric domain in the same way, and all four
 counters are copied in one core cycle.

@@ -8,7 +8,8 @@ module word_sync_check #(
     parameter int    DST_HALF = 470,
     parameter int    RESETS = 2000,
     parameter bit    SINK_RESETS = 1'b1,
-    parameter bit    SINK_HELD = 1'b0
+    parameter bit    SINK_HELD = 1'b0,
+    parameter int    GUARD = 16
 ) (
     output int errors,
     output int takes,
@@ -55,7 +56,8 @@ module word_sync_check #(
     word_sync #(
         .WIDTH     (WIDTH),
         .DST_RESET (DST_RESET),
-        .RESET_DATA(RESET_DATA)
+        .RESET_DATA(RESET_DATA),
+        .GUARD     (GUARD)
     ) u_sync (
         .src_clk (src_clk),
         .src_rst (src_rst),
@@ -219,14 +221,14 @@ module tb_word_sync;
     bit done [CHECKS];
 
     // configuration, fabric to core, and status, core to fabric, as cfg_sync uses them
-    word_sync_check #(.NAME("config, fabric resets"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(470), .SINK_RESETS(1'b0))
+    word_sync_check #(.GUARD(6), .NAME("config, fabric resets"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(470), .SINK_RESETS(1'b0))
         u_config_source (.errors(errors[0]), .takes(takes[0]), .early_done(early[0]), .skipped_words(skipped[0]),
                          .done(done[0]));
     word_sync_check #(.NAME("status, core resets"), .DST_RESET(1'b1), .SRC_HALF(470), .DST_HALF(1000), .SINK_RESETS(1'b0),
                       .SINK_HELD(1'b1))
         u_status_source (.errors(errors[1]), .takes(takes[1]), .early_done(early[1]), .skipped_words(skipped[1]),
                          .done(done[1]));
-    word_sync_check #(.NAME("config, both resets"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(470))
+    word_sync_check #(.GUARD(6), .NAME("config, both resets"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(470))
         u_config_both (.errors(errors[2]), .takes(takes[2]), .early_done(early[2]), .skipped_words(skipped[2]),
                        .done(done[2]));
     word_sync_check #(.NAME("status, both resets"), .DST_RESET(1'b1), .SRC_HALF(470), .DST_HALF(1000), .SINK_HELD(1'b1))
@@ -234,7 +236,7 @@ module tb_word_sync;
                        .done(done[3]));
 
     // near-equal clocks, so that the phases drift slowly through every alignment
-    word_sync_check #(.NAME("config, close clocks"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(997))
+    word_sync_check #(.GUARD(6), .NAME("config, close clocks"), .DST_RESET(1'b0), .SRC_HALF(1000), .DST_HALF(997))
         u_config_close (.errors(errors[4]), .takes(takes[4]), .early_done(early[4]), .skipped_words(skipped[4]),
                         .done(done[4]));
     word_sync_check #(.NAME("status, close clocks"), .DST_RESET(1'b1), .SRC_HALF(997), .DST_HALF(1000), .SINK_HELD(1'b1))
