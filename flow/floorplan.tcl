@@ -13,39 +13,45 @@ report_stage synth
 remove_buffers
 
 # outline
-# A block is sized from its netlist: the cells, with scan flops in place of
-# plain ones and an allowance for repair, fill utilization_target of the
+# A partition is sized from its netlist: the cells, with scan flops in place
+# of plain ones and an allowance for repair, fill utilization_target of the
 # rows beside the macros. The core starts one row up and the die ends
 # 0.016 um above the last row, so the outer rails and their vias stay inside.
+# A level with partitions sets its outline around their views instead.
 set db [ord::get_db]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        set area [expr {[$scan getWidth] * [$scan getHeight] / 1e6}]
-    }
-    set cell_area [expr {$cell_area + $area}]
-}
-set core_needed [expr {$cell_area * $repair_allowance / ($utilization_target / 100.0) + $macro_area}]
-if {[info exists outline_width]} {
-    set core_width $outline_width
+if {[file exists $flow_dir/$block_name/outline.tcl]} {
+    source $flow_dir/$block_name/outline.tcl
 } else {
-    set core_width [expr {ceil(sqrt($core_needed / $outline_aspect) / 0.054) * 0.054}]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+            set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+            set area [expr {[$scan getWidth] * [$scan getHeight] / 1e6}]
+        }
+        set cell_area [expr {$cell_area + $area}]
+    }
+    set core_needed [expr {$cell_area * $repair_allowance / ($utilization_target / 100.0) + $macro_area}]
+    if {[info exists outline_width]} {
+        set core_width $outline_width
+    } else {
+        set core_width [expr {ceil(sqrt($core_needed / $outline_aspect) / 0.054) * 0.054}]
+    }
+    set core_height [expr {ceil($core_needed / $core_width / 0.27) * 0.27}]
+    set core_width [format %.3f $core_width]
+    set die_height [format %.3f [expr {$core_height + 0.27 + 0.016}]]
+    set die_area [list 0 0 $core_width $die_height]
+    set core_area [list 0 0.27 $core_width $die_height]
+    puts [format "outline %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros at %s%%" \
+        $core_width $die_height $cell_area $macro_area $utilization_target]
 }
-set core_height [expr {ceil($core_needed / $core_width / 0.27) * 0.27}]
-set core_width [format %.3f $core_width]
-set die_height [format %.3f [expr {$core_height + 0.27 + 0.016}]]
-set die_area [list 0 0 $core_width $die_height]
-set core_area [list 0 0.27 $core_width $die_height]
-puts [format "outline %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros at %s%%" \
-    $core_width $die_height $cell_area $macro_area $utilization_target]
+
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 use_cells
@@ -63,6 +69,10 @@ if {[info exists m6_track_offsets]} {
 
 # macros
 source $flow_dir/$block_name/floorplan.tcl
+
+# The logic bands, where wide gaps between macros hold logic rather than
+# being plain channels, are kept in the database for the floorplan check.
+odb::dbStringProperty_create $block logic_bands $logic_bands
 
 # macro legality
 # Macros must sit fixed inside the core, on the manufacturing grid, in an

@@ -5,19 +5,81 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
-# M6 carries the supply pins on single-width wires that sit on the block's
-# own tracks, VDD on the 0.080 class and VSS on the 0.144 class, so no wire
-# touches a track that the top owns.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 0.032 -pitch 5.376 -offset 2.690
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the M5 to M6 via rule wants a narrow M5, so the single-cut via is named
-add_pdn_connect -grid core -layers {M5 M6} -fixed_vias VIA56
 
 # macros
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# M6 supply pins
+# M6 carries the supply pins as bands of single-width wires on the block's
+# own tracks: of every twelve tracks the eight that the top leaves to the
+# block, VDD and VSS in turn, so no wire touches a reserved track. pdngen
+# builds no via from an M5 strap to a 0.032 um wire (it wants the M5
+# enclosure inside the crossing), so the wires, their VIA56 cuts and the
+# pins are drawn here.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set via [$tech findVia VIA56]
+set core [$block getCoreArea]
+set track [expr {round(0.064 * $dbu)}]
+set half_width [expr {round(0.016 * $dbu)}]
+# one band of twelve tracks every 5.376 um, the first from the track at 2.704 um
+set band_pitch [expr {round(5.376 * $dbu)}]
+set first [expr {round(2.704 * $dbu)}]
+
+set wires {}
+for {set base $first} {$base + 12 * $track < [$core yMax]} {incr base $band_pitch} {
+    set index 0
+    for {set y $base} {$y < $base + 12 * $track} {incr y $track} {
+        set class [expr {round(fmod($y / double($dbu), $m6_track_pitch) * $dbu)}]
+        if {$class ni [lmap offset $m6_track_offsets {expr {round($offset * $dbu)}}]} continue
+        lappend wires [expr {$index % 2 ? "VSS" : "VDD"}] $y
+        incr index
+    }
+}
+
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m5} {
+                lappend straps $box
+            }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setIoType INOUT
+        $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+        $bterm setSpecial
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    foreach {owner y} $wires {
+        if {$owner ne $name} continue
+        odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+        $pin setPlacementStatus FIRM
+        foreach strap $straps {
+            if {[$strap yMin] <= $y - $half_width && [$strap yMax] >= $y + $half_width} {
+                odb::dbSBox_create $swire $via [expr {([$strap xMin] + [$strap xMax]) / 2}] $y STRIPE
+            }
+        }
+    }
+}

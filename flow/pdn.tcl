@@ -5,7 +5,6 @@ use_cells
 
 # grid
 source $flow_dir/$grid_script
-pdngen
 
 # supply connections
 set block [ord::get_db_block]

@@ -45,7 +45,9 @@ foreach inst $cell_insts {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), target %s%%" \
     $utilization $cell_area $core_area $macro_area $utilization_target]
-if {abs($utilization - $utilization_target) > 4.0} {
+if {$utilization_target eq ""} {
+    puts "utilization: the level has no target"
+} elseif {abs($utilization - $utilization_target) > 4.0} {
     complain [format "utilization %.1f%% is more than 4 points from %s%%" $utilization $utilization_target]
 }
 
@@ -72,7 +74,13 @@ foreach inst $macro_insts {
 # plain channels
 # gaps between macros, and between a macro and the core edge, outside the
 # logic bands, may be at most max_plain_channel wide
-set bands [expr {[info exists logic_bands] ? $logic_bands : {}}]
+set property [odb::dbStringProperty_find $block logic_bands]
+if {$property eq "NULL"} {
+    complain "the database records no logic bands"
+    set bands {}
+} else {
+    set bands [$property getValue]
+}
 proc in_band {x0 y0 x1 y1} {
     foreach band $::bands {
         lassign $band bx0 by0 bx1 by1

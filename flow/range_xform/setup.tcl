@@ -1,0 +1,34 @@
+# floorplan
+# The outline follows from the netlist at 1:2.
+set outline_aspect 2.0
+set utilization_target 55
+set repair_allowance 1.05
+set macro_base 0.288
+set macro_halo 1.0
+set macro_orientations {R0 MY}
+set max_plain_channel 12
+# the delay memories take the south-west corner, and logic fills the rest
+set logic_bands {{0 46 1000 1000} {9.5 0 1000 1000}}
+
+# pins
+# ingress on the west edge, everything else on the east, both in the middle third
+set pin_rules {{in_* left 0.3333 0.6667} {* right 0.3333 0.6667}}
+
+# power grid
+set grid_script partition_grid.tcl
+
+# routing
+# the top owns every third M6 track, those at 0.016 um in each 0.192 um, so
+# the transform keeps the tracks at 0.080 and 0.144
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+set m6_track_pitch 0.192
+set m6_track_offsets {0.080 0.144}
+
+# placement
+set place_density 0.66
+
+# scan
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set max_chain_length 400
