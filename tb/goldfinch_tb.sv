@@ -343,34 +343,17 @@ module goldfinch_tb;
 
     // frames as the port delimits them, by count from an in_sof that opens one
     bit port_open = 1'b0;
-    bit in_ready_was_high = 1'b0;
     int port_count = 0;
-    longint port_close_cycle = -10;
-    longint port_open_lag = 0;
-    bit strict_boundary = 1'b0;
-    int boundary_leaks = 0;
 
-    // the transform lowers in_ready only once the next frame's first two samples have passed the
-    // port, when they follow the last sample at once; that is tolerated here unless +strict_boundary
     always @(posedge core_clk) begin
         if (!core_rst_n || core_quiet_check) begin
             port_open = 1'b0;
             port_count = 0;
         end else begin
             if (port_open && in_ready !== 1'b1) begin
-                if (strict_boundary || port_count > 2 || port_open_lag > 2) begin
-                    fail($sformatf("in_ready is low inside an open frame, after %0d of its samples", port_count));
-                end else if (in_ready_was_high) begin
-                    boundary_leaks++;
-                    $display("in_ready fell after %0d samples of a frame that opened %0d cycles after the last frame closed",
-                             port_count, port_open_lag);
-                end
+                fail($sformatf("in_ready is low inside an open frame, after %0d of its samples", port_count));
             end
-            in_ready_was_high = in_ready === 1'b1;
             if (in_valid && in_ready === 1'b1) begin
-                if (!port_open && in_sof) begin
-                    port_open_lag = core_cycle - port_close_cycle;
-                end
                 if (port_open || in_sof) begin
                     port_open = 1'b1;
                     port_count++;
@@ -378,7 +361,6 @@ module goldfinch_tb;
                 if (port_count == SAMPLES) begin
                     port_open = 1'b0;
                     port_count = 0;
-                    port_close_cycle = core_cycle;
                 end
             end
         end
@@ -1251,7 +1233,6 @@ module goldfinch_tb;
         void'($value$plusargs("valid_gap=%d", valid_gap));
         void'($value$plusargs("ready_gap=%d", ready_gap));
         void'($value$plusargs("stall=%d", stall_until));
-        strict_boundary = $test$plusargs("strict_boundary");
 
         if (test_name != "ahb") begin
             load_case();
