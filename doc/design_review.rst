@@ -69,8 +69,8 @@ has been run.
        raised before the acknowledge has been seen low. Each sink's request
        synchronizer resets to 0.
      - ``test=core_reset``, ``test=fabric_reset``, ``tests/unit/top``
-       (``regs``): pass. ``tests/unit/crossing``: ``crossing_words``
-       passes, ``crossing_delivery`` fails, see row 17.
+       (``regs``) and ``tests/unit/crossing`` (``crossing_delivery``, see
+       row 17): pass
    * - 5
      - M6 has a 0.064 um pitch, and the top owns a track every 0.192 um. A
        stock 0.16 um strap with its spacing covers five tracks and a 0.288 um
@@ -154,14 +154,13 @@ has been run.
      - ``in_ready`` is held low at a frame boundary until every tile has read
        out the corner-turn buffer that the next frame fills (``frm_hold``).
      - ``test=stall`` on the six-frame ``backlog`` case: frame 4 is held
-       800 cycles and every record matches, passes. With ``frm_hold`` tied
-       low the corner-turn assertion fires. ``tests/unit/port`` fails in
-       both runs. In ``port_boundary``, ``in_ready`` falls only after frame
-       4's first two samples have been accepted, where the interface has it
-       fall in the cycle after frame 3's last sample. In
-       ``port_held_config``, frame 4's ``in_sof`` waits through the hold
-       after the port has accepted it, and frame 4 is processed with the
-       configuration written afterwards for frame 5.
+       about 790 cycles, ``in_ready`` stays high inside every open frame,
+       frame 5's configuration is written while frame 4 waits, and every
+       record matches. Passes. With ``frm_hold`` tied low the corner-turn
+       assertion fires. The ingress RTL before the port-side sample count
+       failed this run: ``in_ready`` fell only after two samples of frame 4,
+       which then waited in the skid queue and took frame 5's
+       configuration.
    * - 14
      - A gap in ``in_valid`` moves a background read onto the cycle of a
        background write, and both need the one address of the single-port
@@ -199,8 +198,13 @@ has been run.
      - high
      - Each crossing sends from a holding register without reset, loaded
        only while the request and the synchronized acknowledge are both low.
-     - ``tests/unit/crossing``: ``crossing_words`` (whole words only, under
-       random resets of either side) passes. ``crossing_delivery`` fails:
-       after a core reset of four to ten cycles the fabric can acknowledge a
-       status request that the reset withdrew, and the core counts its next
-       status word as delivered, so that word is skipped.
+       A transfer starts only after the acknowledge has been low for a quiet
+       time longer than the round trip.
+     - ``tests/unit/crossing``, both crossings under random resets of
+       either side from the four-cycle minimum: ``crossing_words`` (whole
+       words only, sink word changed only by a take) and
+       ``crossing_delivery`` (no word counted as delivered before the sink
+       took it) pass. Before the quiet time at the source,
+       ``crossing_delivery`` failed: the fabric acknowledged a status
+       request that a short core reset had withdrawn, and that acknowledge
+       closed the core's next handshake.
