@@ -56,13 +56,15 @@ proc use_cells {} {
 }
 
 # An SDC query that matches nothing only warns in OpenSTA. The flow reads
-# every SDC with strict queries, so such a constraint stops the stage.
+# every SDC with strict queries, so such a constraint stops the stage. The
+# global commands are wrapped: they are imported from sta, so wrapping
+# sta's own would leave them untouched.
 proc read_constraints {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
-        rename ::sta::$query ::sta::loose_$query
-        proc ::sta::$query {args} [string map [list QUERY $query] {
-            set found [::sta::loose_QUERY {*}$args]
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
             if {[llength $found] == 0 && "-quiet" ni $args} {
                 error "QUERY $args matches nothing"
             }
@@ -71,8 +73,8 @@ proc read_constraints {file} {
     }
     set status [catch {read_sdc $file} message]
     foreach query $queries {
-        rename ::sta::$query {}
-        rename ::sta::loose_$query ::sta::$query
+        rename ::$query {}
+        rename ::loose_$query ::$query
     }
     if {$status} {
         fail "$file: $message"
@@ -94,8 +96,9 @@ proc write_paths {file} {
         foreach point [lrange [get_property $path_end points] 1 end] {
             set pin [get_property $point pin]
             if {[sta::pin_direction $pin] ne "output"} continue
-            set instance [$pin instance]
-            if {$instance eq "NULL" || [string match {BUF*} [[$instance liberty_cell] name]]} continue
+            # a port's pin belongs to the top instance, which has no cell
+            set cell [[$pin instance] liberty_cell]
+            if {$cell eq "NULL" || [string match {BUF*} [$cell name]]} continue
             incr levels
         }
         puts $handle [format "%9.1f %6d  %s -> %s" [get_property $path_end slack] $levels \

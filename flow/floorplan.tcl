@@ -1,7 +1,23 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # netlist and constraints
-read_verilog $build/synth.v
+# A partition is a hardened cell at this level with its parameters built into
+# its views, and the reader takes no parameter override on an instance, so
+# overrides on partition instances are dropped from a copy of the netlist.
+set netlist $build/synth.v
+if {[llength $partitions]} {
+    set handle [open $netlist]
+    set text [read $handle]
+    close $handle
+    foreach partition $partitions {
+        regsub -all "(\\m$partition)\\s+#\\((?:\\s*\\.\\w+\\(\[^()\]*\\)\\s*,?)*\\s*\\)" $text {\1} text
+    }
+    set netlist $build/netlist.v
+    set handle [open $netlist w]
+    puts -nonewline $handle $text
+    close $handle
+}
+read_verilog $netlist
 link_design $block_name
 read_constraints $root/constraints/$block_name.func.sdc
 check_constraints

@@ -79,6 +79,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# legal positions, so that keep-outs can be judged at this stage
+detailed_placement
 estimate_parasitics -placement
 
 report_stage global_place

@@ -215,6 +215,25 @@ if {[info exists m6_track_offsets]} {
     }
 }
 
+# partitions on the reserved M6 grid
+# A partition placed R0 starts on a multiple of 0.192 um and one placed MX
+# ends 0.032 um above one, so the tracks it leaves free are the top's tracks
+# 0, 3, 6 and so on.
+set partition_masters [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : {}}]
+set pitch [expr {round(0.192 * $dbu)}]
+foreach inst $macro_insts {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+        R0 {set off [expr {[$box yMin] % $pitch}]}
+        MX {set off [expr {([$box yMax] - round(0.032 * $dbu)) % $pitch}]}
+        default {set off -1}
+    }
+    if {$off != 0} {
+        complain "partition [$inst getName] ([$inst getOrient] at y [microns [$box yMin]]) is off the reserved M6 grid"
+    }
+}
+
 # scan chains
 set chain_ports {}
 foreach {clock indices} $scan_chains {

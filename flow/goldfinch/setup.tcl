@@ -1,0 +1,32 @@
+# floorplan
+# The outline is set around the partitions' views in outline.tcl. The top
+# has no utilization target: its cells fill the spine and the areas beside
+# the transform.
+set utilization_target ""
+set edge_channel 4.0
+set partition_channel 10.0
+set spine_height 28.0
+set macro_halo 1.0
+set macro_orientations {R0 MX}
+set max_plain_channel 12
+
+# pins
+# ingress west and reports east, both at the spine, AHB north above the
+# transform, clocks, resets and scan south
+set pin_rules {{in_* left 0.3333 0.6667} {rpt_* right 0.3333 0.6667} {ahb_* top 0 0.25} {* bottom 0 1}}
+
+# power grid
+set grid_script goldfinch/grid.tcl
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# placement
+set place_density 0.60
+
+# scan
+# ports 0 to 79 belong to the partitions' chains
+set scan_chains {core_clk {80 81 82 83 84 85 86 87 88 89 90} fabric_clk {91}}
+set max_chain_length 400

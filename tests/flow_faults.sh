@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Each case breaks one input of the bank tile's flow in a scratch copy of the
+# project and expects the stage named below to stop with the given message.
+set -euo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cases="$root/tests/cases/flow_faults"
+scratch="$(mktemp -d /var/cache/goldfinch/flow_faults.XXXXXX)"
+trap 'rm -rf "$scratch"' EXIT
+
+# case, stage, message
+expectations=(
+    "unconstrained_endpoint floorplan check_setup found unconstrained endpoints"
+    "unmatched_constraint floorplan matches nothing"
+    "illegal_macro floorplan is placed R180"
+    "unconnected_supply pdn is on no supply net"
+)
+
+test -s "$root/build/bank_tile/synth.v" || { echo "flow_faults: no bank_tile netlist, run make synth-bank_tile"; exit 1; }
+
+failures=0
+for expectation in "${expectations[@]}"; do
+    read -r name stage message <<< "$expectation"
+    copy="$scratch/$name"
+    mkdir -p "$copy/build/bank_tile"
+    cp -r "$root/Makefile" "$root/flow" "$root/constraints" "$root/scripts" "$root/rtl" "$root/signoff" "$copy/"
+    # the copy takes the project's netlist as its own and does not synthesize
+    cp "$root/build/bank_tile/synth.v" "$copy/build/bank_tile/"
+    make -s -C "$copy" BUILD="$copy/build" "$copy/build/bank_tile/synth.key"
+    touch "$copy/build/bank_tile/synth.v"
+    if ! patch -s -d "$copy" -p1 < "$cases/$name.patch"; then
+        echo "FAIL $name: the patch does not apply"
+        failures=$((failures + 1))
+        continue
+    fi
+    log="$copy/make.log"
+    if make -C "$copy" BUILD="$copy/build" FLOW_THREADS=4 "$stage-bank_tile" > "$log" 2>&1; then
+        echo "FAIL $name: the $stage stage passed"
+        failures=$((failures + 1))
+    elif grep -q "FLOW FAIL.*$message" "$log"; then
+        echo "ok   $name: $(grep -m1 "FLOW FAIL" "$log" | cut -c1-120)"
+    else
+        echo "FAIL $name: the $stage stage stopped without '$message':"
+        tail -5 "$log"
+        failures=$((failures + 1))
+    fi
+done
+
+echo "flow_faults: $(( ${#expectations[@]} - failures )) passed, $failures failed"
+test "$failures" -eq 0
