@@ -11,10 +11,9 @@ fail() {
     exit 1
 }
 
-for tool in iverilog vvp python3; do
-    command -v "$tool" >/dev/null || fail "$tool is not installed"
-done
-source "$root/scripts/own/icarus_rtl.sh"
+command -v python3 >/dev/null || fail "python3 is not installed"
+source "$root/scripts/own/icarus.sh"
+icarus_tools
 
 rm -rf "$out"
 mkdir -p "$out"

@@ -1,8 +1,19 @@
-# sourced by the own Icarus checks; needs root, out and fail()
+# Icarus 12 does not build the four-state bench, so an older iverilog first
+# in PATH fails the check by its version rather than with a build error.
+icarus_tools() {
+    local version
+    command -v iverilog >/dev/null || fail "iverilog is not installed"
+    version="$(iverilog -V 2>&1 | sed -n '1s/^Icarus Verilog version \([0-9]*\).*/\1/p')"
+    [ -n "$version" ] || fail "cannot read the version of $(command -v iverilog)"
+    [ "$version" -ge 13 ] || fail "$(command -v iverilog) is Icarus $version, 13 or later is needed"
+    vvp="$(dirname "$(command -v iverilog)")/vvp"
+    [ -x "$vvp" ] || fail "no vvp beside $(command -v iverilog)"
+}
 
 # copy_rtl FOLDER [replacement.sv ...]
 # Copies the top's RTL in the order of its file list into FOLDER and sets
 # sources and models. A replacement takes the place of the file of its name.
+# The caller defines root, out and fail.
 copy_rtl() {
     local folder="$1"
     shift
@@ -57,7 +68,7 @@ run_icarus() {
         fail "the bench does not build (see $out/build.log)"
     fi
 
-    timeout "$seconds" vvp -n "$out/$top.vvp" >"$out/run.log" 2>&1
+    timeout "$seconds" "$vvp" -n "$out/$top.vvp" >"$out/run.log" 2>&1
     status=$?
     grep -v "finish called\|^ERROR\|^ *Time: " "$out/run.log" | tail -40
     [ "$status" -eq 124 ] && fail "time-out after $seconds s"

@@ -14,9 +14,9 @@ fail() {
 [ -n "$level" ] || fail "no level given"
 database="${2:-$root/build/$level/placed.odb}"
 out="${OWN_OUT:-$root/build/own/$level/scan_shift}"
-for tool in openroad iverilog vvp; do
-    command -v "$tool" >/dev/null || fail "$tool is not installed"
-done
+command -v openroad >/dev/null || fail "openroad is not installed"
+source "$root/scripts/own/icarus.sh"
+icarus_tools
 [ -f "$database" ] || fail "no database $database"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
@@ -74,7 +74,7 @@ if ! iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" "${defines[@]}" \
     grep -v "sorry: ifnone\|warning: Some\|: warning:\|: sorry: constant" "$out/build.log" | head -20
     fail "the simulation does not build (see $out/build.log)"
 fi
-timeout 900 vvp -n "$out/scan_shift.vvp" >"$out/run.log" 2>&1
+timeout 900 "$vvp" -n "$out/scan_shift.vvp" >"$out/run.log" 2>&1
 status=$?
 grep -v "finish called" "$out/run.log" | tail -$((chains + 4))
 [ "$status" -eq 124 ] && fail "simulation time-out after 900 s"
