@@ -175,8 +175,10 @@ class CasesTest(unittest.TestCase):
             for generator in (os.path.join(ROOT, "model", "make_cases.py"),
                               os.path.join(ROOT, "tests", "make_backlog_case.py")):
                 subprocess.run([sys.executable, generator, "--out", scratch], check=True, stdout=subprocess.DEVNULL)
+            # fault inputs of the flow and of the own scripts are written by hand, not by the model
             names = sorted(os.listdir(scratch))
-            self.assertEqual(names, sorted(os.listdir(cases)))
+            kept = sorted(set(os.listdir(cases)) - {"flow_faults", "own_faults"})
+            self.assertEqual(names, kept)
             for name in names:
                 files = sorted(os.listdir(os.path.join(scratch, name)))
                 match, mismatch, errors = filecmp.cmpfiles(os.path.join(scratch, name),
