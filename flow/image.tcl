@@ -38,10 +38,13 @@ foreach inst [$block getInsts] {
 # resolution and scaled down afterwards.
 set resolution [expr {max($width, $height) / 1600.0}]
 set large [file rootname $::env(IMAGE)].large.png
+# a tall block gets a wider canvas, so the label fits
+set canvas [expr {max(440, round(480.0 * $width / max($width, $height)))}]
 save_image -resolution $resolution -area [list 0 0 $width $height] $large
 set status [catch {
-    exec convert $large -resize 480x480 -background black -gravity south -splice 0x24 \
-        -font DejaVu-Sans -fill white -pointsize 13 -annotate +0+4 $::env(IMAGE_LABEL) -colors 64 $::env(IMAGE)
+    exec convert $large -resize 480x480 -background black -gravity center -extent ${canvas}x[expr {round(480.0 * $height / max($width, $height))}] \
+        -gravity south -splice 0x24 \
+        -font DejaVu-Sans -fill white -pointsize 12 -annotate +0+4 $::env(IMAGE_LABEL) -colors 64 $::env(IMAGE)
 } message]
 file delete $large
 if {$status} {
