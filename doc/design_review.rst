@@ -58,11 +58,10 @@ has been run.
      - The IFFT advances on accepted samples and drains on zero input, with
        ``in_ready`` low, when a frame has ended and no next frame waits.
      - ``test=single`` (one frame, then nothing), ``test=targets``
-       (``in_valid`` gaps inside frames): both pass. ``tests/unit/port``
-       (``port_drain``) fails: when the cycle after a frame's last sample is
-       idle, an ``in_sof`` offered in the next cycle is still accepted and
-       then waits through the drain inside its open frame, where the
-       interface has ``in_ready`` low during the drain.
+       (``in_valid`` gaps inside frames) and ``test=edge_rank`` (one idle
+       cycle after frame 0, so the drain begins and frame 1's ``in_sof``
+       must wait): pass. Before ``in_ready`` fell in the first drain cycle,
+       that ``in_sof`` was accepted and then held inside its open frame.
    * - 4
      - The core resets while it holds a status request and the fabric's
        acknowledge is high. Its acknowledge synchronizer restarts at 0, it

@@ -345,31 +345,16 @@ module goldfinch_tb;
     // frames as the port delimits them, by count from an in_sof that opens one
     bit port_open = 1'b0;
     int port_count = 0;
-    longint port_close_cycle = -10;
-    longint port_open_lag = 0;
-    bit strict_drain = 1'b0;
-    bit in_ready_was_high = 1'b0;
 
-    // when the cycle after a frame's last sample is idle, the transform still takes an in_sof in the
-    // next cycle and then holds it through the drain with in_ready low; that one pattern is
-    // tolerated here unless +strict_drain
     always @(posedge core_clk) begin
         if (!core_rst_n || core_quiet_check) begin
             port_open = 1'b0;
             port_count = 0;
         end else begin
             if (port_open && in_ready !== 1'b1) begin
-                if (strict_drain || port_count != 1 || port_open_lag != 2) begin
-                    fail($sformatf("in_ready is low inside an open frame, after %0d of its samples", port_count));
-                end else if (in_ready_was_high) begin
-                    $display("in_ready fell after the in_sof that followed a one-cycle gap at the frame boundary");
-                end
+                fail($sformatf("in_ready is low inside an open frame, after %0d of its samples", port_count));
             end
-            in_ready_was_high = in_ready === 1'b1;
             if (in_valid && in_ready === 1'b1) begin
-                if (!port_open && in_sof) begin
-                    port_open_lag = core_cycle - port_close_cycle;
-                end
                 if (port_open || in_sof) begin
                     port_open = 1'b1;
                     port_count++;
@@ -377,7 +362,6 @@ module goldfinch_tb;
                 if (port_count == SAMPLES) begin
                     port_open = 1'b0;
                     port_count = 0;
-                    port_close_cycle = core_cycle;
                 end
             end
         end
@@ -455,6 +439,7 @@ module goldfinch_tb;
         @(negedge core_clk);
         for (int f = first; f < frames; f++) begin
             send_drops(drops_before(f));
+            // one idle cycle after a frame starts a drain, so the next in_sof must wait for it
             if (drain_gap && f > first) begin
                 ingress_idle();
             end
@@ -1210,8 +1195,11 @@ module goldfinch_tb;
         void'($urandom(seed));
 
         case (test_name)
-            "workload", "single", "edge_rank", "fabric_reset": begin
+            "workload", "single", "fabric_reset": begin
                 check_interval = test_name == "workload";
+            end
+            "edge_rank": begin
+                drain_gap = 1'b1;
             end
             "storm": begin
                 ready_gap = 2;
@@ -1253,8 +1241,7 @@ module goldfinch_tb;
         void'($value$plusargs("valid_gap=%d", valid_gap));
         void'($value$plusargs("ready_gap=%d", ready_gap));
         void'($value$plusargs("stall=%d", stall_until));
-        strict_drain = $test$plusargs("strict_drain");
-        drain_gap = $test$plusargs("drain_gap");
+        drain_gap |= $test$plusargs("drain_gap");
 
         if (test_name != "ahb") begin
             load_case();
