@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/own/scan_shift.sh LEVEL [DATABASE]
+# A block that the level's chains pass through is read from build/BLOCK/placed.odb.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -24,26 +25,65 @@ kit="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 rm -rf "$out"
 mkdir -p "$out/cells"
 
-# netlist and chain table from the database
-OWN_DATABASE="$database" OWN_OUT="$out" timeout 900 openroad -exit -no_init -threads 4 \
-    "$root/scripts/own/scan_netlist.tcl" >"$out/netlist.log" 2>&1
-status=$?
-grep -v "^OpenROAD \|^Features included\|^This program is licensed\|^Components of this program\|\[INFO ORD-0030\]" \
-    "$out/netlist.log"
-[ "$status" -eq 124 ] && fail "openroad time-out after 900 s"
-[ "$status" -eq 0 ] || fail "openroad exited with $status"
-grep -q "^SCAN NETLIST DONE" "$out/netlist.log" || fail "no netlist was written"
-[ -s "$out/netlist.v" ] && [ -s "$out/chains.mem" ] || fail "the netlist or the chain table is empty"
+# netlist and chain table of one database
+write_netlist() {
+    local db="$1" folder="$2" status
+    mkdir -p "$folder"
+    OWN_DATABASE="$db" OWN_OUT="$folder" timeout 900 openroad -exit -no_init -threads 4 \
+        "$root/scripts/own/scan_netlist.tcl" >"$folder/netlist.log" 2>&1
+    status=$?
+    grep -v "^OpenROAD \|^Features included\|^This program is licensed\|^Components of this program\|\[INFO ORD-0030\]" \
+        "$folder/netlist.log"
+    [ "$status" -eq 124 ] && fail "openroad time-out after 900 s on $db"
+    [ "$status" -eq 0 ] || fail "openroad exited with $status on $db"
+    grep -q "^SCAN NETLIST DONE" "$folder/netlist.log" || fail "no netlist was written from $db"
+    [ -s "$folder/netlist.v" ] && [ -s "$folder/chains.txt" ] || fail "the netlist or the chain table of $db is empty"
+}
 
-chains="$(wc -l <"$out/chains.mem")"
+write_netlist "$database" "$out"
+netlists=("$out/netlist.v")
+
+# blocks passed by the chains, each from its own database
+# A block without one gets a port-only module, so its chains show as failed.
+blocks="$(awk '{for (i = 4; i <= NF; i++) {split($i, part, "/"); print part[1]}}' "$out/chains.txt" | sort -u)"
+missing=()
+for block in $blocks; do
+    if [ -f "$root/build/$block/placed.odb" ]; then
+        echo "block $block from build/$block/placed.odb"
+        write_netlist "$root/build/$block/placed.odb" "$out/$block"
+        netlists+=("$out/$block/netlist.v")
+    else
+        echo "block $block has no placed database, so its chains cannot shift"
+        missing+=("$block")
+        netlists+=("$out/stubs/$block.v")
+    fi
+done
+
+# testbench table, one word a chain: flops * 2 + inversion parity, 0 when unknown
+: >"$out/chains.mem"
 max_length=0
-while read -r word; do
-    length=$((0x$word / 2))
+while read -r index flops inversions passes; do
+    length="$flops"
+    parity="$inversions"
+    for pass in $passes; do
+        block="${pass%/*}"
+        inner="${pass#*/}"
+        line="$( [ -f "$out/$block/chains.txt" ] && awk -v chain="$inner" '$1 == chain' "$out/$block/chains.txt")"
+        if [ -z "$line" ] || [ "$(echo "$line" | wc -w)" -ne 3 ]; then
+            length=0
+            break
+        fi
+        read -r _ block_flops block_inversions <<<"$line"
+        length=$((length + block_flops))
+        parity=$((parity + block_inversions))
+    done
+    printf "%08x\n" $((length * 2 + parity % 2)) >>"$out/chains.mem"
     [ "$length" -gt "$max_length" ] && max_length="$length"
-done <"$out/chains.mem"
+done <"$out/chains.txt"
+chains="$(wc -l <"$out/chains.mem")"
 [ "$max_length" -gt 0 ] || fail "every chain is empty"
 
-# run-time copy of the kit's cell models, one set for each flavour in the netlist
+# run-time copy of the kit's cell models, one set for each flavour in the netlists
 # Each flop's QN gets 10 ps in the copy, to avoid a race in the zero-delay
 # run: a gated clock reaches its flops some delta cycles after the port
 # clock, and could otherwise take the new value of the flop before it.
@@ -54,8 +94,8 @@ done
 awk '/^primitive /{name = $2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1}
      /^primitive /, /^endprimitive/ {if (keep) print; next}' "${kit_files[@]}" >"$out/cells/primitives.v"
 cell_models=("$out/cells/primitives.v")
-for flavour in $(grep -o "_ASAP7_75t_[A-Z]*\b" "$out/netlist.v" | sort -u | sed "s/_ASAP7_75t_//"); do
-    case "$flavour" in SL|L|R) ;; *) fail "unknown flavour $flavour in the netlist" ;; esac
+for flavour in $(cat "${netlists[@]}" | grep -o "_ASAP7_75t_[A-Z]*\b" | sort -u | sed "s/_ASAP7_75t_//"); do
+    case "$flavour" in SL|L|R) ;; *) fail "unknown flavour $flavour in the netlists" ;; esac
     awk '/^primitive /, /^endprimitive/ {next} {print}' "${kit_files[@]}" |
         sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g; s/^(\s*)buf \(QN, /\1buf #0.01 (QN, /" \
         >"$out/cells/cells_$flavour.v"
@@ -69,14 +109,15 @@ grep -q "^ input fabric_clk;" "$out/netlist.v" && defines+=(-DFABRIC_CLOCK)
 # shift simulation
 if ! iverilog -g2012 -s scan_shift_tb -o "$out/scan_shift.vvp" "${defines[@]}" \
         -Pscan_shift_tb.CHAINS="$chains" -Pscan_shift_tb.MAX_LENGTH="$max_length" \
-        "$root/tests/own/scan_shift/scan_shift_tb.sv" "${cell_models[@]}" "${macros[@]}" "$out/netlist.v" \
+        "$root/tests/own/scan_shift/scan_shift_tb.sv" "${cell_models[@]}" "${macros[@]}" "${netlists[@]}" \
         >"$out/build.log" 2>&1; then
     grep -v "sorry: ifnone\|warning: Some\|: warning:\|: sorry: constant" "$out/build.log" | head -20
     fail "the simulation does not build (see $out/build.log)"
 fi
-timeout 900 "$vvp" -n "$out/scan_shift.vvp" >"$out/run.log" 2>&1
+timeout 1800 "$vvp" -n "$out/scan_shift.vvp" >"$out/run.log" 2>&1
 status=$?
 grep -v "finish called" "$out/run.log" | tail -$((chains + 4))
-[ "$status" -eq 124 ] && fail "simulation time-out after 900 s"
+[ "$status" -eq 124 ] && fail "simulation time-out after 1800 s"
 [ "$status" -eq 0 ] || fail "vvp exited with $status"
+[ "${#missing[@]}" -eq 0 ] || fail "no placed database for ${missing[*]}"
 [ "$(grep "^SCAN SHIFT " "$out/run.log" | tail -n 1)" = "SCAN SHIFT PASS" ] || fail "the run did not pass"

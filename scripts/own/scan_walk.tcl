@@ -130,7 +130,8 @@ proc clock_source {net} {
 }
 
 # walk of chain index, from scan_in[index] to scan_out[index]
-# Returns a dict: flops, clocks, inversions, through (blocks passed), error.
+# Returns a dict: flops, clocks, inversions, error, and through, the blocks
+# passed as {instance master chain}.
 proc walk_chain {block index} {
     set result [dict create flops {} clocks {} inversions 0 through {} error {}]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -167,7 +168,8 @@ proc walk_chain {block index} {
         if {$kind eq "block"} {
             set inst [$object getInst]
             set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
-            dict lappend result through "[$inst getName]/[[$object getMTerm] getName]"
+            regexp {\[(\d+)\]$} $pin -> inner
+            dict lappend result through [list [$inst getName] [[$inst getMaster] getName] $inner]
             set output [$inst findITerm $pin]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} {
                 dict set result error "[$inst getName]/$pin is unconnected"

@@ -72,7 +72,8 @@ foreach index $indices {
     set last [expr {$length > 0 ? [[lindex $flops end] getName] : "-"}]
     puts [format "%5d  %5d  %-6s  %s" $index $length [join [dict get $chain clocks] ,] $last]
     foreach through [dict get $chain through] {
-        puts "       passes $through"
+        lassign $through inst master inner
+        puts "       passes chain $inner of $inst ($master)"
     }
 
     if {[dict get $chain error] ne ""} {
@@ -93,6 +94,16 @@ foreach index $indices {
     }
     if {$length > 0 && [is_first_stage $last $stages]} {
         complain "chain $index ends on the synchronizer first stage $last"
+    }
+}
+
+# A net named like a scan port but not on it is joined to the port in any
+# netlist written from the database.
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} continue
+    set namesake [$block findNet [$bterm getName]]
+    if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+        complain "net [$namesake getName] is not on port [$bterm getName], which a written netlist joins to it"
     }
 }
 

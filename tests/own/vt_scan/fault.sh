@@ -17,6 +17,7 @@ expected=(
     "long|^finding: chain 0 holds [0-9]* flops, more than 400"
     "clock|^finding: chain 5 mixes clocks"
     "sync|^finding: chain 2 ends on the synchronizer first stage"
+    "namesake|^finding: net scan_out\[3\] is not on port scan_out\[3\]"
 )
 
 failed=0

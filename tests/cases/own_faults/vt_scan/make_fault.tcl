@@ -56,6 +56,12 @@ switch $fault {
         set flop [lindex [dict get [walk_chain $block 2] flops] end]
         $flop rename u_fault.u_req_sync.stage1_reg
     }
+    namesake {
+        # the net on scan_out[3] renamed, and a loose net given the port's name
+        set port [$block findBTerm "scan_out\[3\]"]
+        [$port getNet] rename chain3_tail
+        odb::dbNet_create $block "scan_out\[3\]"
+    }
     default {
         error "unknown fault $fault"
     }
