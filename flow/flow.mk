@@ -102,6 +102,8 @@ $(B)/$(1).lef $(B)/$(1)_SS.lib &: $(B)/abstract.key
 	$(RUN_$(1)) CORNER=SS $(OPENROAD) -exit -no_init -log $(B)/abstract_SS.log flow/abstract.tcl
 $(B)/$(1)_FF.lib: $(B)/abstract.key $(B)/$(1).lef
 	$(RUN_$(1)) CORNER=FF $(OPENROAD) -exit -no_init -log $(B)/abstract_FF.log flow/abstract.tcl
+$(B)/$(1)_TT.lib: $(B)/abstract.key $(B)/$(1).lef
+	$(RUN_$(1)) CORNER=TT $(OPENROAD) -exit -no_init -log $(B)/abstract_TT.log flow/abstract.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) abstract-$(1) check-$(1) early-$(1) image-$(1)
 synth-$(1): $(B)/synth.v
@@ -109,7 +111,7 @@ floorplan-$(1): $(B)/floorplan.odb
 pdn-$(1): $(B)/pdn.odb
 global-place-$(1): $(B)/global_place.odb
 place-$(1): $(B)/placed.odb
-abstract-$(1): $(B)/$(1).lef $(B)/$(1)_SS.lib $(B)/$(1)_FF.lib
+abstract-$(1): $(B)/$(1).lef $(B)/$(1)_SS.lib $(B)/$(1)_FF.lib $(B)/$(1)_TT.lib
 
 check-$(1): $(B)/placed.odb
 	$(RUN_$(1)) DATABASE=$(B)/placed.odb $(OPENROAD) -exit -no_init -log $(B)/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,13 +1,11 @@
 #!/usr/bin/env bash
-# Each case breaks one input of the bank tile's flow in a scratch copy of the
-# project and expects the stage named below to stop with the given message.
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cases="$root/tests/cases/flow_faults"
 scratch="$(mktemp -d /var/cache/goldfinch/flow_faults.XXXXXX)"
 trap 'rm -rf "$scratch"' EXIT
 
-# case, stage, message
+# each case patches a scratch copy, and its stage must stop with the message
 expectations=(
     "unconstrained_endpoint floorplan check_setup found unconstrained endpoints"
     "unmatched_constraint floorplan matches nothing"
@@ -17,16 +15,31 @@ expectations=(
 
 test -s "$root/build/bank_tile/synth.v" || { echo "flow_faults: no bank_tile netlist, run make synth-bank_tile"; exit 1; }
 
-failures=0
-for expectation in "${expectations[@]}"; do
-    read -r name stage message <<< "$expectation"
-    copy="$scratch/$name"
+make_copy() {
+    local copy="$1"
     mkdir -p "$copy/build/bank_tile"
     cp -r "$root/Makefile" "$root/flow" "$root/constraints" "$root/scripts" "$root/rtl" "$root/signoff" "$copy/"
     # the copy takes the project's netlist as its own and does not synthesize
     cp "$root/build/bank_tile/synth.v" "$copy/build/bank_tile/"
     make -s -C "$copy" BUILD="$copy/build" "$copy/build/bank_tile/synth.key"
     touch "$copy/build/bank_tile/synth.v"
+}
+
+# an unbroken copy passes the same stages
+failures=0
+make_copy "$scratch/clean"
+if make -C "$scratch/clean" BUILD="$scratch/clean/build" FLOW_THREADS=4 pdn-bank_tile > "$scratch/clean/make.log" 2>&1; then
+    echo "ok   clean: floorplan and pdn pass"
+else
+    echo "FAIL clean: the unbroken copy fails:"
+    tail -5 "$scratch/clean/make.log"
+    failures=$((failures + 1))
+fi
+
+for expectation in "${expectations[@]}"; do
+    read -r name stage message <<< "$expectation"
+    copy="$scratch/$name"
+    make_copy "$copy"
     if ! patch -s -d "$copy" -p1 < "$cases/$name.patch"; then
         echo "FAIL $name: the patch does not apply"
         failures=$((failures + 1))
@@ -45,5 +58,5 @@ for expectation in "${expectations[@]}"; do
     fi
 done
 
-echo "flow_faults: $(( ${#expectations[@]} - failures )) passed, $failures failed"
+echo "flow_faults: $(( ${#expectations[@]} + 1 - failures )) passed, $failures failed"
 test "$failures" -eq 0
