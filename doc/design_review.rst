@@ -9,9 +9,9 @@ is part of the Goldfinch-RDP specification.
 
 The last column names the bench runs (``test=``) and unit tests that exercise
 each case on the RTL and gives their result. Bench runs are those of the
-sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows that
-depend on a placed or routed design are not yet covered, because no placement
-has been run.
+sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11
+and 12 need checks on a routed or placed level, and none has yet been
+recorded against them.
 
 .. list-table::
    :header-rows: 1
