@@ -58,7 +58,9 @@ module map_latency_tb;
     assign window_value[2] = dut.u_tile2.u_lane.lrs_data_q;
     assign window_value[3] = dut.u_tile3.u_lane.lrs_data_q;
 
-    // map contents replaced by tags once the lanes are started
+    // The served buffer of every map is overwritten with tags in the cycle of
+    // frm_cfar_start, so that each returned cell names its bank and word. The
+    // first lane read reaches a map SRAM some cycles later.
     int served_buffer = -1;
 
     task automatic load_tags(input int buffer);
