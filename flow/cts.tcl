@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(PLACED)
+read_constraints $root/constraints/$block_name.func.sdc
+use_cells
+set block [ord::get_db_block]
+
+# SRAM clocks off the tree
+# The tree builder would put the SRAMs on a macro tree of their own. They are
+# taken off and hung on the register tree afterwards, each from a point that
+# leads the registers, so that the 50 ps input hold of every SRAM pin is met
+# by skew rather than by delay cells.
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clocks $iterm
+    }
+}
+foreach iterm $sram_clocks {
+    $iterm disconnect
+}
+
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, and M5 has about 19.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# SRAM clock taps
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net whose arrival puts the pin 80 ps ahead of the mean
+# register, at the slow corner. A second pass corrects each choice by the
+# delay that its buffer and wire turned out to have.
+set sram_lead 80.0
+set tap_delay 40.0
+set distance_cost 0.2
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+proc ungated {inst} {
+    while {$inst ne "NULL"} {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [input_net $inst]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+        }
+        set inst [clock_driver $net]
+    }
+    return 0
+}
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc mean_register_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set sum [expr {$sum + [clock_arrival $pin]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+proc sram_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+read_constraints $root/constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+set target [expr {[mean_register_arrival] - $sram_lead}]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match sram_clkbuf* [$inst getName]] || ![ungated $inst]} continue
+    if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+    set output [get_pins [$inst getName]/Y]
+    lappend taps [list [[[$inst findITerm Y] getNet] getName] [clock_arrival $output] {*}[$inst getLocation]]
+}
+if {[llength $taps] == 0} {
+    fail "the clock tree has no ungated buffer"
+}
+proc best_tap {x y target delay} {
+    set best {}
+    set best_cost 0
+    foreach tap $::taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+        set cost [expr {abs($arrival + $delay - $target) + $::distance_cost * $distance}]
+        if {$best eq {} || $cost < $best_cost} {
+            set best [list $net $arrival]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# all pins are joined before the first buffer, since the resizer refuses
+# nets changed behind its back since the last estimate
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    lassign [best_tap $x $y $target $tap_delay] tap_name
+    $iterm connect [$block findNet $tap_name]
+}
+estimate_parasitics -placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [list [get_full_name [sram_pin $iterm]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
+    [$iterm getNet] setSigType CLOCK
+    incr index
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+foreach iterm $sram_clocks {
+    set buffer [clock_driver [$iterm getNet]]
+    set tap [input_net $buffer]
+    set tap_arrival [clock_arrival [get_pins [$buffer getName]/A]]
+    set delay [expr {[clock_arrival [sram_pin $iterm]] - $tap_arrival}]
+    lassign [$iterm getAvgXY] found x y
+    lassign [best_tap $x $y $target $delay] tap_name
+    if {$tap_name ne [$tap getName]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [$block findNet $tap_name]
+    }
+}
+
+# legal placement
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $build/cts_placement.rpt} message]} {
+    fail "check_placement: $message"
+}
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_constraints $root/constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_constraints
+report_clock_skew > $build/cts.skew.txt
+report_stage cts
+
+# SRAM lead over the registers
+set mean [mean_register_arrival]
+set handle [open $build/cts.sram_clocks.txt w]
+puts $handle [format "mean register clock arrival %.1f ps at the slow corner" $mean]
+foreach iterm $sram_clocks {
+    set arrival [clock_arrival [sram_pin $iterm]]
+    puts $handle [format "%-45s %7.1f ps, lead %6.1f ps" [get_full_name [sram_pin $iterm]] $arrival [expr {$mean - $arrival}]]
+}
+close $handle
+
+write_db $build/cts.odb

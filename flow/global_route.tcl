@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/repaired.odb
+read_built_constraints $root/constraints/$block_name.func.sdc
+use_cells
+
+# global route
+# The router stops on any overflow, and the stage then ends with the
+# congestion report for a look at the hot spots.
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$top_layer 0.3
+pin_access
+if {[catch {global_route -verbose -congestion_report_file $build/global_route.congestion.rpt} message]} {
+    write_db $build/global_route.failed.odb
+    fail "global route overflows, see $build/global_route.congestion.rpt: $message"
+}
+
+# timing with routed estimates
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# repair at the slow and fast corners
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route.repair_timing.rpt
+if {[catch {check_placement -verbose -report_file_name $build/global_route_placement.rpt} message]} {
+    fail "check_placement: $message"
+}
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+check_constraints
+report_stage global_route
+write_db $build/global_route.odb

@@ -1,0 +1,87 @@
+ROUTE_BLOCKS = bank_tile
+ROUTE_CORNERS = SS FF
+ROUTE_MODES = func shift
+KLAYOUT ?= klayout
+
+define route_flow
+$(eval P := $(BUILD)/$(1))
+$(eval R := $(BUILD)/route/$(1))
+$(eval ROUTE_$(1) := DESIGN=$(1) OUT_DIR=$(R) MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))")
+$(eval ROUTE_COMMON_$(1) := $(FLOW_COMMON) flow/$(1)/setup.tcl)
+
+$(call stage_key,route/$(1),cts,$(1),$(P)/placed.odb $(ROUTE_COMMON_$(1)) flow/cts.tcl constraints/$(1).func.sdc)
+$(R)/cts.odb: $(R)/cts.key
+	$(ROUTE_$(1)) PLACED=$(P)/placed.odb $(OPENROAD) -exit -no_init -log $(R)/cts.log flow/cts.tcl
+
+$(call stage_key,route/$(1),repair,$(1) $(ROUTE_CORNERS),$(R)/cts.odb $(ROUTE_COMMON_$(1)) flow/corners.tcl flow/repair.tcl constraints/$(1).func.sdc)
+$(R)/repaired.odb: $(R)/repair.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/repair.log flow/repair.tcl
+
+$(call stage_key,route/$(1),global_route,$(1) $(ROUTE_CORNERS),$(R)/repaired.odb $(ROUTE_COMMON_$(1)) flow/corners.tcl flow/global_route.tcl constraints/$(1).func.sdc)
+$(R)/global_route.odb: $(R)/global_route.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/global_route.log flow/global_route.tcl
+
+$(call stage_key,route/$(1),detail_route,$(1),$(R)/global_route.odb $(ROUTE_COMMON_$(1)) flow/detail_route.tcl)
+$(R)/routed.odb: $(R)/detail_route.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/detail_route.log flow/detail_route.tcl
+
+$(call stage_key,route/$(1),antenna,$(1),$(R)/routed.odb $(ROUTE_COMMON_$(1)) flow/antenna.tcl)
+$(R)/antenna.odb: $(R)/antenna.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/antenna.log flow/antenna.tcl
+
+$(call stage_key,route/$(1),eco,$(1) $(ROUTE_CORNERS),$(R)/antenna.odb $(ROUTE_COMMON_$(1)) flow/corners.tcl flow/eco.tcl constraints/$(1).func.sdc)
+$(R)/eco.odb: $(R)/eco.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/eco.log flow/eco.tcl
+
+$(call stage_key,route/$(1),fill,$(1),$(R)/eco.odb $(ROUTE_COMMON_$(1)) flow/finish.tcl)
+$(R)/final.odb $(R)/final.def $(R)/$(1).v &: $(R)/fill.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/fill.log flow/finish.tcl
+
+$(call stage_key,route/$(1),extract,$(1) $(ROUTE_CORNERS),$(R)/final.odb $(ROUTE_COMMON_$(1)) flow/extract.tcl)
+$(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) &: $(R)/extract.key
+	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/extract.log flow/extract.tcl
+
+$(call stage_key,route/$(1),timing,$(1) $(ROUTE_MODES) $(ROUTE_CORNERS),$(R)/final.odb $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) $(ROUTE_COMMON_$(1)) flow/timing.tcl $(foreach mode,$(ROUTE_MODES),constraints/$(1).$(mode).sdc))
+$(R)/timing.txt: $(R)/timing.key
+	rm -f $(R)/timing.txt
+	$(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(ROUTE_$(1)) MODE=$(mode) CORNER=$(corner) \
+		$(OPENROAD) -exit -no_init -log $(R)/timing_$(mode)_$(corner).log flow/timing.tcl &&)) true
+
+# The layout tool reads the LEFs named in its technology file relative to the
+# DEF, so a run-time copy of the kit's file is written beside the DEF.
+$(call stage_key,route/$(1),gds,$(1),$(R)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt)
+$(R)/$(1).gds: $(R)/gds.key
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(R)/klayout.lyt --reference-dir $(R) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='^fake' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(R)/final.def \
+		-rd in_files="$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(R)/klayout.lyt -rd out_file=$(R)/$(1).gds.new \
+		-r $(FLOW_HOME)/util/def2stream.py > $(R)/gds.log 2>&1 || { tail -20 $(R)/gds.log; exit 1; }
+	mv $(R)/$(1).gds.new $(R)/$(1).gds
+
+$(call stage_key,route/$(1),views,$(1) $(ROUTE_CORNERS),$(R)/final.odb $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) $(ROUTE_COMMON_$(1)) flow/views.tcl constraints/$(1).func.sdc)
+$(R)/$(1).lef $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).lib) &: $(R)/views.key
+	$(foreach corner,$(ROUTE_CORNERS),$(ROUTE_$(1)) CORNER=$(corner) $(OPENROAD) -exit -no_init -log $(R)/views_$(corner).log flow/views.tcl &&) true
+
+.PHONY: cts-$(1) repair-$(1) global-route-$(1) detail-route-$(1) eco-$(1) final-$(1) timing-$(1) gds-$(1) views-$(1) route-$(1) route-image-$(1)
+cts-$(1): $(R)/cts.odb
+repair-$(1): $(R)/repaired.odb
+global-route-$(1): $(R)/global_route.odb
+detail-route-$(1): $(R)/routed.odb
+eco-$(1): $(R)/eco.odb
+final-$(1): $(R)/final.odb $(R)/$(1).v
+timing-$(1): $(R)/timing.txt
+gds-$(1): $(R)/$(1).gds
+views-$(1): $(R)/$(1).lef $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).lib)
+route-$(1): timing-$(1) gds-$(1) views-$(1)
+
+route-image-$(1): $(R)/final.odb
+	$(ROUTE_$(1)) DATABASE=$(R)/final.odb IMAGE=$(R)/$(1)_routed.png \
+	IMAGE_LABEL="$(1) routed at $$$$(git rev-parse --short HEAD)" \
+	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init flow/route_image.tcl
+endef
+
+$(foreach block,$(ROUTE_BLOCKS),$(eval $(call route_flow,$(block))))
