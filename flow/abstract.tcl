@@ -19,7 +19,22 @@ read_constraints $build/abstract.sdc
 estimate_parasitics -placement
 
 # timing view of this corner
-write_timing_model -library_name ${block_name}_$corner $build/${block_name}_$corner.lib
+# The block's clock is not built yet, so the model's clock tree path holds
+# the delay of the unbuffered clock net, some 6 ns, and the top reads its
+# output arcs as that much early. The path is dropped, and the arcs count
+# from an ideal clock as the top's own registers do until the trees exist.
+set view $build/${block_name}_$corner.lib
+write_timing_model -library_name ${block_name}_$corner $view
+set handle [open $view]
+set text [read $handle]
+close $handle
+set dropped [regsub -all {\n\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}} $text {} text]
+if {$dropped != 2 || [string match *clock_tree_path* $text]} {
+    fail "$view: expected one minimum and one maximum clock tree path, dropped $dropped"
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
 
 # The layout view blocks the block's layers whole, so the top keeps to M7
 # over it until a routed view hands over the free M6 tracks.
