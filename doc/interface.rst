@@ -207,9 +207,12 @@ The scan ports are grouped by level, and no chain mixes clock domains.
    * - ``[16t + 31 : 16t + 16]``
      - ``u_tile``\ t, t = 0 to 3
      - 16 each
-   * - ``[87:80]``
-     - top
-     - 8
+   * - ``[90:80]``
+     - top, ``core_clk`` flops
+     - 11
+   * - ``[91]``
+     - top, ``fabric_clk`` flops
+     - 1
 
 
 Ingress
@@ -545,7 +548,7 @@ together or alone, in any order. SRAM contents are never reset.
      - kept
      - defaults
    * - ``STATUS[0]``
-     - unchanged
+     - 0 from the reset until a transfer that started after it has completed
      - 0 until a transfer that started after the reset has completed
    * - AHB transfers
      - served as usual
@@ -714,7 +717,11 @@ Partition ports
 
 All partition ports are on ``core_clk``, except the scan ports, and each one
 is registered inside its partition. An input goes straight into a flop and an
-output comes straight from a flop. ``rst_n`` is the synchronized core reset,
+output comes straight from a flop. The one exception is ``in_ready`` of
+``range_xform``, whose flop also sees ``in_valid`` and ``in_sof`` through two
+gates. It needs them to count accepted samples at the port, so that it is low
+for the first sample of a held frame and in the cycle after an idle one that
+follows a frame's last sample. The ``in_`` input budget covers these gates. ``rst_n`` is the synchronized core reset,
 active low, driven by a register in the top. In RTL the partitions tie their
 ``scan_out`` ports to 0, and the chains are stitched by the flow.
 
