@@ -3,7 +3,7 @@ LEVELS := bank_tile range_xform goldfinch
 .PHONY: test unit bench mutants ci
 test: unit bench
 
-ci: test mutants
+ci: test mutants own-rtl
 
 unit:
 	bash tests/unit/run.sh
@@ -17,5 +17,15 @@ bench:
 
 mutants:
 	signoff run signoff/goldfinch.toml --only mutants --out build/signoff-mutants/goldfinch
+
+# own checks beyond the sign-off command
+.PHONY: own own-faults own-rtl own-fourstate own-map-latency
+own: ; bash tests/own/run.sh checks
+own-faults: ; bash tests/own/run.sh faults
+own-rtl: own-fourstate own-map-latency
+own-fourstate: ; bash scripts/own/fourstate.sh
+own-map-latency: ; bash scripts/own/map_latency.sh
+own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
+own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
 
 include flow/flow.mk
