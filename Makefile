@@ -29,3 +29,4 @@ own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
 own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
 
 include flow/flow.mk
+include flow/route.mk
