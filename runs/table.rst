@@ -1,0 +1,121 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with scan flops, clock gates, 5% derates and the setup
+uncertainty, on ideal clocks with placement parasitics. Hold is the worst hold
+slack before any hold repair. Overflow is the global router's total after
+detailed placement. No run has reached detailed routing, so no DRC count
+exists yet. Area is the standard-cell area with taps, and utilization is over
+the core less the macros, as scripts/check_floorplan.tcl measures it. Figures
+of the transform rest on a diagnostic placement, and figures of the top rest
+on early abstracts of the partitions and on the typical-only SRAM models, so
+all of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 9 9 8 8 8 6 16 16
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - tile-1
+     - bank_tile
+     - placed
+     - -223.8
+     - -7,144
+     - -7.8
+     - not run
+     - not run
+     - outline 112 x 162 um, not measured
+     - flow before 1aa0a27
+   * - tile-2
+     - bank_tile
+     - placed
+     - -1.6
+     - -1.6
+     - not kept
+     - 0
+     - not run
+     - 4,659, 48.6%
+     - flow before 1aa0a27
+   * - tile-3
+     - bank_tile
+     - placed
+     - +9.4
+     - 0
+     - not kept
+     - 0
+     - not run
+     - 4,895, 53.1%
+     - 1aa0a27
+   * - tile-4
+     - bank_tile
+     - placed
+     - +5.2
+     - 0
+     - -8.0
+     - 0
+     - not run
+     - 4,895, 53.1%
+     - b7ac7a4
+   * - xform-1
+     - range_xform
+     - global placement, stopped
+     - -7.2 (diagnostic)
+     - -70 (diagnostic)
+     - not kept
+     - not run
+     - not run
+     - not measured
+     - 1aa0a27
+   * - xform-2
+     - range_xform
+     - global placement, stopped
+     - -4.9 (diagnostic)
+     - -27 (diagnostic)
+     - -7.7
+     - 0
+     - not run
+     - 8,756, 55.0%
+     - b7ac7a4
+   * - top-1
+     - goldfinch
+     - placed
+     - -34.7
+     - -86
+     - -7.0
+     - 0
+     - not run
+     - 3,010
+     - b7ac7a4
+   * - top-2
+     - goldfinch
+     - placed
+     - +29.0, outputs of partitions not timed
+     - 0
+     - -7.0
+     - 0
+     - not run
+     - 3,010
+     - 55901b5
+   * - top-3
+     - goldfinch
+     - placed
+     - +15.0
+     - 0
+     - -7.0
+     - 0
+     - not run
+     - 3,005, outline 342.9 x 326.7 um
+     - 9369932
+
+The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
+runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
