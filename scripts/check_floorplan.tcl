@@ -179,7 +179,7 @@ close $handle
 if {![regexp {top_layer = "(\w+)"} $limits -> locked_layer]} {
     complain "the locked limits name no top routing layer"
 } elseif {$locked_layer ne $top_layer || [lindex [split $signal_layers -] end] ne $top_layer} {
-    complain "routing stops at [lindex [split $signal_layers -] end], the locked limit is $locked_layer"
+    complain "routing stops at [lindex [split $signal_layers -] end] with $top_layer as the top layer, the locked limit is $locked_layer"
 }
 
 # reserved M6 tracks

@@ -11,9 +11,19 @@ expectations=(
     "unmatched_constraint floorplan matches nothing"
     "illegal_macro floorplan is placed R180"
     "unconnected_supply pdn is on no supply net"
+    "check_utilization check is more than 4 points from"
+    "check_pin_side check is not on the left edge"
+    "check_orientation check allowed are R0"
+    "check_channel check is wider than 5 um"
+    "check_routing_layer check the locked limit is M6"
+    "check_m6_reservation check of them on reserved positions"
+    "check_chain_length check the limit is 250"
 )
 
 test -s "$root/build/bank_tile/synth.v" || { echo "flow_faults: no bank_tile netlist, run make synth-bank_tile"; exit 1; }
+# the floorplan check reads the project's own placement, which flow-ci builds
+placed="$root/build/bank_tile/global_place.odb"
+test -s "$placed" || { echo "flow_faults: no bank_tile placement, run make flow-ci"; exit 1; }
 
 make_copy() {
     local copy="$1"
@@ -35,6 +45,13 @@ else
     tail -5 "$scratch/clean/make.log"
     failures=$((failures + 1))
 fi
+if env DESIGN=bank_tile DATABASE="$placed" openroad -exit -no_init "$scratch/clean/scripts/check_floorplan.tcl" > "$scratch/clean/check.log" 2>&1; then
+    echo "ok   clean: the floorplan check passes"
+else
+    echo "FAIL clean: the unbroken copy fails:"
+    tail -5 "$scratch/clean/check.log"
+    failures=$((failures + 1))
+fi
 
 for expectation in "${expectations[@]}"; do
     read -r name stage message <<< "$expectation"
@@ -46,11 +63,18 @@ for expectation in "${expectations[@]}"; do
         continue
     fi
     log="$copy/make.log"
-    if make -C "$copy" BUILD="$copy/build" FLOW_THREADS=4 "$stage-bank_tile" > "$log" 2>&1; then
+    if [ "$stage" = check ]; then
+        run=(env DESIGN=bank_tile DATABASE="$placed" openroad -exit -no_init "$copy/scripts/check_floorplan.tcl")
+        mark="FAIL:"
+    else
+        run=(make -C "$copy" BUILD="$copy/build" FLOW_THREADS=4 "$stage-bank_tile")
+        mark="FLOW FAIL"
+    fi
+    if "${run[@]}" > "$log" 2>&1; then
         echo "FAIL $name: the $stage stage passed"
         failures=$((failures + 1))
-    elif grep -q "FLOW FAIL.*$message" "$log"; then
-        echo "ok   $name: $(grep -m1 "FLOW FAIL" "$log" | cut -c1-120)"
+    elif grep -q "$mark.*$message" "$log"; then
+        echo "ok   $name: $(grep -m1 "$mark.*$message" "$log" | cut -c1-120)"
     else
         echo "FAIL $name: the $stage stage stopped without '$message':"
         tail -5 "$log"
@@ -58,5 +82,5 @@ for expectation in "${expectations[@]}"; do
     fi
 done
 
-echo "flow_faults: $(( ${#expectations[@]} + 1 - failures )) passed, $failures failed"
+echo "flow_faults: $(( ${#expectations[@]} + 2 - failures )) passed, $failures failed"
 test "$failures" -eq 0
