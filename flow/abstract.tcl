@@ -36,8 +36,34 @@ set handle [open $view w]
 puts -nonewline $handle $text
 close $handle
 
-# The layout view blocks the block's layers whole, so the top keeps to M7
-# over it until a routed view hands over the free M6 tracks.
+# layout view
+# The view blocks the block's layers whole. On M6 the one obstruction is
+# replaced by one strip over each pair of the block's own tracks, so the
+# top's router sees every third track free across the block.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/$block_name.lef
+    set lef $build/$block_name.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set handle [open $lef]
+    set whole [read $handle]
+    close $handle
+    set split [string first "\n  OBS\n" $whole]
+    set text [string range $whole $split end]
+    set pattern {(\n *LAYER M6 ;\n) *RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;\n}
+    if {$split < 0 || ![regexp $pattern $text -> layer x0 y0 x1 y1]} {
+        fail "$lef has no single M6 obstruction to split"
+    }
+    set strips {}
+    set low [expr {[lindex [lsort -real $m6_track_offsets] 0] - 0.016}]
+    set high [expr {[lindex [lsort -real $m6_track_offsets] end] + 0.016}]
+    for {set base 0.0} {$base + $low < $y1} {set base [expr {$base + $m6_track_pitch}]} {
+        set bottom [expr {max($y0, $base + $low)}]
+        set top [expr {min($y1, $base + $high)}]
+        if {$top > $bottom} {
+            append strips [format "     RECT  %s %.3f %s %.3f ;\n" $x0 $bottom $x1 $top]
+        }
+    }
+    regsub $pattern $text "\\1$strips" text
+    set handle [open $lef w]
+    puts -nonewline $handle [string range $whole 0 [expr {$split - 1}]]$text
+    close $handle
 }
