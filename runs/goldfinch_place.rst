@@ -56,7 +56,7 @@ Port budgets
 ------------
 
 With the partitions' own share in their views, the top's worst path into and
-out of each partition in top-3 is:
+out of each partition in top-3 is as follows (top-4 is within 2 ps of it):
 
 .. list-table::
    :header-rows: 1
@@ -112,10 +112,21 @@ spare at placement, and the transform's 609 ps ingress budget with 118 ps.
      - 0
      - -7.0
      - 0
+   * - top-4
+     - +15.4
+     - 0
+     - -7.0
+     - 0
 
 The early sign-off run passes once the configuration names both modes, the
 partitions' views and port limits for the scan ports in functional mode and
 for the functional ports in shift mode. signoff/goldfinch.toml has none of
-these yet. The top's abstracts block M1 to M6 over the partitions whole, so
-the reserved M6 tracks are not yet offered to the top's router. Clock trees,
-routing and IR drop have not been run at this level.
+these yet.
+
+top-4 reads views whose M6 obstruction is split into strips over each
+partition's own track pairs, leaving every third track free. Timing and
+overflow are unchanged, and so is the global router's count of M6 resources
+(482,042), which it gave with the whole-layer obstruction too. Whether the
+router takes the reserved tracks over the partitions is therefore not shown
+yet. Clock trees, routing and IR drop have not been run at this level.
+runs/goldfinch_placed.png shows top-4.

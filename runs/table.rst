@@ -116,6 +116,16 @@ all of them are estimates.
      - not run
      - 3,005, outline 342.9 x 326.7 um
      - 9369932
+   * - top-4
+     - goldfinch
+     - placed
+     - +15.4
+     - 0
+     - -7.0
+     - 0
+     - not run
+     - 3,005, outline 342.9 x 326.7 um
+     - a9d2574
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
