@@ -100,8 +100,8 @@ Results
 
 In tile-4 5 of 33,931 cells are SLVT. The worst hold slack is -8.0 ps with
 ideal clocks and no hold repair, which the clock tree stage must take up.
-The early sign-off run passes lock, placement, exceptions, constrained and
-sdc once its configuration names the ``func`` and ``shift`` modes and the
-tile's port limits. signoff/bank_tile.toml has neither yet, so the run on it
-fails sdc. Clock tree, routing, IR drop and the M6 pin spacing against the
+The early sign-off run on tile-4 passes lock, placement, exceptions,
+constrained and sdc with a configuration that names the ``func`` and
+``shift`` modes and the tile's port limits. Without them both SDCs were read
+as one mode, the clock came out at 10 ns, and sdc failed. Clock tree, routing, IR drop and the M6 pin spacing against the
 kit's deck have not been run.
