@@ -37,7 +37,7 @@ Pins
    * - clocks, resets, scan
      - south
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
-       ``scan_en``, ``scan_in[91:0]``, ``scan_out[91:0]``
+       ``scan_en``, ``scan_in[95:0]``, ``scan_out[95:0]``
      - ``shift``, 10 ns
 
 The block should be placed with its west edge towards the modem, its east edge
@@ -148,8 +148,8 @@ Two instances
 -------------
 
 The two instances are the same hard block with the same views. Each has its
-own modem stream, report stream, 4 KB AHB window, pair of resets and 92 scan
-chains, and the SoC carries 184 scan inputs and 184 scan outputs for the two.
+own modem stream, report stream, 4 KB AHB window, pair of resets and 96 scan
+chains, and the SoC carries 192 scan inputs and 192 scan outputs for the two.
 They can share one core clock source and one fabric clock source, each
 balanced to its own instance. Nothing passes between the two instances.
 

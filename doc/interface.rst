@@ -51,14 +51,14 @@ sampled and outputs change at the rising edge of the clock given.
      - 1
      - shift
      - scan shift enable, held at 0 in functional operation
-   * - ``scan_in[91:0]``
+   * - ``scan_in[95:0]``
      - in
-     - 92
+     - 96
      - shift
      - scan chain inputs
-   * - ``scan_out[91:0]``
+   * - ``scan_out[95:0]``
      - out
-     - 92
+     - 96
      - shift
      - scan chain outputs
 
@@ -201,9 +201,9 @@ The scan ports are grouped by level, and no chain mixes clock domains.
    * - Scan ports
      - Level
      - Chains
-   * - ``[15:0]``
+   * - ``[95:92]`` and ``[15:0]``
      - ``u_xform``
-     - 16
+     - 20
    * - ``[16t + 31 : 16t + 16]``
      - ``u_tile``\ t, t = 0 to 3
      - 16 each

@@ -703,19 +703,22 @@ Test structures
 
 The design is full scan with ASAP7 scan flops and clock gating. Chains hold at
 most 400 flops, and no chain mixes clock domains. Chains are stitched by
-placement at each level, with the ports declared in the RTL. Each partition
-has 16 chains and the top 12 of its own. The partitions' chains pass straight
-to top-level scan ports, which gives the top 5 x 16 + 12 = 92 scan inputs and
-92 scan outputs. Eleven of the top's chains take its core flops and one its
-fabric flops.
+placement at each level, with the ports declared in the RTL. A tile has 16
+chains, the transform 20 and the top 12 of its own. The partitions' chains
+pass straight to top-level scan ports, which gives the top 4 x 16 + 20 + 12 =
+96 scan inputs and 96 scan outputs. The transform's chains 16 to 19 use the
+top's ports 92 to 95, so the other ports keep their places. Eleven of the
+top's chains take its core flops and one its fabric flops.
 
-Sixteen chains of 400 hold 6,400 flops in a partition, and the top's twelve
-hold 4,800. To keep 10% margin a partition must stay below 5,800 flops and the
-top's core flops below 3,960. The first synthesis gave 4,498 flops in a tile,
-5,676 in the transform and 4,304 in the top, of which the four lane queues of
-the report merge hold 2,688. The top was planned with eight chains, which
-cannot hold that count, so it has twelve. Clock gates are ICG cells behind the
-``clock_gate`` wrapper with their test enable on ``scan_en``. Synchronizers
+A chain of 400 gives 6,400 flops to 16 chains, 8,000 to 20 and 4,800 to the
+top's twelve. To keep 10% margin a tile must stay below 5,760 flops, the
+transform below 7,200 and the top's core flops below 3,960. The first
+synthesis gave 4,498 flops in a tile, 5,676 in the transform and 4,304 in the
+top, of which the four lane queues of the report merge hold 2,688. The top
+was planned with eight chains, which cannot hold that count, so it has
+twelve. The sliced multipliers (see Sizing) then brought the transform to
+6,777 flops, more than 16 chains of 400, so it has 20. Clock gates are ICG
+cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. Synchronizers
 are behind a wrapper, and no chain ends at a synchronizer's first stage.
 
 

@@ -33,8 +33,8 @@ module goldfinch_tb;
     logic core_rst_n = 1'b0;
     logic fabric_rst_n = 1'b0;
     logic scan_en = 1'b0;
-    logic [91:0] scan_in = '0;
-    logic [91:0] scan_out;
+    logic [95:0] scan_in = '0;
+    logic [95:0] scan_out;
 
     logic in_valid = 1'b0;
     logic in_ready;

@@ -30,5 +30,5 @@ set m6_track_offsets {0.080 0.144}
 set place_density 0.66
 
 # scan
-set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}}
 set max_chain_length 400
