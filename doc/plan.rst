@@ -38,24 +38,24 @@ Levels and names
    * - top
      - ``goldfinch``
      - one
-     - 16,479 of its own
+     - 16,434 of its own
      - crossbar, range distribution, frame sequencing, report merge and FIFO,
        AHB registers, reset synchronizers
    * - bank tile
      - ``bank_tile``
      - ``u_tile0`` to ``u_tile3``
-     - 33,017
+     - 35,273
      - clutter filter, corner turn, Doppler FFT, magnitude, map, one CFAR lane
    * - transform
      - ``range_xform``
      - ``u_xform``
-     - 56,297
+     - 65,848
      - ingress, reciprocal multiply, range IFFT
 
-The unique cells are 16,479 + 33,017 + 56,297 = 105,793, and the placed cells
-before buffering are 16,479 + 4 x 33,017 + 56,297 = 204,844. The counts come
-from the first synthesis with ``CFAR_WINDOW`` = 12 (see Sizing) and include
-the macros. Tile k holds the range bins with
+The unique cells are 16,434 + 35,273 + 65,848 = 117,555, and the placed cells
+before buffering are 16,434 + 4 x 35,273 + 65,848 = 223,374. The counts come
+from the synthesis with ``CFAR_WINDOW`` = 12 and the sliced, Booth-encoded
+multipliers (see Sizing) and include the macros. Tile k holds the range bins with
 r mod 4 = k and CFAR lane k. Tiles 0 and 1 form the south row (west, east) and
 tiles 2 and 3 the north row. Each tile reads k from its two-bit ``tile_id``
 input, which the top ties. All four instances are therefore one hardened
@@ -746,7 +746,8 @@ The planned sizes were 20,000 cells for a tile, 23,000 for the transform and
 so W is set to 12, the end of the range nearest the plan, which brings the tile
 to 33,017. The top's lane queues were then given clock-gated entries in place
 of a hold multiplexer on every bit, which brought the top from 22,648 to
-16,479. The planned sizes under Levels and names are corrected to these counts.
+16,479. The planned sizes under Levels and names are corrected to the counts
+after the multiplier changes below.
 The multipliers dominate the rest: the two twiddle multipliers and the
 reciprocal multiplier hold 26,500 of the transform's cells and the Doppler
 twiddle multiplier 7,500 of a tile's. They also set the critical paths. At the
@@ -761,7 +762,7 @@ The counts per unit are kept with the run records.
 The specification's limits set the sign-off size check at 40,000 cells for a
 tile, 46,000 for the transform and 20,000 for the top, and a synthesized level
 may have at most 1.5 times these, 60,000, 69,000 and 30,000. Every level is
-within its bar.
+within its bar, the transform by 3,152 cells.
 
 
 Partition port budgets
