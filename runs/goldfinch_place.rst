@@ -3,10 +3,12 @@ goldfinch placement
 
 The top was placed around early abstracts of the partitions: a LEF and an SS,
 FF and TT Liberty view of each, written one corner a session from its placed
-database and from its SDC without set_driving_cell. The tile's views come from
-run tile-4 and the transform's from the diagnostic run xform-2, so every figure
-here is an estimate. The runs were started stage by stage with openroad, since
-make cannot build the transform's views while its chains do not fit.
+database and from its SDC without set_driving_cell, so every figure here is an
+estimate. The tile's views come from run tile-4. Up to top-4 the transform's
+came from the diagnostic run xform-2 and the runs were started stage by stage
+with openroad, since make could not build the transform's views while its
+chains did not fit. top-5 was built by make on the views of xform-3 and is
+shown in runs/goldfinch_placed.png.
 
 Outline
 -------
@@ -117,6 +119,11 @@ spare at placement, and the transform's 609 ps ingress budget with 118 ps.
      - 0
      - -7.0
      - 0
+   * - top-5
+     - +42.2
+     - 0
+     - -7.1
+     - 0
 
 The early sign-off run passes once the configuration names both modes, the
 partitions' views and port limits for the scan ports in functional mode and
@@ -128,5 +135,10 @@ partition's own track pairs, leaving every third track free. Timing and
 overflow are unchanged, and so is the global router's count of M6 resources
 (482,042), which it gave with the whole-layer obstruction too. Whether the
 router takes the reserved tracks over the partitions is therefore not shown
-yet. Clock trees, routing and IR drop have not been run at this level.
-runs/goldfinch_placed.png shows top-4.
+yet.
+
+top-5 placed at +42.2 ps with no overflow on the transform's views from
+xform-3 and 96 scan ports. Paths into the tiles keep at least 365 ps and
+paths out of them at least 302 ps, and the transform's ingress and
+``in_ready`` keep 160 ps. Clock trees, routing and IR drop have not been run
+at this level.

@@ -8,9 +8,9 @@ slack before any hold repair. Overflow is the global router's total after
 detailed placement. No run has reached detailed routing, so no DRC count
 exists yet. Area is the standard-cell area with taps, and utilization is over
 the core less the macros, as scripts/check_floorplan.tcl measures it. Figures
-of the transform rest on a diagnostic placement, and figures of the top rest
-on early abstracts of the partitions and on the typical-only SRAM models, so
-all of them are estimates.
+of xform-1 and xform-2 rest on a diagnostic placement, and figures of the top
+rest on early abstracts of the partitions and on the typical-only SRAM
+models, so all of them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,16 @@ all of them are estimates.
      - not run
      - 8,756, 55.0%
      - b7ac7a4
+   * - xform-3
+     - range_xform
+     - placed
+     - -0.4
+     - -0.4
+     - -7.8
+     - 0
+     - not run
+     - 8,852, 55.9%
+     - a3449cf
    * - top-1
      - goldfinch
      - placed
@@ -126,6 +136,16 @@ all of them are estimates.
      - not run
      - 3,005, outline 342.9 x 326.7 um
      - a9d2574
+   * - top-5
+     - goldfinch
+     - placed
+     - +42.2
+     - 0
+     - -7.1
+     - 0
+     - not run
+     - 3,012, outline 342.9 x 326.7 um
+     - a3449cf
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
