@@ -85,7 +85,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "bank_tile",
+    "range_xform"
   ],
   "platform": "asap7",
   "flow": {

@@ -13,3 +13,34 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+
+[files]
+synth = "build/bank_tile/synth.v"
+odb = "build/route/bank_tile/final.odb"
+gds = "build/route/bank_tile/bank_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_tile.shift.sdc"]
+
+# port budgets as the constraints set them
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"

@@ -12,3 +12,55 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/goldfinch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/goldfinch.shift.sdc"]
+
+[[macro]]
+name = "bank_tile"
+lef = "build/bank_tile/bank_tile.lef"
+lib = { SS = "build/bank_tile/bank_tile_SS.lib", FF = "build/bank_tile/bank_tile_FF.lib", TT = "build/bank_tile/bank_tile_TT.lib" }
+
+[[macro]]
+name = "range_xform"
+lef = "build/range_xform/range_xform.lef"
+lib = { SS = "build/range_xform/range_xform_SS.lib", FF = "build/range_xform/range_xform_FF.lib", TT = "build/range_xform/range_xform_TT.lib" }
+
+# scan ports carry no data in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

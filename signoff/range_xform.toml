@@ -13,3 +13,37 @@ model = ["sim/fakeregfile_32x46.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/range_xform.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/range_xform.shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.609]
+output_ns = [0.0, 0.609]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
