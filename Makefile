@@ -3,7 +3,11 @@ LEVELS := bank_tile range_xform goldfinch
 .PHONY: test unit bench mutants ci
 test: unit bench
 
-ci: test mutants own-rtl
+ci: test mutants own-rtl flow-ci flow-faults early
+
+.PHONY: flow-faults early
+flow-faults: flow-ci ; bash tests/flow_faults.sh
+early: early-bank_tile early-range_xform early-goldfinch
 
 unit:
 	bash tests/unit/run.sh

@@ -2,7 +2,8 @@
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cases="$root/tests/cases/flow_faults"
-scratch="$(mktemp -d /var/cache/goldfinch/flow_faults.XXXXXX)"
+mkdir -p "$root/build"
+scratch="$(mktemp -d "$root/build/flow_faults.XXXXXX")"
 trap 'rm -rf "$scratch"' EXIT
 
 # each case patches a scratch copy, and its stage must stop with the message
