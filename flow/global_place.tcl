@@ -55,6 +55,12 @@ foreach {clock indices} $scan_chains {
         set old [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $previous
+
+        # A tie net that also feeds other pins keeps the port's name, which a
+        # written netlist then joins to the port, so it is renamed.
+        if {$old ne "NULL" && [$old getName] eq [$scan_out getName]} {
+            $old rename "scan_tie_$index"
+        }
         while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1
                && [[lindex [$old getITerms] 0] isOutputSignal]} {
             set driver [[lindex [$old getITerms] 0] getInst]
