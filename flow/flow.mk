@@ -130,6 +130,9 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_flow,$(block))))
 # the top reads the partitions through their abstracts
 $(BUILD)/goldfinch/floorplan.key: $(foreach p,$(PARTITIONS_goldfinch),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_SS.lib)
 
+# the top's sign-off reads every corner of the partition views
+early-goldfinch: $(foreach p,$(PARTITIONS_goldfinch),abstract-$(p))
+
 # ci: the tile through global placement, then the floorplan and scan check
 flow-ci: $(BUILD)/bank_tile/global_place.odb
 	$(RUN_bank_tile) DATABASE=$(BUILD)/bank_tile/global_place.odb $(OPENROAD) -exit -no_init \
