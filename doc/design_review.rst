@@ -83,7 +83,7 @@ recorded against them.
      - Partition M6 supply wires are drawn at minimum width on the
        partition's own tracks only. The top's M7 straps land on them about
        every 10 um.
-     - not yet covered
+     - scripts/check_floorplan.tcl on all three placed levels (runs tile-4, xform-3, top-5): no partition M6 shape on a track the top owns, passes. Routing of the top over the partitions is not yet run.
    * - 6
      - A row scan to r = 137 tests cell 127 only when W/2 + 2 is 10. At
        W = 24 cells 124 to 127 of every row never see a full window, 128 cells
@@ -139,14 +139,14 @@ recorded against them.
      - Two rows of five columns, pin edges paired across two channels of
        about 9.5 um and one at the core edge, map SRAMs next to a 28 um port
        band, SRAM clocks early so that skew covers most of the hold.
-     - not yet covered
+     - scripts/check_floorplan.tcl on the placed tile (run tile-4): two rows of five columns, R0 and MY only, channels at most 12 um, 53.1% utilization, passes. The SRAM input hold after clock tree synthesis is not yet measured.
    * - 12
      - An outline of 315 x 252 um is 1.25:1, because a 12 um east channel
        existed only for the report FIFO.
      - medium
      - A 28 um spine holds the FIFO at its east end and the east margin is
        4 um, which gives 307 x 260 um, 1.18:1.
-     - not yet covered
+     - scripts/check_floorplan.tcl on the placed top (run top-5) gives 342.9 x 326.7 um, 1.05:1, because the measured tile and transform areas exceed the estimates. The outline misses the 1.2:1 target and stays open.
    * - 13
      - Reports are stalled until cycle 12,000 behind a frame at the detection
        limit. Frame 0's CFAR ends near cycle 16,300, so frame 2's Doppler
