@@ -49,12 +49,11 @@ The RTL of all three levels is complete and passes its testbench, the unit tests
 | cells, top of its own | 10,000 planned (bar 30,000) | 16,434 | runs/synth_counts.rst, 19a59ff |
 | placed utilization | tile 52%, transform 55% at freeze | tile 53.1%, transform 55.9% | tile-4, xform-3 |
 | top outline | about 1.2:1, planned 307 x 260 um | 342.9 x 326.7 um (1.05:1) | top-5, open |
-| SLVT share | at most 28% of cells | tile 0.1% | `make own-vt-scan-bank_tile`, 9b6c514 |
-| scan chains | at most 400 flops | tile 16 chains of 298 or 299, shift run passes | `make own-scan-shift-bank_tile`, 19529f9 |
+| SLVT share | at most 28% of cells | tile 0.1%, transform 0.3%, top 0% (placed) | `make own-vt-scan-NAME`, 5ca578d |
+| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 375; shift runs pass through all 96 chains of the top | `make own-vt-scan-NAME`, `make own-scan-shift-NAME`, 5ca578d |
 
 Open items:
 
 - The planned cell counts were exceeded at every level. `CFAR_WINDOW` is at the low end of its range, and the specification's sizes are corrected to the measured counts (doc/plan.rst, Sizing).
 - The top outline follows from the measured partition areas and is about 1.05:1, against about 1.2:1 in the requirements.
 - The full sign-off (`signoff run signoff/NAME.toml`) has not been run on a routed level.
-- The placed-database checks of the top (SLVT share, scan chains and shift) need the partitions' placed databases and the rename of the top's scan tie net, which is being rerun.
