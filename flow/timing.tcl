@@ -2,10 +2,13 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
 read_db $build/final.odb
+
+# The port budgets count from the mean clock arrival, which the constraints
+# find when they are read, so the parasitics are read first.
+read_spef $build/${block_name}_$corner.spef
 set ::clock_tree_built 1
 read_constraints $root/constraints/$block_name.$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/${block_name}_$corner.spef
 
 # final timing of one mode at one corner
 set file $build/timing_${mode}_$corner.txt

@@ -14,10 +14,14 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# the routed tile, from make route-bank_tile
+[vars]
+route = "build/route/bank_tile"
+
 [files]
 synth = "build/bank_tile/synth.v"
-odb = "build/route/bank_tile/final.odb"
-gds = "build/route/bank_tile/bank_tile.gds"
+odb = "$route/final.odb"
+gds = "$route/bank_tile.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +48,10 @@ output_ns = [0.0, 0.612]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# scan flops are swapped in at the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after synthesis and stitches the chains by placement"
