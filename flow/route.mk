@@ -58,9 +58,9 @@ $(R)/$(1).gds: $(R)/gds.key
 		$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 	GDS_ALLOW_EMPTY='^fake' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(R)/final.def \
 		-rd in_files="$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(R)/klayout.lyt -rd out_file=$(R)/$(1).gds.new \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(R)/klayout.lyt -rd out_file=$(R)/$(1).new.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(R)/gds.log 2>&1 || { tail -20 $(R)/gds.log; exit 1; }
-	mv $(R)/$(1).gds.new $(R)/$(1).gds
+	mv $(R)/$(1).new.gds $(R)/$(1).gds
 
 $(call stage_key,route/$(1),views,$(1) $(ROUTE_CORNERS),$(R)/final.odb $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) $(ROUTE_COMMON_$(1)) flow/views.tcl constraints/$(1).func.sdc)
 $(R)/$(1).lef $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).lib) &: $(R)/views.key
