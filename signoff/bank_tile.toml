@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after synthesis and stitches the chains by placement"
+
+# the lane counts its own requests in flight, so the map data valid is only
+# checked against that count by an assertion, which synthesis leaves out
+[[allow]]
+what = "unread_input"
+names = ["lrs_valid"]
+reason = "the CFAR lane times its map data by its own request count; lrs_valid is checked against it only by an RTL assertion"
