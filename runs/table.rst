@@ -5,8 +5,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with scan flops, clock gates, 5% derates and the setup
 uncertainty, on ideal clocks with placement parasitics. Hold is the worst hold
 slack before any hold repair. Overflow is the global router's total after
-detailed placement. No run has reached detailed routing, so no DRC count
-exists yet. Area is the standard-cell area with taps, and utilization is over
+detailed placement. Area is the standard-cell area with taps, and utilization is over
 the core less the macros, as scripts/check_floorplan.tcl measures it. Figures
 of xform-1 and xform-2 rest on a diagnostic placement, and figures of the top
 rest on early abstracts of the partitions and on the typical-only SRAM
@@ -146,6 +145,34 @@ models, so all of them are estimates.
      - not run
      - 3,012, outline 342.9 x 326.7 um
      - a3449cf
+   * - tile-r1
+     - bank_tile
+     - routed, signed off
+     - +0.8
+     - 0
+     - -48.9
+     - 0
+     - 11
+     - 5,122, 75.3% with macros
+     - c25dafe
+   * - tile-r2
+     - bank_tile
+     - routed after ECO, signed off
+     - -12.6
+     - -29.8
+     - -55.0
+     - 0
+     - 9
+     - 5,133, 75.3% with macros
+     - a0709eb
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
+
+The routed rows tile-r1 and tile-r2 differ from the others. Their timing is
+sign-off's, from extracted parasitics with propagated clocks, and hold is the
+worst over both modes at the SS, TT and FF corners after all hold repair.
+Overflow is the global router's before detailed routing, DRC is the count of
+detailed-router violations, and area is sign-off's cell area without fill and
+taps, with its utilization of the core including the macros. Their record is
+runs/bank_tile_route.rst, and the picture runs/bank_tile_routed.png.

@@ -1,0 +1,240 @@
+bank_tile routing
+=================
+
+The tile was taken from its placed database (placed WNS +3.6 ps at SS) to GDS
+by flow/route.mk at 941 ps with four threads: clock tree, repair at the slow
+and fast corners, global route, detailed route, antenna check, ECO, fill,
+extraction, final timing of both modes at SS and FF, GDS and the hand-off
+views. Two runs decided something. tile-r1 is the routed database before the
+ECO, finished and signed off in a side folder. tile-r2 is the full flow with
+the ECO, at commit a0709eb, shown in runs/bank_tile_routed.png. Figures
+that touch the SRAMs rest on the typical-only ``fakeram_256x64`` view and are
+estimates.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+hung on it afterwards, each through a BUFx12 beside the pin, fed from the
+ungated tree net whose arrival puts the pin 80 ps ahead of the mean register
+at SS. With placement parasitics the mean register arrival was 370 ps and the
+ten SRAMs led it by 49 to 69 ps (build/route/bank_tile/cts.sram_clocks.txt),
+so that the 50 ps input hold of the SRAMs is met by skew. The worst hold
+paths of tile-r1 end on scan inputs, not on SRAM pins. The tree itself came out wide. Register arrivals spread from 301
+to 392 ps, and sign-off measured 106 ps of skew and 346 ps of latency at SS.
+Neighbouring flops of the gated Doppler branch differ by up to 97 ps at FF,
+which is where the last hold misses sit::
+
+    181.4 u_doppler.u_stage4.g_eighth.u_w8.source_im[15]_reg/CLK
+    278.0 u_doppler.u_stage4.g_eighth.u_w8.source_im[6]_reg/CLK
+    -16.5 slack (VIOLATED)   source_im[15]_reg/QN -> source_im[6]_reg/SI, func FF
+
+Repair and global route
+-----------------------
+
+Repair after the tree ran in one session with both corners and the scan
+enable free, so that the shift paths took hold buffers too. It inserted 1,538
+hold buffers and left setup at +13.2 ps. Global route had no overflow (M2 at
+50%, M3 at 57% of its resources). Its own repair took setup from -16.4 to
++1.9 ps and hold from -41.7 to -14.3 ps, where hold repair gave up on a few
+scan-in pins (RSZ-0064). Routing went ahead with those, for the ECO.
+
+Detailed route
+--------------
+
+The router stays at 8 to 12 violations from its sixth pass on. The first try
+ran 40 passes at three minutes each without a change and was stopped, so the
+stage now ends after 20 passes. The 11 violations left have two causes::
+
+    Metal Spacing  inst:u_clutter.u_bank1.u_macro  net:u_map.g_buffer\[0\].u_sram.rdata[0]  M4
+    Short          net:VDD  net:det_data[25]  M5
+
+The two macro rows abut exactly (row pitch 42.0 um, the macro height), and the
+``rd_out[0]`` pin of each upper macro lies 0.048 um above the lower macro's
+M4 obstruction. Several north-edge ports on M5 sit beside or on a VDD strap of
+the M5 grid, which reaches the die edge. Both need a floorplan change and
+cannot be repaired by routing. Sign-off reports the same places under
+routing, lvs (one short) and drc (``M5.AUX.3``, M5 may not bend).
+
+Port budgets in sessions with two corners
+-----------------------------------------
+
+In single-corner timing of tile-r1 the functional SS setup first read -25.7 ps
+on the ``smp_`` inputs, each behind six hold buffers, while sign-off read
++0.8 ps. The port budgets count from the mean clock arrival, which the
+constraints find when they are read. With the constraints read before the
+parasitics, the reference was 396.4 ps. In the repair sessions with both
+corners it was 358.5 ps, and 370.6 ps with the parasitics read first, so the
+flow misjudged the input ports by 26 to 38 ps and added hold buffers there
+that sign-off does not need. Final timing now reads the parasitics first and
+equals sign-off (+0.8 ps setup, -2.0 ps hold at func SS). The repair and ECO
+sessions still read the constraints before the parasitics, with both corners.
+
+ECO
+---
+
+flow/eco.tcl works on the routed database. It buffers every port that meets
+logic directly (80 ports, the supply ports left out), extracts the routed
+wires, repairs design rules, setup and hold at both corners with the scan
+enable free and the shift mode's minimum delay on ``scan_en``, and legalizes
+with every unchanged cell locked. It then routes the tile again on the edited
+placement. The first try rerouted only the 105 changed nets by incremental
+global route and crashed the detailed router::
+
+    Error: checkConnectivity break, net _18581_     (1,954 nets)
+    Segmentation fault                              (track assignment)
+
+A second try buffered the supply ports too and stopped the router
+(DRT-0305, net VDD of signal type POWER). In the third the hold repair
+inserted 66 buffers and took the worst hold from -72.2 ps (with the shift
+minimum on ``scan_en``) to +5.0 ps in the session.
+
+The ECO made hold worse. After the reroute the SRAM clock pins arrive after
+the registers that feed them instead of ahead, so the 50 ps SRAM hold now
+fails at FF on 328 endpoints::
+
+    190.8  u_clutter.out_data[30]_reg/CLK
+    252.3  u_corner_turn.u_buffer1_lo.u_macro/clk
+    -55.0  slack (VIOLATED)   out_data[30]_reg/QN -> u_buffer1_lo.u_macro/wd_in[62], func FF
+
+The SRAM taps and their buffers are the same cells on the same nets in both
+databases, so the change comes from the new routing of the tree's nets. The
+cause has not been traced yet. tile-r1 stays the best routed database.
+
+Results
+-------
+
+Timing is from extracted parasitics with propagated clocks, one mode and one
+corner a session, as sign-off reads it. Hold is the worst of both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+   * - clock tree (SS, placement)
+     - -12.9
+     - -28.7
+     - -74.7
+     - not run
+     - not run
+   * - repair (SS and FF, placement)
+     - +13.2
+     - 0
+     - +6.7
+     - not run
+     - not run
+   * - global route, after repair
+     - +1.9
+     - 0
+     - -14.3
+     - 0
+     - not run
+   * - tile-r1 final, func SS
+     - +0.8
+     - 0
+     - -2.0
+     - 0
+     - 11
+   * - tile-r1 final, func FF
+     - +140.8
+     - 0
+     - -16.5
+     - 0
+     - 11
+   * - tile-r1 final, shift SS / FF
+     - +3,081 / +3,540
+     - 0
+     - -48.9 / -24.2
+     - 0
+     - 11
+   * - tile-r2 final, func SS
+     - -12.6
+     - -29.8
+     - -5.9
+     - 0
+     - 9
+   * - tile-r2 final, func FF
+     - +131.7
+     - 0
+     - -55.0
+     - 0
+     - 9
+   * - tile-r2 final, shift SS / FF
+     - +3,029 / +3,532
+     - 0
+     - -5.9 / -55.0
+     - 0
+     - 9
+
+The tile-r1 final rows are sign-off's figures. Both runs have a die of
+112.05 x 145.276 um. tile-r1 has 5,122 um2 of cells without fill and taps
+and tile-r2 5,133 um2, 75.3% of the core with the macros in both (sign-off's
+figures). Setup at SS is met in
+tile-r1 by 0.8 ps. The worst tile-r2 setup path
+(``u_cmul.data_re[2]_reg`` to ``u_cmul.real_slice[0][19]_reg``) also fails
+sign-off by 12.6 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/bank_tile.toml`` was run on both databases, each with
+both modes and the SS, TT and FF corners. Both end in SIGNOFF FAIL. tile-r2
+passes 20 checks and fails structure, routing, drc, lvs, slack, clocks,
+electrical and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tile-r1
+     - tile-r2
+     - Cause and fix
+   * - slack
+     - hold func FF -16.5 ps (10 endpoints), func SS -2.0 ps, shift SS -48.9 ps (``scan_en`` to 37 SE pins)
+     - setup func SS -12.6 ps (3 endpoints), hold func FF -55.0 ps (328 endpoints, SRAM inputs), func SS -5.9 ps
+     - tile-r1: SI hold in the gated Doppler branch and ``scan_en`` hold, which the ECO repairs. tile-r2: the SRAM clock lead was lost in the reroute
+   * - electrical
+     - slew, 121 pins over, worst 815 ps on ``_39008_/A2`` (limit 320 ps); 14 ports without a buffer
+     - slew, 181 pins over, worst 807 ps; port buffers pass
+     - an INVx1 fed by a tie cell drives 57 loads. The resizer skips a net of constant value, so it needs an explicit size-up or constant propagation in synthesis
+   * - clocks
+     - passed
+     - port skew 51.5 ps at func SS (limit 47.1 ps), 26 of 214 port registers
+     - skew of the tree, 106 ps at SS in tile-r1
+   * - routing, lvs, drc
+     - 11 router violations, 7 shorts; lvs one short (VDD to ``det_data[24]``, ``det_data[25]``, ``lrq_bank[1]``); drc ``M5.AUX.3``, 4 markers
+     - 10 router markers, lvs and drc the same
+     - floorplan: macro rows abut, and north-edge pins sit on M5 straps
+   * - equiv, rtl
+     - scan outputs and all registers differ from the synthesized netlist and the RTL
+     - passed
+     - the configuration now lists the scan insertion under ``[[inserted]]``
+   * - gatesim
+     - the synthesized netlist fails all 12 bench runs (``report_merge: detections in the frame-end cycle``)
+     - passed
+     - not traced
+   * - structure
+     - ``lrs_valid`` is unread
+     - the same
+     - RTL or an ``[[allow]]`` entry with its reason
+   * - record
+     - runs/signoff.csv has no row for bank_tile
+     - the same
+     - a run with ``--record``, committed
+
+Not done
+--------
+
+The cause of the lost SRAM clock lead in the ECO reroute is not traced. The
+repair and ECO sessions still judge port paths with both corners loaded and
+the constraints read before the parasitics. The floorplan faults (macro row
+pitch and pins on M5 straps) are outside this flow. The layout view holds
+every wire and implant shape as an obstruction (46 MB), which keeps the
+reserved M6 tracks open (none of its 1,034 M6 obstructions covers one) but is
+heavy for the top. The timing views were written from tile-r2 and carry its
+hold misses.
