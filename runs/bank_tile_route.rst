@@ -197,7 +197,7 @@ electrical and record.
    * - slack
      - hold func FF -16.5 ps (10 endpoints), func SS -2.0 ps, shift SS -48.9 ps (``scan_en`` to 37 SE pins)
      - setup func SS -12.6 ps (3 endpoints), hold func FF -55.0 ps (328 endpoints, SRAM inputs), func SS -5.9 ps
-     - tile-r1: SI hold in the gated Doppler branch and ``scan_en`` hold, which the ECO repairs. tile-r2: the SRAM clock lead was lost in the reroute
+     - tile-r1: SI hold in the gated Doppler branch and ``scan_en`` hold, which the ECO repaired in its own session. tile-r2: the SRAM clock lead was lost in the reroute
    * - electrical
      - slew, 121 pins over, worst 815 ps on ``_39008_/A2`` (limit 320 ps); 14 ports without a buffer
      - slew, 181 pins over, worst 807 ps; port buffers pass
