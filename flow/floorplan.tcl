@@ -145,7 +145,17 @@ dict for {rule names} $ruled {
     set_io_pin_constraint -pin_names $names \
         -region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# A partition's M5 strap pairs reach its top and bottom edges, so M5 pins
+# there keep clear of them to avoid shorts to the supply.
+set excludes {}
+if {$grid_script eq "partition_grid.tcl"} {
+    for {set x 0.3} {$x < $core_width} {set x [expr {$x + 5.4}]} {
+        foreach edge {top bottom} {
+            lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $x - 0.1)}] [expr {$x + 0.412}]]
+        }
+    }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 # scan flops
 # The netlist holds DFFHQN flops. Each becomes the SDFH of the same drive
