@@ -32,7 +32,7 @@ It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,ben
 
 ## Status
 
-The RTL of all three levels is complete and passes its testbench, the unit tests and the mutant check. All three levels are synthesized at 941 ps and placed on their floorplans, with placed timing at the slow corner inside 5% of the period. Clock trees, routing, GDS and the full sign-off are not complete at any level, so nothing is signed off. Open items stand in signoff/pending and in the table below.
+The RTL of all three levels is complete and passes its testbench, the unit tests and the mutant check. All three levels are synthesized at 941 ps and placed on their floorplans, with placed timing at the slow corner inside 5% of the period. The tile has been taken through clock tree synthesis, routing and GDS once, and its full sign-off run fails (see below). The transform and the top are not routed, so nothing is signed off. Open items stand in signoff/pending and in the table below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,6 +48,7 @@ The RTL of all three levels is complete and passes its testbench, the unit tests
 | cells, transform | 23,000 planned (bar 69,000) | 65,848 | runs/synth_counts.rst, 19a59ff |
 | cells, top of its own | 10,000 planned (bar 30,000) | 16,434 | runs/synth_counts.rst, 19a59ff |
 | placed utilization | tile 52%, transform 55% at freeze | tile 53.1%, transform 55.9% | tile-4, xform-3 |
+| routed tile | SIGNOFF PASS | SIGNOFF FAIL: setup -12.6 ps, hold -55.0 ps, 181 slew misses, port skew 51.5 ps, 10 router markers, one LVS short, 4 DRC markers | run tile-r2, a0709eb, runs/bank_tile_route.rst |
 | top outline | about 1.2:1, planned 307 x 260 um | 342.9 x 326.7 um (1.05:1) | top-5, open |
 | SLVT share | at most 28% of cells | tile 0.1%, transform 0.3%, top 0% (placed) | `make own-vt-scan-NAME`, 5ca578d |
 | scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 375; shift runs pass through all 96 chains of the top | `make own-vt-scan-NAME`, `make own-scan-shift-NAME`, 5ca578d |
@@ -56,4 +57,5 @@ Open items:
 
 - The planned cell counts were exceeded at every level. `CFAR_WINDOW` is at the low end of its range, and the specification's sizes are corrected to the measured counts (doc/plan.rst, Sizing).
 - The top outline follows from the measured partition areas and is about 1.05:1, against about 1.2:1 in the requirements.
-- The full sign-off (`signoff run signoff/NAME.toml`) has not been run on a routed level.
+- The routed tile fails its sign-off on the items listed in signoff/pending. The floorplan faults behind its routing, LVS and DRC markers are fixed in d72660b but the tile has not been rerouted.
+- The transform and the top have no clock tree, routing or GDS yet, and the flat timing and combined IR scripts are not written.
