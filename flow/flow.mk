@@ -53,6 +53,11 @@ BLACKBOXES_goldfinch = bank_tile range_xform
 # the partitions' macros are read only so that their RTL, kept as black boxes, elaborates
 SYNTH_MACROS_goldfinch = fakeram_256x64 fakeregfile_32x46
 PARTITIONS_goldfinch = bank_tile range_xform
+# units inlined into their parents before synthesis, so that ports tied to
+# constants are propagated rather than kept as tie cells: the Doppler stages'
+# output rounding has its enable tied high, and as a unit of its own its tie
+# cell drove 96 loads, over the slew limit
+INLINE_bank_tile = fft_round*
 
 FLOW_BLOCKS = bank_tile range_xform goldfinch
 FLOW_COMMON = flow/common.tcl
@@ -76,10 +81,10 @@ $(eval MACRO_LIBS_$(1) := $(foreach m,$(MACROS_$(1)) $(SYNTH_MACROS_$(1)),$(LIB_
 $(eval RUN_$(1) := DESIGN=$(1) OUT_DIR=$(B) MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))")
 $(eval PARTITION_VIEWS_$(1) := $(foreach p,$(PARTITIONS_$(1)),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_SS.lib))
 
-$(call stage_key,$(1),synth,$(LIBS_SS) $(DONT_USE) $(CLOCK_PERIOD) $(BLACKBOXES_$(1)) $(RTL_$(1)),$(RTL_$(1)) flow/synth.tcl)
+$(call stage_key,$(1),synth,$(LIBS_SS) $(DONT_USE) $(CLOCK_PERIOD) $(BLACKBOXES_$(1)) $(INLINE_$(1)) $(RTL_$(1)),$(RTL_$(1)) flow/synth.tcl)
 $(B)/synth.v: $(B)/synth.key
 	DESIGN=$(1) OUT_DIR=$(B) RTL_FILES="$(RTL_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
-	BLACKBOXES="$(BLACKBOXES_$(1))" $(YOSYS) -q -l $(B)/synth.log -c flow/synth.tcl
+	BLACKBOXES="$(BLACKBOXES_$(1))" INLINE_MODULES="$(INLINE_$(1))" $(YOSYS) -q -l $(B)/synth.log -c flow/synth.tcl
 
 $(call stage_key,$(1),floorplan,$(1),$(B)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(PARTITION_VIEWS_$(1)))
 $(B)/floorplan.odb: $(B)/floorplan.key

@@ -26,6 +26,23 @@ foreach module $::env(BLACKBOXES) {
     }
 }
 
+# inlined units
+# Units kept apart keep a port tied to a constant as a tie cell that drives
+# every load of the port. The units named here are flattened into their
+# parents first, so that the constant is propagated.
+if {[info exists ::env(INLINE_MODULES)] && [llength $::env(INLINE_MODULES)] > 0} {
+    setattr -mod -set keep_hierarchy 1 *
+    foreach pattern $::env(INLINE_MODULES) {
+        if {[llength [tee -q -s result.string select -list-mod $pattern]] == 0} {
+            error "unit $pattern to inline is not in the design"
+        }
+        setattr -mod -unset keep_hierarchy $pattern
+    }
+    flatten
+    setattr -mod -unset keep_hierarchy *
+    hierarchy -top $design
+}
+
 # generic synthesis, units kept apart
 synth -top $design -run :coarse
 
