@@ -5,11 +5,14 @@ read_constraints $root/constraints/$block_name.func.sdc
 use_cells
 set block [ord::get_db_block]
 
-# SRAM clocks off the tree
-# The tree builder would put the SRAMs on a macro tree of their own. They are
-# taken off and hung on the register tree afterwards, each from a point that
-# leads the registers, so that the 50 ps input hold of every SRAM pin is met
-# by skew rather than by delay cells.
+# macro clocks off the tree
+# The tree builder would put the SRAMs and partitions on a macro tree of
+# their own. They are taken off and hung on the register tree afterwards,
+# each from a point that leads the registers: an SRAM so that the 50 ps input
+# hold of every SRAM pin is met by skew rather than by delay cells, and a
+# partition by the clock latency of its own port registers, which its routed
+# view's flow measured, so that they and the top's registers see the clock
+# together.
 set clock_net [[$block findBTerm core_clk] getNet]
 set sram_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -27,12 +30,29 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# SRAM clock taps
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# ungated tree net whose arrival puts the pin 80 ps ahead of the mean
-# register, at the slow corner. A second pass corrects each choice by the
-# delay that its buffer and wire turned out to have.
+# macro clock taps
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net whose arrival puts the pin its lead ahead of the mean
+# register, at the slow corner: 80 ps for an SRAM, the port register latency
+# for a partition. A second pass corrects each choice by the delay that its
+# buffer and wire turned out to have.
 set sram_lead 80.0
+proc macro_lead {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master ni $::partitions} {
+        return $::sram_lead
+    }
+    set file [file dirname $::build]/$master/${master}_SS.latency
+    if {[catch {open $file} handle]} {
+        fail "no port register latency for $master: $handle"
+    }
+    set latency [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $latency]} {
+        fail "$file: not a latency: $latency"
+    }
+    return $latency
+}
 set tap_delay 40.0
 set distance_cost 0.2
 proc clock_driver {net} {
@@ -77,7 +97,7 @@ proc clock_arrival {pin} {
 proc mean_register_arrival {} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         set sum [expr {$sum + [clock_arrival $pin]}]
         incr count
@@ -92,7 +112,7 @@ read_constraints $root/constraints/$block_name.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
-set target [expr {[mean_register_arrival] - $sram_lead}]
+set mean_arrival [mean_register_arrival]
 set taps {}
 foreach inst [$block getInsts] {
     if {[string match sram_clkbuf* [$inst getName]] || ![ungated $inst]} continue
@@ -122,7 +142,7 @@ proc best_tap {x y target delay} {
 # nets changed behind its back since the last estimate
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
-    lassign [best_tap $x $y $target $tap_delay] tap_name
+    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $tap_delay] tap_name
     $iterm connect [$block findNet $tap_name]
 }
 estimate_parasitics -placement
@@ -146,7 +166,7 @@ foreach iterm $sram_clocks {
     set tap_arrival [clock_arrival [get_pins [$buffer getName]/A]]
     set delay [expr {[clock_arrival [sram_pin $iterm]] - $tap_arrival}]
     lassign [$iterm getAvgXY] found x y
-    lassign [best_tap $x $y $target $delay] tap_name
+    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay] tap_name
     if {$tap_name ne [$tap getName]} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$block findNet $tap_name]
@@ -168,13 +188,13 @@ check_constraints
 report_clock_skew > $build/cts.skew.txt
 report_stage cts
 
-# SRAM lead over the registers
+# macro lead over the registers
 set mean [mean_register_arrival]
 set handle [open $build/cts.sram_clocks.txt w]
 puts $handle [format "mean register clock arrival %.1f ps at the slow corner" $mean]
 foreach iterm $sram_clocks {
     set arrival [clock_arrival [sram_pin $iterm]]
-    puts $handle [format "%-45s %7.1f ps, lead %6.1f ps" [get_full_name [sram_pin $iterm]] $arrival [expr {$mean - $arrival}]]
+    puts $handle [format "%-45s %7.1f ps, lead %6.1f ps of %6.1f ps" [get_full_name [sram_pin $iterm]] $arrival [expr {$mean - $arrival}] [macro_lead $iterm]]
 }
 close $handle
 

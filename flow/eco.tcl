@@ -51,7 +51,15 @@ if {$setup < 0 || $hold < 0 || $port_buffers > 0} {
 
     # repair at the slow and fast corners
     # Cells that are neither new nor resized stay where they are while the
-    # others are legalized.
+    # others are legalized. The clock nets are left as built.
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
+            lappend clock_nets $net
+        }
+    }
+    puts "eco: [llength $clock_nets] clock nets left as built"
     repair_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 5 -setup_margin 0
@@ -88,9 +96,11 @@ if {$setup < 0 || $hold < 0 || $port_buffers > 0} {
     # Incremental routing of the changed nets ended in a crash of the detailed
     # router on this database (1,954 connectivity errors, then a segmentation
     # fault in track assignment), so every signal net is routed again on the
-    # edited placement.
+    # edited placement. The clock nets keep their wires: routed again, the
+    # tree's nets took other paths, and the SRAM clock pins lost 61 ps of
+    # their lead over the registers that feed them.
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -104,6 +114,9 @@ if {$setup < 0 || $hold < 0 || $port_buffers > 0} {
     detailed_route -droute_end_iter 8 -output_drc $build/eco.drc.rpt -verbose 1
     if {[catch {check_placement -verbose -report_file_name $build/eco_placement.rpt} message]} {
         fail "check_placement: $message"
+    }
+    foreach net $clock_nets {
+        $net setDoNotTouch 0
     }
 } else {
     puts "eco: no violation, database unchanged"

@@ -1,13 +1,50 @@
-ROUTE_BLOCKS = bank_tile
+ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
+# the partitions' hand-off views, the typical one for the top's power
+VIEW_CORNERS = SS FF TT
+
+# the top on the routed partitions' views
+# The top's placement in $(BUILD)/goldfinch reads the placed partitions'
+# views, for early sign-off. For the full pass it is placed again in its
+# routing folder, where the flow reads the routed partitions' views.
+define top_place_flow
+$(eval T := $(BUILD)/route/$(1))
+$(eval TOP_$(1) := DESIGN=$(1) OUT_DIR=$(T) MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))")
+$(eval ROUTE_VIEWS_$(1) := $(foreach p,$(PARTITIONS_$(1)),$(BUILD)/route/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/route/$(p)/$(p)_$(c).lib $(BUILD)/route/$(p)/$(p)_$(c).latency)))
+$(eval PLACE_DIR_$(1) := $(T))
+
+$(T)/synth.v: $(BUILD)/$(1)/synth.v
+	mkdir -p $(T) && cp $(BUILD)/$(1)/synth.v $(T)/synth.v
+
+$(call stage_key,route/$(1),floorplan,$(1),$(T)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/outline.tcl) constraints/$(1).func.sdc $(ROUTE_VIEWS_$(1)))
+$(T)/floorplan.odb: $(T)/floorplan.key
+	$(TOP_$(1)) $(OPENROAD) -exit -no_init -log $(T)/floorplan.log flow/floorplan.tcl
+
+$(call stage_key,route/$(1),pdn,$(1),$(T)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/partition_grid.tcl $(wildcard flow/$(1)/grid.tcl))
+$(T)/pdn.odb: $(T)/pdn.key
+	$(TOP_$(1)) $(OPENROAD) -exit -no_init -log $(T)/pdn.log flow/pdn.tcl
+
+$(call stage_key,route/$(1),global_place,$(1),$(T)/pdn.odb $(FLOW_COMMON) flow/global_place.tcl)
+$(T)/global_place.odb: $(T)/global_place.key
+	$(TOP_$(1)) $(OPENROAD) -exit -no_init -log $(T)/global_place.log flow/global_place.tcl
+
+$(call stage_key,route/$(1),place,$(1),$(T)/global_place.odb $(FLOW_COMMON) flow/place.tcl)
+$(T)/placed.odb: $(T)/place.key
+	$(TOP_$(1)) $(OPENROAD) -exit -no_init -log $(T)/place.log flow/place.tcl
+
+.PHONY: route-place-$(1)
+route-place-$(1): $(T)/placed.odb
+endef
+
+$(eval $(call top_place_flow,goldfinch))
 KLAYOUT ?= klayout
 
 define route_flow
-$(eval P := $(BUILD)/$(1))
+$(eval P := $(or $(PLACE_DIR_$(1)),$(BUILD)/$(1)))
 $(eval R := $(BUILD)/route/$(1))
 $(eval ROUTE_$(1) := DESIGN=$(1) OUT_DIR=$(R) MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))")
-$(eval ROUTE_COMMON_$(1) := $(FLOW_COMMON) flow/$(1)/setup.tcl)
+$(eval ROUTE_COMMON_$(1) := $(FLOW_COMMON) flow/$(1)/setup.tcl $(ROUTE_VIEWS_$(1)))
 
 $(call stage_key,route/$(1),cts,$(1),$(P)/placed.odb $(ROUTE_COMMON_$(1)) flow/cts.tcl constraints/$(1).func.sdc)
 $(R)/cts.odb: $(R)/cts.key
@@ -49,24 +86,27 @@ $(R)/timing.txt: $(R)/timing.key
 
 # The layout tool reads the LEFs named in its technology file relative to the
 # DEF, so a run-time copy of the kit's file is written beside the DEF.
-$(call stage_key,route/$(1),gds,$(1),$(R)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt)
+$(call stage_key,route/$(1),gds,$(1),$(R)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach p,$(PARTITIONS_$(1)),$(BUILD)/route/$(p)/$(p).gds))
 $(R)/$(1).gds: $(R)/gds.key
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(R)/klayout.lyt --reference-dir $(R) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
+		$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+		$(foreach p,$(PARTITIONS_$(1)),$(abspath $(BUILD)/route/$(p)/$(p).lef))
 	GDS_ALLOW_EMPTY='^fake' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(R)/final.def \
-		-rd in_files="$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd in_files="$(foreach vt,$(FLOW_VTS) $(REPAIR_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(foreach p,$(PARTITIONS_$(1)),$(abspath $(BUILD)/route/$(p)/$(p).gds))" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(R)/klayout.lyt -rd out_file=$(R)/$(1).new.gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(R)/gds.log 2>&1 || { tail -20 $(R)/gds.log; exit 1; }
 	mv $(R)/$(1).new.gds $(R)/$(1).gds
 
-$(call stage_key,route/$(1),views,$(1) $(ROUTE_CORNERS),$(R)/final.odb $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) $(ROUTE_COMMON_$(1)) flow/views.tcl constraints/$(1).func.sdc)
-$(R)/$(1).lef $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).lib) &: $(R)/views.key
-	$(foreach corner,$(ROUTE_CORNERS),$(ROUTE_$(1)) CORNER=$(corner) $(OPENROAD) -exit -no_init -log $(R)/views_$(corner).log flow/views.tcl &&) true
+# one corner a session: with several loaded, the fast view would get the
+# slow corner's clock-to-output
+$(call stage_key,route/$(1),views,$(1) $(VIEW_CORNERS),$(R)/final.odb $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).spef) $(ROUTE_COMMON_$(1)) flow/views.tcl constraints/$(1).func.sdc)
+$(R)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(R)/$(1)_$(corner).lib $(R)/$(1)_$(corner).latency) &: $(R)/views.key
+	$(foreach corner,$(VIEW_CORNERS),$(ROUTE_$(1)) CORNER=$(corner) $(OPENROAD) -exit -no_init -log $(R)/views_$(corner).log flow/views.tcl &&) true
 
-.PHONY: cts-$(1) repair-$(1) global-route-$(1) detail-route-$(1) eco-$(1) final-$(1) timing-$(1) gds-$(1) views-$(1) route-$(1) route-image-$(1)
+.PHONY: route-check-$(1) cts-$(1) repair-$(1) global-route-$(1) detail-route-$(1) eco-$(1) final-$(1) timing-$(1) gds-$(1) views-$(1) route-$(1) route-image-$(1)
 cts-$(1): $(R)/cts.odb
 repair-$(1): $(R)/repaired.odb
 global-route-$(1): $(R)/global_route.odb
@@ -75,8 +115,12 @@ eco-$(1): $(R)/eco.odb
 final-$(1): $(R)/final.odb $(R)/$(1).v
 timing-$(1): $(R)/timing.txt
 gds-$(1): $(R)/$(1).gds
-views-$(1): $(R)/$(1).lef $(foreach corner,$(ROUTE_CORNERS),$(R)/$(1)_$(corner).lib)
-route-$(1): timing-$(1) gds-$(1) views-$(1)
+views-$(1): $(R)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(R)/$(1)_$(corner).lib)
+route-$(1): timing-$(1) gds-$(1) $(if $(filter $(1),$(PARTITIONS_goldfinch)),views-$(1))
+
+route-check-$(1): $(R)/final.odb
+	$(ROUTE_$(1)) DATABASE=$(R)/final.odb $(OPENROAD) -exit -no_init \
+		-log $(R)/check_floorplan.log scripts/check_floorplan.tcl
 
 route-image-$(1): $(R)/final.odb
 	$(ROUTE_$(1)) DATABASE=$(R)/final.odb IMAGE=$(R)/$(1)_routed.png \

@@ -14,10 +14,49 @@ foreach line [split [read $original] \n] {
 }
 close $original
 close $constraints
-read_spef $build/${block_name}_$corner.spef
+# The kit has one set of extraction rules: the typical view reads the slow
+# corner's file, which holds the same extraction.
+set spef_corner [expr {$corner eq "TT" ? "SS" : $corner}]
+read_spef $build/${block_name}_$spef_corner.spef
 set ::clock_tree_built 1
 read_constraints $build/views.sdc
 set_propagated_clock [all_clocks]
+
+# clock latency of the port registers
+# The top hangs each partition's clock pin on its tree ahead of the top's
+# registers by this latency, so that the partition's port registers and the
+# top's registers see the clock together. Port registers are those reached
+# from an input other than a clock or the scan enable, and those that reach
+# an output.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+        lappend inputs $port
+    }
+}
+set port_cells [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
+    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set sum 0.0
+set count 0
+set seen {}
+foreach cell $port_cells {
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] == 0} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+    incr count
+}
+if {$count == 0} {
+    fail "no clocked port register found"
+}
+set handle [open $build/${block_name}_$corner.latency w]
+puts $handle [format "%.1f" [expr {$sum / $count}]]
+close $handle
+puts [format "views: mean clock latency of %d port registers %.1f ps at %s" $count [expr {$sum / $count}] $corner]
 
 # timing view of this corner
 write_timing_model -library_name ${block_name}_$corner $build/${block_name}_$corner.lib

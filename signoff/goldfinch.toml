@@ -13,6 +13,16 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# the top placed and routed on the routed partitions' views, from
+# make route-goldfinch
+[vars]
+route = "build/route/goldfinch"
+
+[files]
+synth = "build/goldfinch/synth.v"
+odb = "$route/final.odb"
+gds = "$route/goldfinch.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/goldfinch.func.sdc"]
@@ -23,13 +33,13 @@ sdc = ["constraints/goldfinch.shift.sdc"]
 
 [[macro]]
 name = "bank_tile"
-lef = "build/bank_tile/bank_tile.lef"
-lib = { SS = "build/bank_tile/bank_tile_SS.lib", FF = "build/bank_tile/bank_tile_FF.lib", TT = "build/bank_tile/bank_tile_TT.lib" }
+lef = "build/route/bank_tile/bank_tile.lef"
+lib = { SS = "build/route/bank_tile/bank_tile_SS.lib", FF = "build/route/bank_tile/bank_tile_FF.lib", TT = "build/route/bank_tile/bank_tile_TT.lib" }
 
 [[macro]]
 name = "range_xform"
-lef = "build/range_xform/range_xform.lef"
-lib = { SS = "build/range_xform/range_xform_SS.lib", FF = "build/range_xform/range_xform_FF.lib", TT = "build/range_xform/range_xform_TT.lib" }
+lef = "build/route/range_xform/range_xform.lef"
+lib = { SS = "build/route/range_xform/range_xform_SS.lib", FF = "build/route/range_xform/range_xform_FF.lib", TT = "build/route/range_xform/range_xform_TT.lib" }
 
 # scan ports carry no data in functional mode
 [[timing.port]]

@@ -14,6 +14,15 @@ model = ["sim/fakeregfile_32x46.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# the routed transform, from make route-range_xform
+[vars]
+route = "build/route/range_xform"
+
+[files]
+synth = "build/range_xform/synth.v"
+odb = "$route/final.odb"
+gds = "$route/range_xform.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/range_xform.func.sdc"]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/own/scan_shift.sh LEVEL [DATABASE]
-# A block that the level's chains pass through is read from build/BLOCK/placed.odb.
+# A block that the level's chains pass through is read from build/BLOCK/placed.odb,
+# or from build/route/BLOCK/final.odb with SCAN_BLOCKS=routed.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -48,12 +49,17 @@ netlists=("$out/netlist.v")
 blocks="$(awk '{for (i = 4; i <= NF; i++) {split($i, part, "/"); print part[1]}}' "$out/chains.txt" | sort -u)"
 missing=()
 for block in $blocks; do
-    if [ -f "$root/build/$block/placed.odb" ]; then
-        echo "block $block from build/$block/placed.odb"
-        write_netlist "$root/build/$block/placed.odb" "$out/$block"
+    case "${SCAN_BLOCKS:-placed}" in
+        placed) block_db="$root/build/$block/placed.odb" ;;
+        routed) block_db="$root/build/route/$block/final.odb" ;;
+        *) fail "SCAN_BLOCKS is ${SCAN_BLOCKS}, not placed or routed" ;;
+    esac
+    if [ -f "$block_db" ]; then
+        echo "block $block from ${block_db#$root/}"
+        write_netlist "$block_db" "$out/$block"
         netlists+=("$out/$block/netlist.v")
     else
-        echo "block $block has no placed database, so its chains cannot shift"
+        echo "block $block has no database ${block_db#$root/}, so its chains cannot shift"
         missing+=("$block")
         netlists+=("$out/stubs/$block.v")
     fi
