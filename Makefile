@@ -3,11 +3,23 @@ LEVELS := bank_tile range_xform goldfinch
 .PHONY: test unit bench mutants ci
 test: unit bench
 
-ci: test mutants own-rtl flow-ci flow-faults early
+ci: test mutants coverage own-rtl flow-ci flow-faults early check-goldfinch
 
-.PHONY: flow-faults early
+# The top's sign-off configuration reads the routed partitions' views, so
+# early sign-off runs on the partitions only. The top is placed on the
+# placed partitions' views and its floorplan checked.
+.PHONY: flow-faults early coverage
 flow-faults: flow-ci ; bash tests/flow_faults.sh
-early: early-bank_tile early-range_xform early-goldfinch
+early: early-bank_tile early-range_xform
+coverage:
+	@for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only coverage --out build/signoff-coverage/$$level || exit 1; \
+	done
+
+# every level to GDS, the sign-off command on each, and the own checks
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),route-$(level))
+	bash scripts/signoff_all.sh
 
 unit:
 	bash tests/unit/run.sh
@@ -23,12 +35,13 @@ mutants:
 	signoff run signoff/goldfinch.toml --only mutants --out build/signoff-mutants/goldfinch
 
 # own checks beyond the sign-off command
-.PHONY: own own-faults own-rtl own-fourstate own-map-latency
+.PHONY: own own-faults own-rtl own-fourstate own-map-latency own-ir-combined
 own: ; bash tests/own/run.sh checks
 own-faults: ; bash tests/own/run.sh faults
 own-rtl: own-fourstate own-map-latency
 own-fourstate: ; bash scripts/own/fourstate.sh
 own-map-latency: ; bash scripts/own/map_latency.sh
+own-ir-combined: ; bash scripts/own/ir_combined.sh
 own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
 own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
 

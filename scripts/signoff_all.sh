@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# usage: scripts/signoff_all.sh, after make has routed every level
+# The sign-off command runs on every level with --record, which renews
+# runs/signoff.csv, and then the own checks run on the routed databases.
+set -uo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+out=build/signoff-full
+mkdir -p "$out"
+summary="$out/summary.txt"
+: >"$summary"
+failed=0
+
+record() {
+    local name="$1" status="$2" line="$3"
+    printf '%-28s %-6s %s\n' "$name" "$status" "$line" | tee -a "$summary"
+    [ "$status" = pass ] || failed=$((failed + 1))
+}
+
+# sign-off command
+for level in bank_tile range_xform goldfinch; do
+    signoff run "signoff/$level.toml" --record --out "$out/$level" >"$out/$level.out" 2>&1
+    verdict="$(grep "^SIGNOFF " "$out/$level.out" | tail -n 1)"
+    case "$verdict" in
+        "SIGNOFF PASS"*) record "signoff $level" pass "$verdict" ;;
+        "") record "signoff $level" fail "no verdict, see $out/$level.out" ;;
+        *) record "signoff $level" fail "$verdict" ;;
+    esac
+done
+
+# own checks
+# A check passes on exit status 0 with its pass line in the output.
+run_check() {
+    local name="$1" pass="$2"
+    shift 2
+    "$@" >"$out/$name.out" 2>&1
+    local status=$?
+    local line
+    line="$(grep -E "$pass|FAIL" "$out/$name.out" | tail -n 1)"
+    if [ "$status" -eq 0 ] && grep -Eq "$pass" "$out/$name.out"; then
+        record "$name" pass "$line"
+    else
+        record "$name" fail "${line:-no verdict}, exit $status, see $out/$name.out"
+    fi
+}
+run_check fourstate "^FOURSTATE PASS" bash scripts/own/fourstate.sh
+run_check map_latency "^MAP LATENCY PASS" bash scripts/own/map_latency.sh
+for level in bank_tile range_xform goldfinch; do
+    run_check "floorplan_$level" "^check_floorplan: $level passed" make --no-print-directory "route-check-$level"
+    run_check "scan_shift_$level" "^SCAN SHIFT PASS" env SCAN_BLOCKS=routed OWN_OUT="$root/build/own/routed/$level/scan_shift" \
+        bash scripts/own/scan_shift.sh "$level" "build/route/$level/final.odb"
+    run_check "vt_scan_$level" "^VT SCAN PASS" env OWN_OUT="$root/build/own/routed/$level" \
+        bash scripts/own/vt_scan.sh "$level" "build/route/$level/final.odb"
+done
+run_check flat_timing "^FLAT TIMING PASS" bash scripts/own/flat_timing.sh
+run_check ir_combined "^IR COMBINED PASS" bash scripts/own/ir_combined.sh "$out"
+
+echo "$failed failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
