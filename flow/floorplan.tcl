@@ -119,6 +119,22 @@ foreach inst [$block getInsts] {
             fail "macros $name and [$other getName] overlap"
         }
     }
+    # Macro pins on M4 must sit on the M4 tracks (every 0.048 um from
+    # 0.012 um), and a partition's M5 pins on the M5 tracks: off the grid by a
+    # third of a pitch, an SRAM's pins could not be reached by the router.
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        switch [$layer getName] {
+            M4 { set offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - 12}] }
+            M5 { set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 12}] }
+            default { continue }
+        }
+        if {$offset % 48} {
+            fail "macro $name pin [[$iterm getMTerm] getName] on [$layer getName] is [expr {($offset % 48) / 1000.0}] um off its track"
+        }
+    }
     lappend placed $inst
 }
 

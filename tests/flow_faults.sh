@@ -11,6 +11,7 @@ expectations=(
     "unconstrained_endpoint floorplan check_setup found unconstrained endpoints"
     "unmatched_constraint floorplan matches nothing"
     "illegal_macro floorplan is placed R180"
+    "offtrack_macro floorplan um off its track"
     "unconnected_supply pdn is on no supply net"
     "check_utilization check is more than 4 points from"
     "check_pin_side check is not on the left edge"

@@ -1,6 +1,6 @@
 # sram places
 set column_width 16.72
-set row_height 42.27
+set row_height 42.288
 set x 0.0
 set columns {}
 foreach {orient gap} [list MY $sram_channel R0 0 MY $sram_channel R0 0 MY 0] {

@@ -30,6 +30,6 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] ne "fakeregfile_64x64"} continue
     set x [expr {floor(($core_width - $edge_channel - [$master getWidth] / 1000.0) / 0.054) * 0.054}]
-    set y [expr {$spine_bottom + ($north_y - $spine_bottom - [$master getHeight] / 1000.0) / 2}]
+    set y [expr {round(($spine_bottom + ($north_y - $spine_bottom - [$master getHeight] / 1000.0) / 2) / 0.048) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation R0 -exact
 }
