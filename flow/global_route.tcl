@@ -27,6 +27,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# Hold is repaired on placement parasitics. On global-route parasitics the
+# resizer routes each new buffer where it is first put, and a hold buffer put
+# on an SRAM pin, inside the macro's halo, stopped the router (DRT-0073).
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -setup_margin 0
 global_route -start_incremental
 detailed_placement

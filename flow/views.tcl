@@ -34,8 +34,9 @@ foreach port [all_inputs -no_clocks] {
         lappend inputs $port
     }
 }
-set port_cells [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set port_cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+report_worst_slack -max
 set sum 0.0
 set count 0
 set seen {}
