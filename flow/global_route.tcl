@@ -28,14 +28,18 @@ global_route -end_incremental -congestion_report_file $build/global_route.repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 
-# Hold is repaired on placement parasitics. On global-route parasitics the
-# resizer routes each new buffer where it is first put, and a hold buffer put
-# on an SRAM pin, inside the macro's halo, stopped the router (DRT-0073).
+# Hold is repaired on placement parasitics, and the legalized design is
+# routed again from the start. On global-route parasitics the resizer routes
+# each new buffer where it is first put, and a hold buffer put on an SRAM pin,
+# inside the macro's halo, stopped the router (DRT-0073). Legalizing those
+# buffers under incremental routing crashed it.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -setup_margin 0
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/global_route.repair_timing.rpt
+if {[catch {global_route -verbose -congestion_report_file $build/global_route.repair_timing.rpt} message]} {
+    write_db $build/global_route.failed.odb
+    fail "global route after repair overflows, see $build/global_route.repair_timing.rpt: $message"
+}
 if {[catch {check_placement -verbose -report_file_name $build/global_route_placement.rpt} message]} {
     fail "check_placement: $message"
 }
