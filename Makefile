@@ -35,13 +35,14 @@ mutants:
 	signoff run signoff/goldfinch.toml --only mutants --out build/signoff-mutants/goldfinch
 
 # own checks beyond the sign-off command
-.PHONY: own own-faults own-rtl own-fourstate own-map-latency own-ir-combined
+.PHONY: own own-faults own-rtl own-fourstate own-map-latency own-ir-combined own-flat-timing
 own: ; bash tests/own/run.sh checks
 own-faults: ; bash tests/own/run.sh faults
 own-rtl: own-fourstate own-map-latency
 own-fourstate: ; bash scripts/own/fourstate.sh
 own-map-latency: ; bash scripts/own/map_latency.sh
 own-ir-combined: ; bash scripts/own/ir_combined.sh
+own-flat-timing: ; bash scripts/own/flat_timing.sh
 own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
 own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
 
