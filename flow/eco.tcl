@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build/antenna.odb
+if {$::env(ECO) eq "none"} {
+    puts "eco: left out at this level, database unchanged"
+    write_db $build/eco.odb
+    exit
+}
 read_built_constraints $root/constraints/$block_name.func.sdc
 use_cells
 set block [ord::get_db_block]
