@@ -246,6 +246,8 @@ summary="$out/summary.txt"
     done
     echo
     echo "Worst hold slack inside each partition instance, flat (block alone)"
+    echo "The block figure is the hold WNS of the partition's own final timing, over all"
+    echo "its paths, and a dash means that timing was not found."
     echo
     printf "%-8s %-12s" instance module
     for name in "${sessions[@]}"; do printf " %17s" "${name/ /_}"; done

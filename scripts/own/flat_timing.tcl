@@ -59,7 +59,7 @@ foreach {instance module spef} $::env(FLAT_PARTITIONS) {
     } elseif {[get_property $cell ref_name] ne $module} {
         finding "$instance is a [get_property $cell ref_name], not a $module"
     } elseif {[$cell liberty_cell] ne "NULL" || [llength [get_cells -quiet $instance/*]] == 0} {
-        finding "$instance is a leaf cell, not the netlist of $module"
+        finding "$instance is a black box, with no netlist of $module"
     }
 }
 
@@ -116,7 +116,9 @@ foreach {instance spef} $spef_reads {
     set label [expr {$instance eq "" ? "read_spef $spef" : "read_spef -path $instance $spef"}]
     set start [clock milliseconds]
     set text [captured $label {read_spef {*}$options $spef}]
-    puts -nonewline $text
+    foreach line [lrange [split [string trimright $text "\n"] "\n"] 0 9] {
+        puts $line
+    }
     lassign [spef_warnings $text $instance] open others
     puts [format "%s: %.1f s, %d open partition ports" $label [expr {([clock milliseconds] - $start) / 1000.0}] $open]
     if {[llength $others]} {
@@ -229,6 +231,23 @@ if {$status} {
     stop
 }
 set_propagated_clock [all_clocks]
+
+# Partition registers are timed only when the top's clocks reach them.
+set file $out/checks_${mode}_$corner.txt
+set text [captured "check_setup" {
+    set clean [check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]
+}]
+set handle [open $file w]
+puts $handle $text
+close $handle
+if {!$clean} {
+    finding "check_setup: [lindex [split [string trim $text] "\n"] 0]"
+}
+set text [captured "check_setup" {check_setup -verbose -unconstrained_endpoints}]
+set handle [open $file a]
+puts $handle $text
+close $handle
+puts "[llength [lsearch -all -regexp [split $text "\n"] {^ }]] unconstrained endpoints, listed in $file"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
