@@ -266,6 +266,12 @@ set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "timing: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+foreach {value check} [list $setup setup $hold hold] {
+    if {![string is double -strict $value] || abs($value) > 1e9} {
+        finding "no constrained $check path in the design"
+        stop
+    }
+}
 set results [open $out/results_${mode}_$corner.txt w]
 puts $results [format "total %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
     $mode $corner $setup $setup_total $hold $hold_total]
