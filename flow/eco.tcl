@@ -103,9 +103,20 @@ if {$setup < 0 || $hold < 0 || $port_buffers > 0} {
     # fault in track assignment), so every signal net is routed again on the
     # edited placement. The clock nets keep their wires: routed again, the
     # tree's nets took other paths, and the SRAM clock pins lost 61 ps of
-    # their lead over the registers that feed them.
+    # their lead over the registers that feed them. A clock net that reaches a
+    # resized or new cell is routed again too, since its pin has moved.
+    proc changed {net} {
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $::before_insts $name]
+                || [dict get $::before_insts $name] ne [[[$iterm getInst] getMaster] getName]} {
+                return 1
+            }
+        }
+        return 0
+    }
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [changed $net]) && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }

@@ -3,8 +3,10 @@ ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
 # The ECO routes every signal net again, which takes as long as the first
 # detailed route. The transform and the top go to GDS from their first route
-# until the ECO routes only the nets that it changes.
-ECO_bank_tile = repair
+# until the ECO routes only the nets that it changes. On the tile its router
+# stopped on a connectivity error, so the tile goes to GDS from its first
+# route too.
+ECO_bank_tile = none
 ECO_range_xform = none
 ECO_goldfinch = none
 # the partitions' hand-off views, the typical one for the top's power

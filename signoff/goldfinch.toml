@@ -74,3 +74,10 @@ input_ns = [0.0, 0.8]
 output_ns = [0.0, 0.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# scan flops are swapped in at the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after synthesis and stitches the chains by placement"

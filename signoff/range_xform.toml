@@ -56,3 +56,10 @@ output_ns = [0.0, 0.612]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# scan flops are swapped in at the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after synthesis and stitches the chains by placement"
