@@ -146,7 +146,7 @@ recorded against them.
      - medium
      - A 28 um spine holds the FIFO at its east end and the east margin is
        4 um, which gives 307 x 260 um, 1.18:1.
-     - scripts/check_floorplan.tcl on the placed top (run top-5) gives 342.9 x 326.7 um, 1.05:1, because the measured tile and transform areas exceed the estimates. The outline misses the 1.2:1 target and stays open.
+     - The top placed on the routed partitions (run top-r1) is 342.900 x 325.906 um, 1.05:1, because the measured tile and transform areas exceed the estimates. The outline misses the 1.2:1 target and stays open.
    * - 13
      - Reports are stalled until cycle 12,000 behind a frame at the detection
        limit. Frame 0's CFAR ends near cycle 16,300, so frame 2's Doppler

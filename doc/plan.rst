@@ -17,10 +17,10 @@ The block runs at 1.0625 GHz (941 ps) in ASAP7 and accepts one frame every
 each 400 MHz carrier.
 
 Everything seen at the ports and registers, including the bit-exact numerics,
-is specified in the Goldfinch-RDP interface. No synthesis, placement or
-sign-off run has been made yet. The areas, cell counts and timing shares in
-this document are estimates, to be corrected from the first synthesis and the
-first placed top.
+is specified in the Goldfinch-RDP interface. The cell counts, areas and
+outlines in this document are measured on the synthesized and placed levels,
+and each figure names its run in the run records. The timing shares are
+estimates from the plan.
 
 
 Levels and names
@@ -600,6 +600,65 @@ come from the planned cell counts at about 0.14 um\ :sup:`2` a cell and are
 replaced by the synthesized areas, after which the outlines follow from the
 targets. The die is set by the tiles, the transform and the channels, and the
 top's own cells fit in the spine and the two areas beside the transform.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. A later RTL
+change must name, in its commit, the report, review finding or failing test
+that calls for it.
+
+Each partition's outline follows from its synthesized netlist. The cell area
+is taken with scan flops in place of plain ones, raised by the repair allowance
+seen in the first placements (3% in the tile, 5% in the transform), divided by
+the utilization target and added to the macro area. The tile's width is fixed
+by its five macro columns and three channels, so only its height follows from
+the area. The transform is drawn at 1:2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 12 16 14 14
+
+   * - Level
+     - Cells at synthesis (um\ :sup:`2`)
+     - Core needed (um\ :sup:`2`)
+     - Target
+     - Outline (um)
+     - Outline (um\ :sup:`2`)
+     - Utilization placed
+   * - tile
+     - 4,626
+     - 4,626 x 1.03 / 0.52 + 7,022 = 16,185
+     - 52%
+     - 112.050 x 144.736
+     - 16,218
+     - 53.3%
+   * - transform
+     - 8,296
+     - 8,296 x 1.05 / 0.55 + 336 = 16,174
+     - 55%
+     - 89.964 x 180.106
+     - 16,203
+     - 55.8%
+
+The tile's core is 112.05 um wide and 144.45 um high (the area over the width,
+rounded up to whole 0.27 um rows), and the die adds one row below the core and
+0.016 um above it. The placed utilization is measured by the floorplan check
+on the placed databases at the freeze commit, with 4,881 um\ :sup:`2` of cells
+in the tile and 8,836 um\ :sup:`2` in the transform after taps and placement
+repair.
+
+The top's outline follows from the partitions' outlines. The transform
+starts 4.32 um from the west edge, the first multiple of 0.432 um after the 4 um
+edge channel, so that partition pins land on the top's tracks. The tiles
+follow at x = 104.544 um and 226.800 um, each 10 um or a little more after
+the block to its west, and the die ends 4 um after the east tiles. The south
+tiles sit at y = 4.032 um, the spine is 28.128 um high and the north tiles sit
+at y = 176.896 um, on the reserved M6 grid. The die is therefore
+342.900 x 325.906 um (111,753 um\ :sup:`2`), with an aspect of 1.05. This is
+squarer than the 1.2 of the requirements, because the measured tile is 145 um
+high rather than the planned 112 um, and the item stays open in the design
+review.
 
 Pins of the top lie by edge, with ingress on the west, reports on the east,
 AHB on the north, and clocks, resets and scan on the south.

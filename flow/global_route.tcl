@@ -4,6 +4,59 @@ read_db $build/repaired.odb
 read_built_constraints $root/constraints/$block_name.func.sdc
 use_cells
 
+# pin corridors
+# A partition's pins are reached by the top from outside its edge. A wire of
+# another net on a track between two pins, close to the edge, left the top no
+# access to a transform input (DRT-0073), so the tracks between pins are
+# blocked for the first 0.3 um inside the edge.
+if {$grid_script eq "partition_grid.tcl"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set depth [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set spacing 24
+    set edges [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$box xMin] == [$die xMin]} {
+                    set edge left
+                } elseif {[$box xMax] == [$die xMax]} {
+                    set edge right
+                } elseif {[$box yMax] == [$die yMax]} {
+                    set edge top
+                } elseif {[$box yMin] == [$die yMin]} {
+                    set edge bottom
+                } else {
+                    continue
+                }
+                set span [expr {$edge in {left right} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+                dict lappend edges [list $edge [$layer getName]] $span
+            }
+        }
+    }
+    set corridors 0
+    dict for {key spans} $edges {
+        lassign $key edge layer_name
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set spans [lsort -integer -index 0 $spans]
+        for {set index 1} {$index < [llength $spans]} {incr index} {
+            set low [expr {[lindex $spans [expr {$index - 1}] 1] + $spacing}]
+            set high [expr {[lindex $spans $index 0] - $spacing}]
+            if {$high <= $low} continue
+            switch $edge {
+                left { odb::dbObstruction_create $block $layer [$die xMin] $low [expr {[$die xMin] + $depth}] $high }
+                right { odb::dbObstruction_create $block $layer [expr {[$die xMax] - $depth}] $low [$die xMax] $high }
+                top { odb::dbObstruction_create $block $layer $low [expr {[$die yMax] - $depth}] $high [$die yMax] }
+                bottom { odb::dbObstruction_create $block $layer $low [$die yMin] $high [expr {[$die yMin] + $depth}] }
+            }
+            incr corridors
+        }
+    }
+    puts "global_route: $corridors blockages between edge pins"
+}
+
 # global route
 # The router stops on any overflow, and the stage then ends with the
 # congestion report for a look at the hot spots.
