@@ -69,7 +69,10 @@ if {[catch {global_route -verbose -congestion_report_file $build/global_route.co
 }
 
 # timing with routed estimates
+# The port budgets count from the mean clock arrival when the constraints are
+# read, so they are read again after each estimate.
 estimate_parasitics -global_routing
+read_built_constraints $root/constraints/$block_name.func.sdc
 report_stage global_route_before_repair
 
 # repair at the slow and fast corners
@@ -87,6 +90,8 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 # inside the macro's halo, stopped the router (DRT-0073). Legalizing those
 # buffers under incremental routing crashed it.
 estimate_parasitics -placement
+read_built_constraints $root/constraints/$block_name.func.sdc
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -setup_margin 0
 detailed_placement
 if {[catch {global_route -verbose -congestion_report_file $build/global_route.repair_timing.rpt} message]} {

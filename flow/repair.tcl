@@ -5,8 +5,35 @@ read_built_constraints $root/constraints/$block_name.func.sdc
 use_cells
 set_wire_rc -clock -layer M5
 
+# port buffers
+# Every port that switches gets a buffer of its own between it and the
+# logic. Scan stitching joined some scan ports straight to flops.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "core_clk" || $name eq "fabric_clk"} continue
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct && [llength [$net getITerms]] == 1} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
+    incr port_buffers
+}
+puts "repair: $port_buffers port buffers"
+
 # The functional SDC holds scan_en at 0, which keeps the shift paths out of
 # hold repair. The case is lifted here, so that scan chains are repaired too.
+# The port budgets count from the mean clock arrival when the constraints are
+# read, so they are read again once the parasitics are estimated.
+estimate_parasitics -placement
+read_built_constraints $root/constraints/$block_name.func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # repair at the slow and fast corners
