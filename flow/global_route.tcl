@@ -92,12 +92,24 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 estimate_parasitics -placement
 read_built_constraints $root/constraints/$block_name.func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin 10 -setup_margin 20
 detailed_placement
 if {[catch {global_route -verbose -congestion_report_file $build/global_route.repair_timing.rpt} message]} {
     write_db $build/global_route.failed.odb
     fail "global route after repair overflows, see $build/global_route.repair_timing.rpt: $message"
 }
+
+# Legalizing the hold buffers moved cells and stretched nets, which left
+# the tile 203 ps short, so design rules and setup are repaired once more on
+# the new route.
+estimate_parasitics -global_routing
+read_built_constraints $root/constraints/$block_name.func.sdc
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route.final.rpt
 if {[catch {check_placement -verbose -report_file_name $build/global_route_placement.rpt} message]} {
     fail "check_placement: $message"
 }
