@@ -238,3 +238,66 @@ every wire and implant shape as an obstruction (46 MB), which keeps the
 reserved M6 tracks open (none of its 1,034 M6 obstructions covers one) but is
 heavy for the top. The timing views were written from tile-r2 and carry its
 hold misses.
+
+Second pass (tile-r3, tile-r4)
+------------------------------
+
+The second pass starts from a new synthesis and floorplan. The output
+rounding unit is inlined into the Doppler stages, so that its enable, tied
+high, is propagated rather than kept as a tie cell driving 96 loads (the
+807 ps slew of tile-r2). The upper SRAM row had been lifted to 42.27 um, which
+put its M4 pins 0.03 um off the tracks, and it now sits at 42.288 um. Global
+route crashed twice in hold repair, once in pin access of a new buffer put on
+an SRAM pin (DRT-0073) and once in legalization under incremental routing
+(a segmentation fault in addDirtyNet). Hold is now repaired on placement
+parasitics, and the design is routed again from the start before a last
+setup repair. The ECO's router stopped on a connectivity error in both
+tries, so the tile goes to GDS from its first route.
+
+tile-r3 (flow at 650764d) routed with no violation and met setup at -1.0 ps,
+but left 23 ports unbuffered and hold at -76.3 ps on scan and sample inputs,
+where the repair sessions had read the port budgets before the parasitics.
+tile-r4 (flow at 24b6c3a) buffers every port in the repair stage (199), reads
+the constraints again after each estimate, and blocks the tracks between edge
+pins (217 blockages). Global route read -86.4 ps before repair and +5.6 ps
+after it, and the detailed route took 10 minutes with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-r2
+     - tile-r4
+   * - setup WNS, func SS
+     - -12.6 ps
+     - +27.3 ps
+   * - hold WNS, worst mode and corner
+     - -55.0 ps
+     - -64.2 ps (func FF)
+   * - slew over 320 ps
+     - 181 pins, worst 807 ps
+     - none
+   * - port register skew, SS
+     - 51.5 ps on 26 of 214
+     - 57.0 ps on 2 of 214
+   * - routing, LVS, DRC
+     - 10 markers, 1 short, 4 markers
+     - pass
+   * - IR drop, VDD
+     - 0.97%
+     - 1.21% (at most 1%)
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL
+
+tile-r4 still misses hold on the scan-in hops from the Doppler FFT into the
+clutter filter, whose registers are clocked about 95 ps later at FF::
+
+    174.6  clock network delay, u_doppler.u_stage5.out_im[8]_reg
+    269.3  clock network delay, u_clutter.bank_wdata[55]_reg
+    -64.2  slack (VIOLATED)   func FF
+
+The tree's SRAM taps load the ungated tree nets near the SRAMs, which is the
+likely cause of the late clutter registers. It has not been checked. The ECO
+that would repair the hold misses on the routed database does not run yet,
+and the IR drop peaks at a clock buffer between the two SRAM rows.

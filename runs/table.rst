@@ -165,14 +165,64 @@ models, so all of them are estimates.
      - 9
      - 5,133, 75.3% with macros
      - a0709eb
+   * - tile-r3
+     - bank_tile
+     - routed, no ECO, signed off
+     - -1.0
+     - -1.7
+     - -76.3
+     - 0
+     - 0
+     - 5,109, 75.6% with macros
+     - 650764d
+   * - tile-r4
+     - bank_tile
+     - routed, no ECO, signed off
+     - +27.3
+     - 0
+     - -64.2
+     - 0
+     - 0
+     - 5,139, 75.6% with macros
+     - 24b6c3a
+   * - xform-r1
+     - range_xform
+     - routed, no ECO, signed off
+     - +19.4
+     - 0
+     - -30.0
+     - 0
+     - 0
+     - 9,071, 56.1% with macros
+     - 650764d
+   * - xform-r2
+     - range_xform
+     - routed, no ECO, signed off
+     - +13.0 (flow)
+     - 0
+     - -14.3
+     - 0
+     - 0
+     - not kept
+     - 638ac87
+   * - xform-r3
+     - range_xform
+     - routed, no ECO, signed off
+     - +19.7
+     - 0
+     - -13.8
+     - 0
+     - 0
+     - 9,086, 58.7% with macros
+     - 24b6c3a
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
 
-The routed rows tile-r1 and tile-r2 differ from the others. Their timing is
+The routed rows (tile-r1 on, xform-r1 on, top-r1) differ from the others. Their timing is
 sign-off's, from extracted parasitics with propagated clocks, and hold is the
 worst over both modes at the SS, TT and FF corners after all hold repair.
 Overflow is the global router's before detailed routing, DRC is the count of
 detailed-router violations, and area is sign-off's cell area without fill and
-taps, with its utilization of the core including the macros. Their record is
-runs/bank_tile_route.rst, and the picture runs/bank_tile_routed.png.
+taps, with its utilization of the core including the macros. Their records
+are runs/NAME_route.rst, and the pictures runs/NAME_routed.png.

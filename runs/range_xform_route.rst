@@ -1,0 +1,108 @@
+range_xform routing
+===================
+
+The transform was taken from its placed database (placed WNS -1.4 ps at SS,
+55.8% utilization) to GDS by flow/route.mk with eight threads: clock tree,
+repair at the slow and fast corners, global route, detailed route, antenna
+check, fill, extraction, final timing of both modes at SS and FF, GDS and the
+hand-off views, one corner a session. The ECO is left out at this level (see
+flow/route.mk). Three runs decided something. Figures that touch the register
+files rest on their typical-only views and are estimates.
+
+First route (xform-r1)
+----------------------
+
+The router stopped with two unreachable pins on the 32-deep delay memory::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net
+        u_fft.u_stage2.g_sram.g_shallow.u_delay.rdata[39]
+
+The memory was stacked on the 64-deep one at y = 28.288 um, which put its M4
+pins 0.016 um off the M4 tracks. Every macro row now starts on a multiple of
+0.048 um, and the floorplan stage fails on a pin off its track (fault case
+tests/cases/flow_faults/offtrack_macro.patch). The tile had the same fault
+in its upper SRAM row. The route then finished with no violation in 9.5
+minutes.
+
+Its sign-off failed on port buffers (19 ports), hold (-10.4 ps at func SS on
+a scan input, -30.0 ps in shift on ``scan_en``), slew (1,280 pins), IR drop
+and the equivalence of the inserted scan ports, which the configuration did
+not declare. The top could not use its view: one west-edge input had no
+access point for the top's router::
+
+    [ERROR DRT-0073] No access point for u_xform/in_data[20] (range_xform).
+
+A transform wire ran on the track between in_data[20] and in_data[21],
+0.025 um inside the edge. The tracks between a partition's edge pins are now
+blocked for 0.3 um inside the edge (238 blockages here, 217 in the tile), and
+the repair stage buffers every switching port.
+
+Second and third route (xform-r2, xform-r3)
+-------------------------------------------
+
+xform-r2 (flow at 638ac87) and xform-r3 (flow at 24b6c3a, which adds a last
+setup repair at global route) differ only in that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Router violations
+   * - xform-r2, clock tree (SS, placement)
+     - -44.3
+     - not kept
+     - not run
+   * - xform-r2, repair (SS and FF, placement)
+     - +9.2
+     - not kept
+     - not run
+   * - xform-r2, global route
+     - -7.1
+     - not kept
+     - not run
+   * - xform-r2 final, func SS / FF
+     - +13.0 / +145.3
+     - +8.1 / +3.2
+     - 0
+   * - xform-r2 final, shift SS / FF
+     - +3,288 / +3,542
+     - -14.3 / -6.7
+     - 0
+   * - xform-r3, global route
+     - +5.0
+     - not kept
+     - not run
+   * - xform-r3 final, func SS / FF
+     - +13.0 / +145.3
+     - +8.1 / +3.2
+     - 0
+
+Sign-off of xform-r2 (SIGNOFF FAIL) passes size, placement, structure,
+design, bench, coverage, mutants, routing, DRC, LVS, parasitics, corners and
+equivalence. It fails on:
+
+- gatesim: in the top's bench with the transform's netlist, the tiles run as
+  RTL and their lane assertion fires at 2 ns from a random start
+  (``map data out of step with the lane requests``, seed 3 and all-ones). The
+  assertions are armed by the first cycle of reset, and a random start gives
+  the tile's reset register a one-cycle pulse before the real reset arrives.
+  Arming them after four reset cycles cures it in the RTL, but it changes the
+  synthesized tile by 112 cells, so it waits for the next full run.
+- slew: 1,308 pins over 320 ps, worst 1.18 ns, on the nets of the output
+  rounding units' enable, which is tied high and kept as a tie cell. The
+  tile's synthesis inlines that unit; the transform's does not yet.
+- IR drop: 2.64% on both rails at the 32-deep delay memory, against 1%.
+  Its supply pins reach the grid only through the core's M5 straps.
+- hold in shift mode: -14.3 ps on 7 ``scan_en`` endpoints.
+- rtl: the second reading of the netlist's RTL was killed (yosys exit -9)
+  while three other runs shared the machine. Not run again alone.
+
+xform-r3 signs off as SIGNOFF FAIL on the same items, with sign-off's own
+figures: setup +19.7 ps, hold -13.8 ps in shift on 7 ``scan_en`` endpoints,
+slew over 320 ps on 1,321 pins (worst 1.22 ns), IR drop 2.64%. Its reading
+of the written RTL had not finished after 15 minutes at patience 3. Its first
+sign-off read a GDS written before the last route, since the top's make
+rebuilds a partition's views but not its GDS, and failed LVS and DRC on that.
+The GDS was written again and the run repeated.
