@@ -161,6 +161,8 @@ send frames.
 Hand-off views
 --------------
 
+``make route-NAME`` writes each level's views into build/route/NAME/.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 50 30
@@ -170,35 +172,44 @@ Hand-off views
      - Status
    * - GDS
      - ``goldfinch``, ``bank_tile``, ``range_xform``
-     - not built
+     - partitions built (runs tile-r4, xform-r3), top in progress
    * - LEF abstract
-     - ``goldfinch``, ``bank_tile``, ``range_xform``
-     - not built
+     - ``bank_tile``, ``range_xform``
+     - built
    * - Liberty timing model
-     - ``goldfinch``, ``bank_tile``, ``range_xform``, at the slow and fast
-       corners
-     - not built
+     - ``bank_tile``, ``range_xform``, at SS, FF and TT, one corner a session
+     - built
    * - netlist
      - each level
-     - not built
+     - partitions built
    * - SPEF
-     - each level, slow and fast extraction
-     - not built
+     - each level, one extraction written for SS and FF
+     - partitions built
    * - SDC
      - each level, modes ``func`` and ``shift``
-     - not written
+     - written (constraints/)
+
+The Liberty models are written from the functional constraints without
+``set_driving_cell``, since the timing model would count that cell's delay
+into every arc. Each partition also writes the mean clock latency of its port
+registers at each corner (NAME_CORNER.latency). The top hangs each
+partition's clock pin on its tree that much ahead of its own registers, so
+that both sides of a port path see the clock together.
+
+The LEF abstract keeps the partition's wires as obstructions and leaves the
+top's M6 tracks open. The flow removes from it the partition's own wiring
+over its pins and the 0.3 um strip along each pin edge, in which the
+partition routes only to its pins (scripts/flow/clear_pin_obs.py). With those
+obstructions in place the top's router found no access point on some
+transform inputs.
 
 The pin plan and the partition port budgets are given in the specification,
-sections Floorplan and Partition port budgets. No view exists yet, because the
-flow has not been run.
+sections Floorplan and Partition port budgets.
 
 
 Not done yet
 ------------
 
-Nothing has been synthesized, placed, routed or signed off. The RTL, the
-reference model and the top-level testbench are being written, and none of
-the planned bench runs or unit tests has run. The cell counts, cell areas,
-outline, port budgets and IR shares are therefore estimates until the first
-synthesis and the first placed top. The macro timing rests on typical-only
-Liberty, and timing figures through an SRAM will remain estimates.
+The top's detailed route, GDS and sign-off, the flat timing run and the
+combined IR check are not finished. The macro timing rests on typical-only
+Liberty, and timing figures through an SRAM remain estimates.
