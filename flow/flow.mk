@@ -54,10 +54,12 @@ BLACKBOXES_goldfinch = bank_tile range_xform
 SYNTH_MACROS_goldfinch = fakeram_256x64 fakeregfile_32x46
 PARTITIONS_goldfinch = bank_tile range_xform
 # units inlined into their parents before synthesis, so that ports tied to
-# constants are propagated rather than kept as tie cells: the Doppler stages'
+# constants are propagated rather than kept as tie cells: the FFT stages'
 # output rounding has its enable tied high, and as a unit of its own its tie
-# cell drove 96 loads, over the slew limit
+# cell drove 96 loads in the tile and 1,321 pins over the slew limit in the
+# transform
 INLINE_bank_tile = fft_round*
+INLINE_range_xform = fft_round*
 
 FLOW_BLOCKS = bank_tile range_xform goldfinch
 FLOW_COMMON = flow/common.tcl

@@ -8,3 +8,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/top/ahb_regs.sv" -match "*hwdata*"
 lint_off -rule PROCASSINIT -file "*/rtl/top/map_xbar.sv" -match "*checked*"
 lint_off -rule PROCASSINIT -file "*/rtl/top/report_merge.sv" -match "*checked*"
 lint_off -rule PROCASSINIT -file "*/rtl/top/flop_fifo.sv" -match "*checked*"
+lint_off -rule PROCASSINIT -file "*/rtl/top/map_xbar.sv" -match "*reset_cycles*"
+lint_off -rule PROCASSINIT -file "*/rtl/top/report_merge.sv" -match "*reset_cycles*"
+lint_off -rule PROCASSINIT -file "*/rtl/top/flop_fifo.sv" -match "*reset_cycles*"

@@ -102,7 +102,7 @@ module tb_xbar;
                 pairs[k][b] = 0;
             end
         end
-        repeat (3) @(posedge clk);
+        repeat (4) @(posedge clk);
         #100;
         rst = 1'b0;
 
