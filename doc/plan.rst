@@ -604,9 +604,9 @@ top's own cells fit in the spine and the two areas beside the transform.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that declares it in the README. A later RTL
-change must name, in its commit, the report, review finding or failing test
-that calls for it.
+The RTL is frozen at the commit that the README names. A later RTL change
+must name, in its commit, the report, review finding or failing test that
+calls for it.
 
 Each partition's outline follows from its synthesized netlist. The cell area
 is taken with scan flops in place of plain ones, raised by the repair allowance

@@ -88,11 +88,12 @@ equivalence. It fails on:
   (``map data out of step with the lane requests``, seed 3 and all-ones). The
   assertions are armed by the first cycle of reset, and a random start gives
   the tile's reset register a one-cycle pulse before the real reset arrives.
-  Arming them after four reset cycles cures it in the RTL, but it changes the
-  synthesized tile by 112 cells, so it waits for the next full run.
+  34fc4be arms them after four reset cycles. That changes the synthesized
+  tile by 112 cells, and it has not been through the flow yet.
 - slew: 1,308 pins over 320 ps, worst 1.18 ns, on the nets of the output
   rounding units' enable, which is tied high and kept as a tie cell. The
-  tile's synthesis inlines that unit; the transform's does not yet.
+  tile's synthesis inlines that unit, and 34fc4be inlines it in the
+  transform too, not yet through the flow.
 - IR drop: 2.64% on both rails at the 32-deep delay memory, against 1%.
   Its supply pins reach the grid only through the core's M5 straps.
 - hold in shift mode: -14.3 ps on 7 ``scan_en`` endpoints.

@@ -34,7 +34,7 @@ The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift 
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 941dbed, the last RTL change. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The measured utilization at freeze and the outlines that follow from it are derived in doc/plan.rst (Floorplan, RTL freeze):
+The RTL was frozen at commit 941dbed, at which the utilization below was measured. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The measured utilization at freeze and the outlines that follow from it are derived in doc/plan.rst (Floorplan, RTL freeze):
 
 | Level | Utilization placed (target) | Outline | Area |
 |---|---|---|---|
@@ -42,7 +42,7 @@ The RTL is frozen as it stands since commit 941dbed, the last RTL change. After 
 | range_xform | 55.8% (55%) | 89.964 x 180.106 um | 16,203 um2 |
 | goldfinch | set by the partitions and channels | 342.900 x 325.906 um | 111,753 um2 |
 
-One RTL change is known to be needed: the assertions' arming after reset (see the transform's gate-level item below). It changes only simulation, but it moves the synthesized tile by 112 cells, so it goes in with the next full run.
+One RTL change followed the freeze, in 34fc4be, for the failing gate-level runs of xform-r3: the assertions are armed after four cycles of reset, and the transform's output rounding units are inlined before synthesis. It changes only simulation, but it moves the synthesized netlists, and the routed runs recorded here predate it.
 
 ## Status
 
@@ -78,7 +78,6 @@ Open items, each with its figure in signoff/pending:
 
 - The top is placed, given its clock tree and globally routed on the routed partitions' views (run top-r1); its detailed routing, GDS, sign-off, the flat timing run and the combined IR check have not finished yet.
 - The tile misses hold by 64 ps on scan-in hops into the clutter filter, whose registers are clocked about 95 ps late, and port register skew on two registers. The ECO that would repair hold on the routed database stops on a connectivity error, so every level goes to GDS from its first route.
-- The transform's gate-level runs fail on an RTL assertion armed by a reset pulse from a random start. The fix is known and waits for the next full run, since it moves the synthesized tile.
-- The transform's slew misses come from a tied enable that its synthesis keeps as a tie cell; the tile's synthesis already inlines that unit.
+- The transform's gate-level runs fail on an RTL assertion armed by a reset pulse from a random start, and its slew misses come from a tied enable kept as a tie cell. Both are fixed in 34fc4be, which has not been through the flow yet.
 - IR drop is over the partitions' 1% in both partitions.
 - The top outline is about 1.05:1, against about 1.2:1 in the requirements, because the measured partitions exceed the estimates.
