@@ -1,0 +1,227 @@
+Top: timing exceptions
+======================
+
+The top (``goldfinch``) is timed in two modes. In ``func`` the asynchronous
+clocks ``core_clk`` (941 ps) and ``fabric_clk`` (2.0 ns) run at their own
+periods and ``scan_en`` is held at 0, and in ``shift`` both clocks run at
+10 ns with ``scan_en`` free. The exceptions in constraints/goldfinch.func.sdc
+and constraints/goldfinch.shift.sdc are of three kinds: a bound of one period
+with no hold check between the two clocks, the same pair on each reset pin,
+and the case analysis on ``scan_en`` in ``func``.
+
+Sign-off of top-r2 counted 17 exceptions covering 9,220 endpoints::
+
+    PASS  exceptions   3 of 3 items passed, 303 s
+    figures: ... timed_endpoints=23512 exceptions=17 excepted_endpoints=9220 max_delays_ns=12.941
+
+Measurement
+-----------
+
+The endpoints were counted in OpenSTA (OpenROAD 26Q2), one session a mode at
+SS, on top-r2's routed database and SPEF with the flow's own setup
+(flow/common.tcl) and each SDC as committed. For every exception the timing
+paths that it names (``find_timing_paths`` from and to its clocks or from its
+port, one path an endpoint) were collected once with the full SDC and once
+with every exception taken out, for both setup and hold. The transform's
+view was xform-r4's, as at top-r2. The tile's view in the build folder had
+been written after top-r2, so it is not the tile-r5 view that top-r2 was
+routed on. No endpoint of an exception lies inside a partition, and the
+counts agree with sign-off's, so the view does not change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 28 32
+
+   * - Mode
+     - Command
+     - Endpoints
+     - Reason as written
+   * - func
+     - ``set_max_delay -ignore_clock_latency 941 -from [get_clocks fabric_clk] -to [get_clocks core_clk]``
+     - 39: ``u_cfg_sync.u_config.dst_data[*]_reg/D`` (37),
+       ``u_cfg_sync.u_config.u_req_sync.stage1_reg/D``,
+       ``u_cfg_sync.u_status.u_ack_sync.stage1_reg/D``
+     - the two clocks are asynchronous: configuration and status cross as
+       held words behind a four-phase handshake with two-flop synchronizers,
+       so each crossing path is bounded by one core period and has no hold
+       check
+   * - func
+     - ``set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks fabric_clk]``
+     - 68: ``u_cfg_sync.u_status.dst_data[*]_reg/D`` (65),
+       ``u_cfg_sync.u_status.u_req_sync.stage1_reg/D``,
+       ``u_cfg_sync.u_config.u_ack_sync.stage1_reg/D``,
+       ``u_cfg_sync.u_core_reset_sync.stage1_reg/D``
+     - as above
+   * - func
+     - ``set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]``
+     - 39, the same as its bound
+     - as above
+   * - func
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]``
+     - 68, the same as its bound
+     - as above
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - none: with every exception taken out the same 9,560 setup endpoints
+       are timed, and the hold endpoints differ only by the two reset first
+       stages below
+     - scan_en is 0 in functional operation. It has no input delay in this
+       mode, so the constant takes no endpoint out of timing, and the paths
+       along the chains (flop to SI) stay timed at the functional periods.
+   * - func
+     - ``set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]``
+     - 1: ``u_core_reset.stage1_reg/D``
+     - core_rst_n is asynchronous at the pin and meets only the first stage
+       of its reset synchronizer, so it is bounded by one core period without
+       a hold check
+   * - func
+     - ``set_false_path -hold -from [get_ports core_rst_n]``
+     - 1: ``u_core_reset.stage1_reg/D``
+     - as above
+   * - func
+     - ``set_max_delay -ignore_clock_latency 2000 -from [get_ports fabric_rst_n]``
+     - 1: ``u_fabric_reset.stage1_reg/D``
+     - fabric_rst_n is asynchronous at the pin and meets only the first stage
+       of its reset synchronizer, so it is bounded by one fabric period
+       without a hold check
+   * - func
+     - ``set_false_path -hold -from [get_ports fabric_rst_n]``
+     - 1: ``u_fabric_reset.stage1_reg/D``
+     - as above
+   * - shift
+     - ``set_max_delay -ignore_clock_latency 10000 -from [get_clocks fabric_clk] -to [get_clocks core_clk]``
+     - 4,245: the 39 D pins of ``func``, and 4,206 SE pins (4,126 core
+       flops, 80 clock gates ``u_report_merge.*.u_clock_gate.u_icg/SE``)
+     - no chain mixes the clocks, and the functional crossings keep their
+       handshake, so the clocks stay asynchronous with each crossing bounded
+       by one period and without a hold check. scan_en has an arrival on
+       each clock, so these also take its arrival from the other clock at
+       every SE pin. Each SE pin keeps its setup and hold checks from its own
+       clock's arrival.
+   * - shift
+     - ``set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]``
+     - 254: the 68 D pins of ``func``, and 186 SE pins of fabric flops
+       (``u_ahb_regs.*_reg/SE``, ``u_cfg_sync.*_reg/SE``)
+     - as above
+   * - shift
+     - ``set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]``
+     - 4,245, the same as its bound
+     - as above
+   * - shift
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]``
+     - 254, the same as its bound
+     - as above
+   * - shift
+     - ``set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]``
+     - 1: ``u_core_reset.stage1_reg/D``
+     - core_rst_n is asynchronous at the pin and meets only the first stage
+       of its reset synchronizer, so it is bounded by one period without a
+       hold check
+   * - shift
+     - ``set_false_path -hold -from [get_ports core_rst_n]``
+     - 1: ``u_core_reset.stage1_reg/D``
+     - as above
+   * - shift
+     - ``set_max_delay -ignore_clock_latency 10000 -from [get_ports fabric_rst_n]``
+     - 1: ``u_fabric_reset.stage1_reg/D``
+     - fabric_rst_n is asynchronous at the pin and meets only the first stage
+       of its reset synchronizer, so it is bounded by one period without a
+       hold check
+   * - shift
+     - ``set_false_path -hold -from [get_ports fabric_rst_n]``
+     - 1: ``u_fabric_reset.stage1_reg/D``
+     - as above
+
+Every endpoint of a crossing exception keeps a setup and a hold check from
+paths of its own clock, which for the SE pins start at ``scan_en``'s arrival
+on that clock. Only the two
+first stages of the reset synchronizers lose their last hold check, in both
+modes (9,560 hold endpoints without the exceptions and 9,558 with them in
+``func``, 13,952 and 13,950 in ``shift``).
+
+Counts against sign-off
+-----------------------
+
+Sign-off counts the case analysis as an exception with no endpoints, and
+counts the endpoints of each exception on their own, so an endpoint under a
+bound and its hold false path is counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exceptions
+     - Endpoints, summed
+     - Distinct endpoints
+     - Timed endpoints
+   * - func
+     - 9
+     - 218
+     - 109
+     - 9,560
+   * - shift
+     - 8
+     - 9,002
+     - 4,501
+     - 13,952
+   * - both, measured
+     - 17
+     - 9,220
+     -
+     - 23,512
+   * - both, sign-off of top-r2
+     - 17
+     - 9,220
+     -
+     - 23,512
+
+The counts agree. Sign-off's own report of what each exception covers gives
+the same figure for every line. The shift mode's crossings cover about 41
+times as many endpoints as the functional mode's only because of
+``scan_en``'s second arrival. Their D pins are the same 107 in both modes.
+
+Exceptions inside one clock
+---------------------------
+
+No false path or multicycle path joins two registers of one clock. The reset
+pins are the only case. Each has an arrival at 0 on its own clock, so that its
+bound has a start, and the path from the pin to its synchronizer's first
+stage is therefore a ``core_clk`` or ``fabric_clk`` path. In ``func`` the
+hold false paths on ``core_rst_n`` and ``fabric_rst_n`` take that path's
+only hold check away, and the bound replaces its setup check::
+
+    Startpoint: core_rst_n (input port clocked by core_clk)
+    Endpoint: u_core_reset.stage1_reg
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: path delay
+       0.1   21.6 ^ u_core_reset.stage1_reg/D (SDFHx1_ASAP7_75t_L)
+     941.0  941.0   max_delay
+            903.3   slack (MET)
+
+The project holds the structure of both synchronizers through the two
+``reset`` entries under [[crossing]] in the top's sign-off configuration.
+``signoff run signoff/goldfinch.toml --only crossings`` passed 8 of 8 items on
+top-r2's database with the configuration at 1972b5f, and notes that it judges
+structure only, with pulse widths left to the bench. No testbench assertion
+covers the two pins. The bench drives each reset only on a falling edge of
+its clock, and nothing checks the Goldfinch-RDP interface's minimum of four
+cycles low or a release that the first stage takes a cycle late. The
+case analysis on ``scan_en`` is no false path and takes no endpoint out of
+``func``.
+
+Comment changes
+---------------
+
+The comments above the reset exceptions now stand right above the bound, with
+the arrival's purpose above ``set_input_delay``, in both files. The comment on
+the case analysis said that it kept the shift paths out of functional timing,
+which the count above does not bear out, and now says what it does. The shift
+mode's comment on the crossings names ``scan_en``'s second arrival. The two
+files differ from 1972b5f only in comment lines (the lines that are not
+comments compare equal).
+
+Not checked
+-----------
+
+The endpoints were counted at SS only. Sign-off's figure is one number for
+all corners, and the exceptions name clocks and ports, not delays.
