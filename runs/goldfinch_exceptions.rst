@@ -218,7 +218,11 @@ the case analysis said that it kept the shift paths out of functional timing,
 which the count above does not bear out, and now says what it does. The shift
 mode's comment on the crossings names ``scan_en``'s second arrival. The two
 files differ from 1972b5f only in comment lines (the lines that are not
-comments compare equal).
+comments compare equal). ``signoff run signoff/goldfinch.toml --only
+exceptions`` on the edited files passed in 366 s::
+
+    PASS  exceptions   3 of 3 items passed, 366 s
+    figures: exceptions=17 excepted_endpoints=9220 max_delays_ns=12.941
 
 Not checked
 -----------
