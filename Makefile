@@ -45,6 +45,7 @@ own-ir-combined: ; bash scripts/own/ir_combined.sh
 own-flat-timing: ; bash scripts/own/flat_timing.sh
 own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
 own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
+own-clock-groups-%: ; bash scripts/own/clock_groups.sh $*
 
 include flow/flow.mk
 include flow/route.mk
