@@ -204,10 +204,10 @@ The project holds the structure of both synchronizers through the two
 top-r2's database with the configuration at 1972b5f, and notes that it judges
 structure only, with pulse widths left to the bench. No testbench assertion
 covers the two pins. The bench drives each reset only on a falling edge of
-its clock, and nothing checks the Goldfinch-RDP interface's minimum of four
-cycles low or a release that the first stage takes a cycle late. The
-case analysis on ``scan_en`` is no false path and takes no endpoint out of
-``func``.
+its clock, and nothing checks the minimum of four cycles low (Goldfinch-RDP
+interface, section Resets) or a release that the first stage takes a cycle
+late. The case analysis on ``scan_en`` is no false path and takes no endpoint
+out of ``func``.
 
 Comment changes
 ---------------
