@@ -512,94 +512,179 @@ Floorplan
      - Size
      - Basis
    * - tile
-     - 112 x 112 um
-     - two macro rows and a 28 um port band, five macro columns and three
-       channels
+     - 122.040 x 133.126 um
+     - two macro rows of five columns under a 48 um port band, two 11 um
+       channels and a 16.44 um centre band, 52% at RTL freeze
    * - transform
-     - 55 x 109 um
-     - 55% utilization at 1:2
+     - 89.964 x 180.106 um
+     - 55% at RTL freeze, drawn at 1:2
    * - spine
      - 28 um high
-     - the report FIFO height and the tile port band
+     - the report FIFO height and the crossbar registers
    * - channels
-     - 10 um, 4 um at the die edges
+     - 10 um between partitions, 4 um at the die edges
      - at most 12 um
    * - die
-     - 307 x 260 um
-     - aspect 1.18
+     - 362.826 x 302.416 um
+     - aspect 1.200, 109,724 um\ :sup:`2`
 
-The tile holds its ten macros as two rows of five columns. Five columns are
-5 x 16.72 = 83.6 um wide, which leaves 112 - 83.6 = 28.4 um for three channels
-of about 9.5 um. The macros have all their pins on one short edge and are
-placed R0 or MY only. Two pairs of columns face each other pin edge to pin
-edge across a channel, and the fifth column faces a channel at the core edge.
-Each channel faces the pins of up to four macros, about 4 x 139 = 556 signal
-pins, and its rows hold the SRAM interface registers and any hold buffers that
-skew does not remove. Two macro rows are 2 x 42 = 84 um high, and a 28 um band
-along the port edge holds the port registers, the CFAR lane and the Doppler
-FFT, which gives 84 + 28 = 112 um. The two map SRAMs sit in the row next to the
-port band, closest to the ports they serve. Macros sit flush with the core edge
-where the rows beside them would be too short for taps, and carry halos
-elsewhere.
+Tile
+~~~~
 
-All tile ports lie on the north edge, the spine side, within its middle third.
-A tile has 218 ports, and 37.3 um of edge at one M5 pin every third
-track (0.144 um) gives 259 places. Tiles 0 and 1 are placed R0 and tiles 2 and
-3 MX, so one pin plan serves all four and each port is the same distance from
-the spine centre.
+The tile is drawn with its ports on the north edge, which faces the spine.
+Its data flow runs from the ports down into the memories and back: range
+samples enter the clutter filter, which reads and writes its background and
+passes the samples to the corner-turn write side, and the corner-turn read
+side feeds the Doppler FFT, the magnitude unit and the map write port. The
+bank read service reads the map under requests from the ports. The logic
+therefore lies in a band along the port edge, the two map SRAMs sit in the
+macro row next to that band under the ports, and the corner-turn and clutter
+SRAMs sit behind them.
 
-The transform's cells are estimated at 3,100 um\ :sup:`2`. At 55% they need
-3,100 / 0.55 = 5,636 um\ :sup:`2`, plus 336 um\ :sup:`2` of macros, about 5,970
-um\ :sup:`2`. At 1:2 that gives 55 x 109 = 5,995 um\ :sup:`2`. The ``in_``
-ports sit on its west edge and all other ports on its east edge.
-
-The die is 4 + 55 + 10 + 112 + 10 + 112 + 4 = 307 um wide and
-4 + 112 + 28 + 112 + 4 = 260 um high, 79,820 um\ :sup:`2` with an aspect of
-1.18. The transform sits on the west edge, centred on the spine. The AHB
-subordinate and the register file sit in the top's area above it, under the
-AHB pins, and the reset synchronizers and clock roots in the area below it.
-The four tiles form a 2 x 2 east of the transform around the spine. The spine
-runs from the transform's east edge to the east die edge. It is logic, not a
-plain channel, and holds the range distribution at its west end, the crossbar
-registers at its centre and the report merge at its east end. The report FIFO
-(8.36 x 28 um, pins facing west) sits at the spine's east end, clear of the
-east tiles' port third. The tile placements are snapped to the reserved M6
-grid (see Layers and power), which sets the south tiles at y = 4.032 um and the
-north tiles at y = 144.160 um. The spine is then 28.128 um high and leaves
-0.064 um above and below the FIFO, and the die is 260.16 um high.
+The ten ``fakeram_256x64`` macros (16.72 x 42.288 um, all pins on one short
+edge on M4) stand in two rows of five columns from y = 0.288 um, 84.58 um in
+all. Columns face each other in pairs, pin edge to pin edge, and are placed
+R0 or MY only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 14 14 18 54
 
-   * - Level
-     - Area (um\ :sup:`2`)
-     - Macros (um\ :sup:`2`)
-     - Cells (um\ :sup:`2`, estimate)
-     - Utilization
-   * - tile
-     - 12,544
-     - 7,022
-     - 2,900
-     - 2,900 / 5,522 = 52.5%
+   * - Column
+     - x (um)
+     - Orientation
+     - North row, south row
+   * - 0
+     - 0
+     - MY, pins east
+     - corner turn, corner turn
+   * - 1
+     - 27.72
+     - R0, pins west
+     - corner turn, corner turn
+   * - 2
+     - 44.44
+     - MY, pins east
+     - map, clutter
+   * - 3
+     - 77.60
+     - R0, pins west
+     - map, clutter
+   * - 4
+     - 94.32
+     - MY, pins east
+     - clutter, clutter
+
+Columns 0 and 1 face the west channel (11 um), columns 2 and 3 the centre
+band (16.44 um, x = 61.16 to 77.60 um) and column 4 the east channel (11 um)
+at the core edge. Columns 1 and 2, and 3 and 4, stand back to back. The
+width is 5 x 16.72 + 11 + 16.44 + 11 = 122.04 um. The centre band lies
+inside the ports' middle third (x = 40.68 to 81.36 um), so the map SRAMs'
+address, write and read-data pins face the bank read service directly under
+the ports. The band is wider than a plain channel because it carries both
+map SRAMs' interfaces, the bank read service and the clutter interface of
+the south row, and it is kept as a logic band. Each channel faces the pins
+of four macros, about 4 x 139 = 556 signal pins, and its rows hold the SRAM
+interface registers and the hold buffers that skew does not remove.
+
+The port band runs from y = 84.288 um to the north edge, 48.8 um, and holds
+the port registers, the CFAR lane, the Doppler FFT and the clock entry.
+The tile has 218 ports on the north edge's middle third (40.68 um). At one
+M5 pin every second track (0.096 um) and with the edge's M5 strap pairs kept
+clear, they take about 21 um of it.
+
+Transform
+~~~~~~~~~
+
+The transform's two delay memories sit stacked in its south-west corner,
+flush with the west and south core edges, pins facing east into the first
+two IFFT stages. Logic fills the rest. The ``in_`` ports (73) lie on the west
+edge and every other port (167) on the east edge, each within the middle
+third (60.0 um). Pins stand four M4 tracks (0.192 um) apart, so the east
+edge's 167 pins take 32 um. Blockages on M3 and M5 beside each pin, which
+keep the top's access to the pins clear, need that room (see the runs
+record, xform-r5 to xform-r7).
+
+Top
+~~~
+
+The transform sits on the west edge, centred on the spine. The AHB
+subordinate and the register file sit in the top's area above it, under the
+AHB pins, and the reset synchronizers and clock roots in the area below it.
+The four tiles form a 2 x 2 east of the transform around the spine. Tiles 0
+and 1 form the south row and are placed R0, and tiles 2 and 3 the north row,
+placed MX, so that every tile's ports face the spine and one pin plan serves
+all four. The spine runs from the transform's east edge to the east die
+edge. It is logic, not a plain channel, and holds the range distribution at
+its west end, the crossbar registers at its centre and the report merge at
+its east end. The report FIFO (8.36 x 28 um, pins facing west) sits at the
+spine's east end, clear of the east tiles' port third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Place
+     - x, y (um)
+     - Rule
    * - transform
-     - 5,995
-     - 336
-     - 3,100
-     - 3,100 / 5,659 = 54.8%
-   * - top (own)
-     - 23,649
-     - 234
-     - 1,500
-     - low, set by the channels and spine
+     - 4.320, 61.248
+     - first multiple of 0.432 um after the 4 um edge channel, centred on
+       the spine on the 0.192 um grid
+   * - tiles 0 and 2
+     - 104.544
+     - first multiple of 0.432 um 10 um after the transform
+   * - tiles 1 and 3
+     - 236.736
+     - first multiple of 0.432 um 10 um after the west tiles
+   * - tiles 0 and 1 (R0)
+     - y = 4.032
+     - first multiple of 0.192 um after the edge channel
+   * - tiles 2 and 3 (MX)
+     - y = 165.274
+     - top edge 0.032 um above a multiple of 0.192 um, 28.116 um of spine
+   * - die
+     - 362.826 x 302.416
+     - 4 um after the east tiles, 4 um above the north tiles, on whole rows
+
+The partitions start on multiples of 0.432 um, which is on both the M5 track
+pitch and the site width, so their pins land on the top's tracks. The die is
+362.826 / 302.416 = 1.200 in aspect and 109,724 um\ :sup:`2`, within the
+outline goal of 110,000 um\ :sup:`2` that the freeze outlines give.
+
+Pins of the top lie by edge, with ingress on the west, reports on the east,
+AHB on the north, and clocks, resets and scan on the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Edge
+     - Group
+     - Pins
+     - Span
+   * - west
+     - ingress
+     - 73
+     - middle third of 302 um, facing the transform
+   * - east
+     - reports
+     - 66
+     - middle third of 302 um
+   * - north
+     - AHB-Lite
+     - 93
+     - west quarter, 91 um above the transform
+   * - south
+     - clocks, resets, scan
+     - 181
+     - 363 um
 
 Utilization is the standard-cell area, taps included, over the core area less
-the macro area, as measured by the project's floorplan check. The targets at
-RTL freeze are 52% in a tile and 55% in the transform. The cell areas above
-come from the planned cell counts at about 0.14 um\ :sup:`2` a cell and are
-replaced by the synthesized areas, after which the outlines follow from the
-targets. The die is set by the tiles, the transform and the channels, and the
-top's own cells fit in the spine and the two areas beside the transform.
+the macro area, as measured by the project's floorplan check. The floorplan
+check holds every level to its planned outline and aspect: each partition to
+its outline exactly and to an aspect of 0.90 to 1.10 (tile) or 0.45 to 0.55
+(transform), and the top to 1.15 to 1.25.
 
 RTL freeze
 ~~~~~~~~~~
@@ -608,12 +693,11 @@ The RTL is frozen at the commit that the README names. A later RTL change
 must name, in its commit, the report, review finding or failing test that
 calls for it.
 
-Each partition's outline follows from its synthesized netlist. The cell area
-is taken with scan flops in place of plain ones, raised by the repair allowance
-seen in the first placements (3% in the tile, 5% in the transform), divided by
-the utilization target and added to the macro area. The tile's width is fixed
-by its five macro columns and three channels, so only its height follows from
-the area. The transform is drawn at 1:2.
+Each partition's outline was derived once from its synthesized netlist at
+freeze and is fixed as numbers in the partition's setup. The cell area is
+taken with scan flops in place of plain ones, raised by the repair allowance
+seen in the first placements (3% in the tile, 5% in the transform), divided
+by the utilization target and added to the macro area.
 
 .. list-table::
    :header-rows: 1
@@ -630,9 +714,9 @@ the area. The transform is drawn at 1:2.
      - 4,626
      - 4,626 x 1.03 / 0.52 + 7,022 = 16,185
      - 52%
-     - 112.050 x 144.736
-     - 16,218
-     - 53.3%
+     - 122.040 x 133.126
+     - 16,247
+     - 53.3% on the freeze outline
    * - transform
      - 8,296
      - 8,296 x 1.05 / 0.55 + 336 = 16,174
@@ -641,52 +725,17 @@ the area. The transform is drawn at 1:2.
      - 16,203
      - 55.8%
 
-The tile's core is 112.05 um wide and 144.45 um high (the area over the width,
-rounded up to whole 0.27 um rows), and the die adds one row below the core and
-0.016 um above it. The placed utilization is measured by the floorplan check
-on the placed databases at the freeze commit, with 4,881 um\ :sup:`2` of cells
-in the tile and 8,836 um\ :sup:`2` in the transform after taps and placement
-repair.
-
-The top's outline follows from the partitions' outlines. The transform
-starts 4.32 um from the west edge, the first multiple of 0.432 um after the 4 um
-edge channel, so that partition pins land on the top's tracks. The tiles
-follow at x = 104.544 um and 226.800 um, each 10 um or a little more after
-the block to its west, and the die ends 4 um after the east tiles. The south
-tiles sit at y = 4.032 um, the spine is 28.128 um high and the north tiles sit
-at y = 176.896 um, on the reserved M6 grid. The die is therefore
-342.900 x 325.906 um (111,753 um\ :sup:`2`), with an aspect of 1.05. This is
-squarer than the 1.2 of the requirements, because the measured tile is 145 um
-high rather than the planned 112 um, and the item stays open in the design
-review.
-
-Pins of the top lie by edge, with ingress on the west, reports on the east,
-AHB on the north, and clocks, resets and scan on the south.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Edge
-     - Group
-     - Pins
-     - Edge length
-   * - west
-     - ingress
-     - 73
-     - 260 um, facing the transform
-   * - east
-     - reports
-     - 66
-     - 260 um
-   * - north
-     - AHB-Lite
-     - 93
-     - 55 um above the transform
-   * - south
-     - clocks, resets, scan
-     - 181
-     - 307 um
+The tile's width is 122.04 um, which gives the top an aspect of 1.2 with
+tiles of about 1:1 (0.917). Its core height is the needed area over the
+width, rounded up to whole 0.27 um rows (492 rows, 132.84 um), and the die
+adds one row below the core and 0.016 um above it. The transform is drawn at
+1:2 and keeps its freeze outline. Its netlist changed once after freeze (the
+output rounding units inlined), which moved the outline that the netlist
+alone would give to 89.046 x 178.486 um. The fixed outline keeps the top's
+floorplan and pin positions from following such changes. The placed
+utilization is measured by the floorplan check on the placed databases, with
+4,881 um\ :sup:`2` of cells in the tile and 8,836 um\ :sup:`2` in the
+transform at the freeze commit after taps and placement repair.
 
 
 Layers and power
@@ -698,15 +747,14 @@ over the tiles on M7 and the reserved M6 tracks rather than widen the
 channels. M8 and M9 carry power only.
 
 M6 is horizontal with a 0.064 um pitch, and the kit's track plan starts it
-0.016 um above the origin. A tile's 112 um height holds exactly
-112 / 0.064 = 1,750 tracks, numbered 0 to 1,749. The top owns the tracks whose
-number is a multiple of 3, one every 0.192 um, which is 584 tracks a tile and
-leaves 1,166 to the tile. Because 1,749 is a multiple of 3, track i and track
-1,749 - i are either both reserved or both free, so the reserved set maps onto
-itself under MX. A tile placed R0 has its origin at a multiple of 0.192 um on
-the top's grid, and a tile placed MX has its origin 0.032 um below a multiple
-of 0.192 um. In both cases its reserved tracks land on the top's tracks 0, 3,
-6 and so on, which the top reserves in the same way.
+0.016 um above the origin. The top owns every third track, those at
+y = 0.016 um plus a multiple of 0.192 um, and each partition keeps the
+tracks at 0.080 and 0.144 um in each 0.192 um. A partition placed R0 has its
+origin at a multiple of 0.192 um on the top's grid, so its reserved tracks
+land on the top's. A tile placed MX maps its y to T - y, where T is its top
+edge in the top, and T is set 0.032 um above a multiple of 0.192 um, so a
+reserved track at 0.016 + 0.192 k lands at a multiple of 0.192 um plus 0.016
+again. Neither rule depends on the partition's height.
 
 M6 allows widths of 0.032, 0.16, 0.288 um and more, and any wire wider than
 0.032 um needs 0.072 um of spacing. A 0.16 um strap with its spacing covers
@@ -752,8 +800,8 @@ fakeregfile 1.0 mW.
      - 63.0 mW
      - 100 mA
 
-A tile covers about 112 x 112 / (50 x 50) = 5 bump sites a rail, and its macros
-draw about 4.8 mA a site. The cell power comes from the sustained workload's
+A tile covers about 122 x 133 / (50 x 50) = 6.5 bump sites a rail, and its macros
+draw about 3.7 mA a site. The cell power comes from the sustained workload's
 activity and is not known until that run.
 
 

@@ -1,23 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # netlist and constraints
-# A partition is a hardened cell at this level with its parameters built into
-# its views, and the reader takes no parameter override on an instance, so
-# overrides on partition instances are dropped from a copy of the netlist.
-set netlist $build/synth.v
-if {[llength $partitions]} {
-    set handle [open $netlist]
-    set text [read $handle]
-    close $handle
-    foreach partition $partitions {
-        regsub -all "(\\m$partition)\\s+#\\((?:\\s*\\.\\w+\\(\[^()\]*\\)\\s*,?)*\\s*\\)" $text {\1} text
-    }
-    set netlist $build/netlist.v
-    set handle [open $netlist w]
-    puts -nonewline $handle $text
-    close $handle
-}
-read_verilog $netlist
+read_verilog $build/synth.v
 link_design $block_name
 read_constraints $root/constraints/$block_name.func.sdc
 check_constraints
@@ -29,11 +13,12 @@ report_stage synth
 remove_buffers
 
 # outline
-# A partition is sized from its netlist: the cells, with scan flops in place
-# of plain ones and an allowance for repair, fill utilization_target of the
-# rows beside the macros. The core starts one row up and the die ends
-# 0.016 um above the last row, so the outer rails and their vias stay inside.
-# A level with partitions sets its outline around their views instead.
+# A partition's outline is fixed in its setup at RTL freeze. The core starts
+# one row up and the die ends 0.016 um above the last row, so the outer rails
+# and their vias stay inside. The utilization that the netlist would give is
+# printed for the record: cells with scan flops in place of plain ones, over
+# the rows beside the macros. A level with partitions sets its outline around
+# their views instead.
 set db [ord::get_db]
 if {[file exists $flow_dir/$block_name/outline.tcl]} {
     source $flow_dir/$block_name/outline.tcl
@@ -53,19 +38,17 @@ if {[file exists $flow_dir/$block_name/outline.tcl]} {
         }
         set cell_area [expr {$cell_area + $area}]
     }
-    set core_needed [expr {$cell_area * $repair_allowance / ($utilization_target / 100.0) + $macro_area}]
-    if {[info exists outline_width]} {
-        set core_width $outline_width
-    } else {
-        set core_width [expr {ceil(sqrt($core_needed / $outline_aspect) / 0.054) * 0.054}]
+    set core_width [format %.3f $outline_width]
+    set die_height [format %.3f $outline_height]
+    set core_height [expr {$die_height - 0.27 - 0.016}]
+    if {abs($core_height / 0.27 - round($core_height / 0.27)) > 1e-6} {
+        fail "the $die_height um outline does not end 0.016 um above a whole row"
     }
-    set core_height [expr {ceil($core_needed / $core_width / 0.27) * 0.27}]
-    set core_width [format %.3f $core_width]
-    set die_height [format %.3f [expr {$core_height + 0.27 + 0.016}]]
     set die_area [list 0 0 $core_width $die_height]
     set core_area [list 0 0.27 $core_width $die_height]
-    puts [format "outline %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros at %s%%" \
-        $core_width $die_height $cell_area $macro_area $utilization_target]
+    puts [format "outline %.3f x %.3f um, %.0f um2 of cells and %.0f um2 of macros, %.1f%% of the rows beside the macros" \
+        $core_width $die_height $cell_area $macro_area \
+        [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 }
 
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
@@ -172,7 +155,43 @@ if {[info exists strap_pitch]} {
         }
     }
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excludes
+if {![info exists pin_min_distance]} {
+    set pin_min_distance 2
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_min_distance -min_distance_in_tracks {*}$excludes
+
+# pin keep-outs
+# Cells stay pin_keepout clear of a partition's pin edges, along each edge's
+# pin span and 1 um beyond it. With port buffers in the first two global-route
+# cells of the transform's west edge, and the layers beside the pins blocked,
+# those cells overflowed by one track in runs xform-r5 and xform-r6.
+if {[info exists pin_keepout]} {
+    set dbu [$tech getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set spans [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box xMin] == [$die xMin]} { dict lappend spans left [$box yMin] [$box yMax] }
+            if {[$box xMax] == [$die xMax]} { dict lappend spans right [$box yMin] [$box yMax] }
+            if {[$box yMin] == [$die yMin]} { dict lappend spans bottom [$box xMin] [$box xMax] }
+            if {[$box yMax] == [$die yMax]} { dict lappend spans top [$box xMin] [$box xMax] }
+        }
+    }
+    set depth [expr {round($pin_keepout * $dbu)}]
+    dict for {edge values} $spans {
+        set low [expr {[tcl::mathfunc::min {*}$values] - $dbu}]
+        set high [expr {[tcl::mathfunc::max {*}$values] + $dbu}]
+        switch $edge {
+            left { odb::dbBlockage_create $block [$die xMin] $low [expr {[$die xMin] + $depth}] $high }
+            right { odb::dbBlockage_create $block [expr {[$die xMax] - $depth}] $low [$die xMax] $high }
+            bottom { odb::dbBlockage_create $block $low [$die yMin] $high [expr {[$die yMin] + $depth}] }
+            top { odb::dbBlockage_create $block $low [expr {[$die yMax] - $depth}] $high [$die yMax] }
+        }
+        puts [format "pin keep-out on the %s edge from %.3f to %.3f um" $edge [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+    }
+}
 
 # scan flops
 # The netlist holds DFFHQN flops. Each becomes the SDFH of the same drive

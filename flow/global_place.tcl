@@ -8,6 +8,29 @@ use_cells
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 set block [ord::get_db_block]
 
+# synchronizers kept together
+# A synchronizer's first stage has one input, from another clock or an
+# asynchronous pin. In run top-r2 the placer pulled the first stages of both
+# reset synchronizers to their pins on the south edge, 150 um and 322 um
+# from their second stages, which left the two stages' clock pins up to
+# 220 ps apart and their scan hops behind hold chains of 15 buffers. Each
+# first stage more than 5 um from its second stage is put on it here, ahead
+# of scan stitching and legalization.
+set limit [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)\.stage1_reg$} [$inst getName] -> base]} continue
+    set second [$block findInst $base.stage2_reg]
+    if {$second eq "NULL"} continue
+    lassign [$inst getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    if {abs($x1 - $x2) + abs($y1 - $y2) > $limit} {
+        $inst setLocation $x2 $y2
+        incr moved
+    }
+}
+puts "global_place: $moved synchronizer first stages put on their second stages"
+
 # scan chains
 # Flops of one clock are ordered along rows of 5.4 um, alternating in x, and
 # cut into that clock's chains in turn. A chain must not end on the first

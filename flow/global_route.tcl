@@ -55,6 +55,47 @@ if {$grid_script eq "partition_grid.tcl"} {
         }
     }
     puts "global_route: $corridors blockages between edge pins"
+
+    # The layers next to a pin's layer are blocked too, over each edge pin
+    # and 0.05 um to either side of it, 0.2 um deep, so that the top can
+    # reach every pin from above or below. The transform had routed a signal
+    # on M5 along its east edge over 204 of its 240 M4 pins, and the top
+    # shorted to it (run top-r2: config_alpha[0] to rng_sym[3] in sign-off's
+    # LVS). The abstract leaves out only what lies inside these windows.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set neighbour_depth [expr {round(0.2 * $dbu)}]
+    set neighbour_side [expr {round(0.05 * $dbu)}]
+    set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+    set neighbours 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set level [[$box getTechLayer] getRoutingLevel]
+                set x0 [$box xMin]
+                set y0 [$box yMin]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                if {$x0 == [$die xMin]} {
+                    set area [list $x0 [expr {$y0 - $neighbour_side}] [expr {$x0 + $neighbour_depth}] [expr {$y1 + $neighbour_side}]]
+                } elseif {$x1 == [$die xMax]} {
+                    set area [list [expr {$x1 - $neighbour_depth}] [expr {$y0 - $neighbour_side}] $x1 [expr {$y1 + $neighbour_side}]]
+                } elseif {$y1 == [$die yMax]} {
+                    set area [list [expr {$x0 - $neighbour_side}] [expr {$y1 - $neighbour_depth}] [expr {$x1 + $neighbour_side}] $y1]
+                } elseif {$y0 == [$die yMin]} {
+                    set area [list [expr {$x0 - $neighbour_side}] $y0 [expr {$x1 + $neighbour_side}] [expr {$y0 + $neighbour_depth}]]
+                } else {
+                    continue
+                }
+                foreach next [list [expr {$level - 1}] [expr {$level + 1}]] {
+                    if {$next < 2 || $next > $top_level} continue
+                    odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $next] {*}$area
+                    incr neighbours
+                }
+            }
+        }
+    }
+    puts "global_route: $neighbours blockages beside edge pins on the layers next to theirs"
 }
 
 # global route

@@ -86,6 +86,17 @@ insbuf -buf {*}$::env(PASS_BUFFER)
 # unit report
 tee -o $out/synth_units.txt stat {*}[concat {*}[lmap lib [concat $libs $::env(MACRO_LIBS)] {list -liberty $lib}]]
 
+# partition instances
+# A partition is a hardened cell with its parameters built into its views,
+# and the floorplan's netlist reader takes no override on an instance, so
+# the overrides are taken off the black boxes here.
+foreach module $::env(BLACKBOXES) {
+    set text [tee -q -s result.string dump t:$module]
+    foreach {-> name} [regexp -all -inline {parameter \\(\S+)} $text] {
+        setparam -unset $name t:$module
+    }
+}
+
 # netlist
 flatten
 opt_clean -purge

@@ -51,6 +51,26 @@ if {$utilization_target eq ""} {
     complain [format "utilization %.1f%% is more than 4 points from %s%%" $utilization $utilization_target]
 }
 
+# outline
+# A partition's outline is fixed in its setup, and every level's aspect
+# (width over height) must lie within its planned limits.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+puts [format "outline %.3f x %.3f um (%.0f um2), aspect %.3f, limits %s" \
+    $die_width $die_height [expr {$die_width * $die_height}] $aspect $aspect_limits]
+if {[info exists outline_height]} {
+    if {abs($die_width - $outline_width) > 0.0005 || abs($die_height - $outline_height) > 0.0005} {
+        complain [format "the outline %.3f x %.3f um differs from the planned %.3f x %.3f um" \
+            $die_width $die_height $outline_width $outline_height]
+    }
+}
+lassign $aspect_limits aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+    complain [format "aspect %.3f lies outside %s to %s" $aspect $aspect_low $aspect_high]
+}
+
 # macro orientation and keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $macro_insts {
@@ -132,7 +152,6 @@ foreach inst $macro_insts {
 }
 
 # pin edges
-set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -1,14 +1,22 @@
-# sram places
+# sram columns
+# Columns 0 and 1 face each other across the west channel, columns 2 and 3
+# across the centre band, and column 4 faces the east channel at the core
+# edge. Columns 1 and 2, and 3 and 4, stand back to back.
 set column_width 16.72
 set row_height 42.288
-set x 0.0
 set columns {}
-foreach {orient gap} [list MY $sram_channel R0 0 MY $sram_channel R0 0 MY 0] {
+set x 0.0
+foreach {orient gap} [list MY $sram_channel R0 0 MY $centre_band R0 0 MY $sram_channel] {
     lappend columns [list $x $orient]
     set x [expr {$x + $column_width + $gap}]
 }
+if {abs($x - $outline_width) > 0.001} {
+    fail "bank_tile columns and channels take [format %.3f $x] um of the $outline_width um outline"
+}
 
-# map srams take the row next to the port band, in the middle pair of columns
+# The map SRAMs take the row next to the port band, across the centre band
+# under the ports. The corner turn holds both rows of the west pair, and the
+# clutter background the rest.
 set places {}
 foreach {row column} {1 2 1 3 1 0 1 1 0 0 0 1 1 4 0 2 0 3 0 4} {
     lassign [lindex $columns $column] x orient

@@ -1,20 +1,24 @@
 # floorplan
-# The width holds five macro columns and their channels. The height follows
-# from the netlist, and taps and placement repair added 3% to the cells of
-# the first placement.
-set outline_width 112.05
+# The outline is fixed at RTL freeze and derived in the plan (Floorplan, RTL
+# freeze). Its width holds five macro columns, two 11 um channels and the
+# 16.44 um centre band, and 492 rows give the core area that the freeze
+# netlist needs at 52%.
+set outline_width 122.04
+set outline_height 133.126
+set aspect_limits {0.90 1.10}
 set utilization_target 52
-set repair_allowance 1.03
 set sram_base 0.288
 set macro_halo 1.0
-set sram_channel 9.5
-set logic_bands {{0 84.288 112.05 1000}}
+set sram_channel 11.0
+set centre_band 16.44
+set logic_bands {{0 84.288 122.04 1000} {61.16 0 77.6 84.864}}
 set macro_orientations {R0 MY}
 set max_plain_channel 12
 
 # pins
 # every port sits on the north edge, in its middle third
 set pin_rules {{* top 0.3333 0.6667}}
+set pin_keepout 1.2
 
 # power grid
 # M5 strap pairs every 2.7 um: at 5.4 um the tile's worst VDD drop, 1.21%

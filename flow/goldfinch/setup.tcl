@@ -3,6 +3,7 @@
 # has no utilization target: its cells fill the spine and the areas beside
 # the transform.
 set utilization_target ""
+set aspect_limits {1.15 1.25}
 set edge_channel 4.0
 set partition_channel 10.0
 set spine_height 28.0
@@ -32,33 +33,3 @@ set place_density 0.60
 # ports 0 to 79 belong to the partitions' chains
 set scan_chains {core_clk {80 81 82 83 84 85 86 87 88 89 90} fabric_clk {91}}
 set max_chain_length 400
-
-# synchronizers kept together
-# A synchronizer's first stage has one input, from another clock or an
-# asynchronous pin. In run top-r2 the placer pulled the first stages of both
-# reset synchronizers to their pins on the south edge, 150 um and 322 um
-# from their second stages, which left the two stages' clock pins up to
-# 220 ps apart and their scan hops behind hold chains of 15 buffers. After
-# global placement at the top, each first stage more than 5 um from its
-# second stage is put on it, ahead of scan stitching and legalization.
-if {[info commands global_placement_cells] eq ""} {
-    rename global_placement global_placement_cells
-    proc global_placement {args} {
-        global_placement_cells {*}$args
-        set block [ord::get_db_block]
-        set limit [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-        set moved 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^(.*)\.stage1_reg$} [$inst getName] -> base]} continue
-            set second [$block findInst $base.stage2_reg]
-            if {$second eq "NULL"} continue
-            lassign [$inst getLocation] x1 y1
-            lassign [$second getLocation] x2 y2
-            if {abs($x1 - $x2) + abs($y1 - $y2) > $limit} {
-                $inst setLocation $x2 $y2
-                incr moved
-            }
-        }
-        puts "global_placement: $moved synchronizer first stages put on their second stages"
-    }
-}

@@ -1,8 +1,10 @@
 # floorplan
-# The outline follows from the netlist at 1:2.
-set outline_aspect 2.0
+# The outline is fixed at RTL freeze at 1:2 and derived in the plan
+# (Floorplan, RTL freeze).
+set outline_width 89.964
+set outline_height 180.106
+set aspect_limits {0.45 0.55}
 set utilization_target 55
-set repair_allowance 1.05
 set macro_base 0.288
 set macro_halo 1.0
 set macro_orientations {R0 MY}
@@ -13,6 +15,12 @@ set logic_bands {{0 46 1000 1000} {9.5 0 1000 1000}}
 # pins
 # ingress on the west edge, everything else on the east, both in the middle third
 set pin_rules {{in_* left 0.3333 0.6667} {* right 0.3333 0.6667}}
+# Pins stand four M4 tracks apart, so that the blockages on M3 and M5 beside
+# each pin (global_route.tcl) leave the edge cells room. At two tracks the
+# west edge's global route overflowed by one M4 track in runs xform-r5 and
+# xform-r6. The east edge's 240 pins then take 46 of its 60 um.
+set pin_min_distance 4
+set pin_keepout 1.2
 
 # power grid
 # M5 strap pairs every 2.7 um: at 5.4 um the tile's worst VDD drop, 1.21%

@@ -2,17 +2,22 @@
 
 The abstract writes every wire of the partition as an obstruction, the stubs
 and vias that join a pin included, and the blockages that keep the tracks
-between edge pins free. Over an edge pin they left the top's router no access
-point (DRT-0073), so any obstruction on the pin's layer that touches the pin,
-any on the layers next to it that overlaps the pin, and any on the pin's layer
-that lies within the blocked strip along a pin edge, is dropped. The
-partition has no wire of its own in that strip.
+between edge pins and the layers beside each pin free. Over an edge pin they
+left the top's router no access point (DRT-0073). Dropped are: obstructions
+on the pin's layer that touch the pin, obstructions on the pin's layer inside
+the blocked strip along a pin edge, and obstructions on the layers next to
+the pin's layer that lie inside the pin's keep-clear window (the pin and
+0.05 um to either side, 0.2 um deep), which the partition's route blocked.
+An obstruction on a next layer that reaches outside that window is a
+partition shape the top could touch, so it is kept.
 """
 import re
 import sys
 
 NEIGHBOURS = {"M3": ("V2", "M3", "V3", "M4", "V4"), "M4": ("V3", "M3", "V4", "M5"), "M5": ("V4", "M4", "V5", "M6")}
 STRIP = 0.3 + 1e-6
+SIDE = 0.05
+DEPTH = 0.2
 SIZE = re.compile(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;")
 RECT = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;")
 
@@ -62,13 +67,36 @@ def main(path):
         for name in NEIGHBOURS.get(pin_layer, ()) + (pin_layer,):
             pins_by_layer.setdefault(name, []).append((pin_layer, box))
 
+    def window(pin):
+        if abs(pin[0]) < 1e-6:
+            return (pin[0], pin[1] - SIDE, pin[0] + DEPTH, pin[3] + SIDE)
+        if abs(pin[2] - width) < 1e-6:
+            return (pin[2] - DEPTH, pin[1] - SIDE, pin[2], pin[3] + SIDE)
+        if abs(pin[1]) < 1e-6:
+            return (pin[0] - SIDE, pin[1], pin[2] + SIDE, pin[1] + DEPTH)
+        if abs(pin[3] - height) < 1e-6:
+            return (pin[0] - SIDE, pin[3] - DEPTH, pin[2] + SIDE, pin[3])
+        return pin
+
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    def inside(a, b):
+        return a[0] >= b[0] - 1e-6 and a[1] >= b[1] - 1e-6 and a[2] <= b[2] + 1e-6 and a[3] <= b[3] + 1e-6
+
+    kept_beside = 0
+
     def blocks_pin(obs_layer, box):
+        nonlocal kept_beside
         for pin_layer, pin in pins_by_layer.get(obs_layer, ()):
             if obs_layer == pin_layer:
                 if box[0] <= pin[2] and pin[0] <= box[2] and box[1] <= pin[3] and pin[1] <= box[3]:
                     return True
-            elif box[0] < pin[2] and pin[0] < box[2] and box[1] < pin[3] and pin[1] < box[3]:
-                return True
+            elif overlaps(box, pin):
+                if inside(box, window(pin)):
+                    return True
+                kept_beside += 1
+                return False
         return False
 
     kept = []
@@ -90,7 +118,8 @@ def main(path):
                 continue
         kept.append(line)
     open(path, "w").write("\n".join(kept))
-    print(f"clear_pin_obs: {dropped} obstructions over {len(pins)} pin shapes dropped from {path}")
+    print(f"clear_pin_obs: {dropped} obstructions over {len(pins)} pin shapes dropped from {path}, "
+          f"{kept_beside} on the next layers kept where they reach outside a pin's window")
 
 
 if __name__ == "__main__":
