@@ -6,7 +6,8 @@ mkdir -p "$root/build"
 scratch="$(mktemp -d "$root/build/flow_faults.XXXXXX")"
 trap 'rm -rf "$scratch"' EXIT
 
-# each case patches a scratch copy, and its stage must stop with the message
+# each case patches a scratch copy, and its stage must stop with the message;
+# the patches come from tests/cases/flow_faults/make_patches.py
 expectations=(
     "unconstrained_endpoint floorplan check_setup found unconstrained endpoints"
     "unmatched_constraint floorplan matches nothing"
@@ -20,6 +21,8 @@ expectations=(
     "check_routing_layer check the locked limit is M6"
     "check_m6_reservation check of them on reserved positions"
     "check_chain_length check the limit is 250"
+    "check_outline check differs from the planned 112.050 x 144.736 um"
+    "check_aspect check lies outside 1.15 to 1.25"
 )
 
 test -s "$root/build/bank_tile/synth.v" || { echo "flow_faults: no bank_tile netlist, run make synth-bank_tile"; exit 1; }
