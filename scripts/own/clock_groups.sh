@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/own/clock_groups.sh LEVEL
-# BUILD_ROUTE moves the routed levels from build/route, for example to a copy.
+# BUILD_ROUTE moves the routed levels from build/route, for example to a copy,
+# and CLOCK_GROUPS_SDC replaces the level's functional constraints.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -26,7 +27,7 @@ mkdir -p "$out"
 
 # inputs
 database="$route/$level/final.odb"
-sdc="$root/constraints/$level.func.sdc"
+sdc="${CLOCK_GROUPS_SDC:-$root/constraints/$level.func.sdc}"
 limits="$root/signoff/$level.limits.toml"
 [ -s "$database" ] || fail "missing input: database $database"
 for corner in $corners; do

@@ -203,11 +203,13 @@ proc is_port_register {inst} {
 }
 
 # Arrival is that of the clock's rising edge at the pin, midway between the
-# early and late arrival. The path tag names the clock and its source edge,
-# and a tag that cannot be read counts as a finding.
-proc arrival {pin clock} {
+# early and late arrival, returned with the clock's name. The path tag names
+# the clock and its source edge, and a tag that cannot be read counts as a
+# finding.
+proc arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
+    set clock ""
     foreach side {min max} {
         set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
         if {$path eq "NULL"} {
@@ -216,15 +218,16 @@ proc arrival {pin clock} {
         if {![regexp {\m(\S+) ([\^v]) \(clock (?:prop|ideal)\)} [$path tag] -> source edge]} {
             error "path tag not understood: [$path tag]"
         }
-        if {$source ne $clock} {
-            error "reached by $source as well"
+        if {$clock ne "" && $source ne $clock} {
+            error "reached by $clock and $source"
         }
+        set clock $source
         if {$edge ne "^"} {
             error "clocked by the falling edge of $clock"
         }
         lappend times [sta::time_sta_ui [$path arrival]]
     }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    return [list $clock [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]]
 }
 
 # partitions and their port registers' clock latency from the views
@@ -319,8 +322,13 @@ dict for {clock period} $clocks {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[catch {arrival $pin $clock} time]} {
-            finding "[get_full_name $pin]: $time"
+        if {[catch {arrival $pin} found]} {
+            finding "[get_full_name $pin]: $found"
+            continue
+        }
+        lassign $found source time
+        if {$source ne $clock} {
+            finding "[get_full_name $pin] is reached by $source and $clock"
             continue
         }
         if {$name in $partition_insts} {
@@ -331,8 +339,8 @@ dict for {clock period} $clocks {
             set group partition
             lappend found_partitions $name
         } elseif {$name in $sram_insts} {
-            set group sram
-            lappend found_srams $name
+            lappend members($clock,all) [list $name $time]
+            continue
         } elseif {[[$inst getMaster] isBlock]} {
             finding "[get_full_name $pin] is the clock pin of macro $master, which is in no group"
             continue
@@ -360,6 +368,30 @@ dict for {clock period} $clocks {
         }
     }
 }
+
+# SRAM clock pins
+# Every pin of an SRAM that a clock reaches is counted, because the timer's
+# register list names only one of the two clock pins of a register file.
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+    set inst [$iterator next]
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {$name ni $sram_insts} continue
+    foreach pin [get_pins -of_objects $inst -filter is_clock] {
+        if {[catch {arrival $pin} found]} {
+            finding "[get_full_name $pin]: $found"
+            continue
+        }
+        lassign $found clock time
+        if {![dict exists $clocks $clock]} {
+            finding "[get_full_name $pin] is reached by $clock, which has no locked period"
+            continue
+        }
+        lappend members($clock,sram) [list [get_full_name $pin] $time]
+        lappend found_srams $name
+    }
+}
+$iterator finish
 
 # expected members
 foreach name $partition_insts {
@@ -444,6 +476,7 @@ dict for {clock period} $clocks {
                 $clock $worst $corner $limit $beyond [llength $ports] $farthest]
         }
         row $clock [dict get $labels port] $ports [format "from mean %.1f" $worst] [format "<= %.2f" $limit] $result
+        puts [format "    farthest %s" $farthest]
     }
 
     # SRAM clock pins ahead of the other registers
