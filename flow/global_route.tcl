@@ -117,8 +117,11 @@ read_built_constraints $root/constraints/$block_name.func.sdc
 report_stage global_route_before_repair
 
 # repair at the slow and fast corners
+# Design rules are repaired with a 20% slew margin: in run top-r2, 23 port
+# buffers and clock pins repaired to the limit at global route came out of
+# detailed routing up to 251 ps over the 320 ps limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route.repair_design.rpt
@@ -146,7 +149,7 @@ if {[catch {global_route -verbose -congestion_report_file $build/global_route.re
 estimate_parasitics -global_routing
 read_built_constraints $root/constraints/$block_name.func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
