@@ -26,9 +26,15 @@ foreach iterm $sram_clocks {
 
 # clock tree
 # The platform estimates clock wires at 51 ohm/um, and M5 has about 19.
+# Leaf clusters are held to 16 um across, less than a macro column with its
+# halos (18.72 um), so that no leaf net spans an SRAM. The builder's own
+# choice of 50 um let leaf nets in run tile-r7 reach 40 um and more from
+# the channels round the SRAMs, and the registers behind them were clocked up
+# to 80 ps apart. Gated and free branches are balanced by level.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 16 \
+    -balance_levels -repair_clock_nets -apply_ndr none
 
 # macro clock taps
 # Each macro gets a buffer of its own beside its clock pin, fed from the
