@@ -132,6 +132,52 @@ size travels with the range samples, and the sequencer keeps one copy for each
 later phase in flight. Every frame is therefore processed under exactly one
 configuration.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree, and the top hangs each partition's clock pin
+on its tree at the point that lines the partition's port registers up with
+its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - entry
+     - tile: the ``core_clk`` pin in the middle third of the north edge, inside
+       the port band; transform: its east edge; top: the south edge, below
+       the transform, where the clock roots sit
+   * - trunk and layers
+     - partitions route clock nets on M5 and M6 only (the tile) or M4 to M6
+       (the transform), the top on M4 to M7. Over the SRAMs, whose
+       obstructions reach M4, M6 is the only horizontal layer. Clock wires are
+       estimated on M5 (about 19 ohm/um, against the platform's default of
+       51)
+   * - width and spacing
+     - default width and spacing. A non-default rule on the trunk stopped the
+       resizer after the tree (ODB-0445), so none is applied
+   * - buffers
+     - ``BUFx12_ASAP7_75t_L`` at the root and in the tree, in LVT
+   * - leaf clusters
+     - at most 16 sinks and 16 um across, less than a macro column with its
+       halos (18.72 um), so no leaf net crosses an SRAM. Gated and free
+       branches are balanced by level
+   * - SRAM clock pins
+     - taken off the tree before it is built and hung afterwards, each through
+       its own buffer, on the ungated tree net whose arrival puts the pin
+       80 ps ahead of the mean register arrival at SS, so that skew meets
+       most of the SRAM inputs' 50 ps hold
+   * - partition clock pins
+     - at the top, hung in the same way, ahead of the mean register arrival
+       by the mean clock latency of the partition's port registers, which the
+       partition's view stage writes for each corner
+
+Skew and insertion delay are measured per group (port registers, SRAM clock
+pins, partition clock pins, synchronizer stages, other registers) by the
+project's own clock group check on each routed level.
+
 
 Data path
 ---------
