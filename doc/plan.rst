@@ -924,10 +924,10 @@ Partition port budgets
 Every partition port is registered inside the partition. An input port goes
 straight into a flop and an output port comes straight from a flop. A port
 path is therefore a register in one partition, a wire in the top, and at most
-one register in the top. The budgets below give each side a share of the
-941 ps period, counted from the mean clock arrival at the registers. They hold
-for all four tile placements because each tile port is the same distance from
-the spine centre. The figures are to be confirmed by the first placed top.
+one register in the top, with the crossbar's selection logic on the map read
+paths. The budgets below give each side a share of the 941 ps period, counted
+from the mean clock arrival at the registers. The tiles are one hardened
+block, so one set of constraints must hold in all four tile placements.
 
 .. list-table::
    :header-rows: 1
@@ -962,11 +962,189 @@ the spine centre. The figures are to be confirmed by the first placed top.
 
 The partition's share covers the wire between pin and flop, setup or clock to
 output, and the uncertainty. The top's share covers its register's clock to
-output or setup, the spine wire of up to about 95 um and its buffers.
-Minimum delays are zero, and each level meets hold on its own side. The
-``tile_id`` inputs are constants and are not timed. The clock arrival at
-each port register is held within the specification's skew limit of the
-mean, so both ends of a port path see the same clock.
+output or setup, the crossbar logic where there is any, and the spine wire
+with its buffers. Minimum delays are zero, and each level meets hold on its
+own side. The ``tile_id`` inputs are constants and are not timed. The clock
+arrival at each port register is held within the port register skew limit of
+47.05 ps of the mean, so both ends of a port path see the same clock.
+
+The tile ports sit on the tile's north edge, between 40.68 um and 81.36 um
+from its west edge. Tiles 0 and 1 are placed R0 with that edge on the spine's
+south side (y = 137.158 um), and tiles 2 and 3 are placed MX with it on the
+spine's north side (y = 165.274 um). Every tile port is therefore 14.1 um in y
+from the spine's centre line, and its x offset depends only on the tile's
+column. The transform's ports other than ``in_`` lie in the middle third of
+its east edge, at most 30.1 um in y from that line.
+
+The top's share was measured on the last routed top (top-r2) at SS, with its
+extracted parasitics and the partitions' timing views, on the worst path
+through each port. The share needed in the new floorplan is the share used
+there, with the clock offset of the top's register replaced by the skew limit,
+plus the added distance at the group's rate of buffered wire. The rate is the
+register's clock to output, buffers and wire over the Manhattan distance at
+the group's farthest port in top-r2, and is taken as at least 1.1 ps/um.
+Register to pin paths without logic in top-r2 give 0.65 ps/um on a linear fit
+from 50 um, and 1.09 ps/um from 100 um, where the nets to all four tiles
+dominate. The top-r2 column is the worst distance in that run, to the spine
+centre for the crossbar groups. The partition's share used is 329 ps less the
+group's worst slack in the partition's own last routed run (tile-r7,
+xform-r4), at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 17 8 8 8 8 9 16
+
+   * - Group
+     - Top register
+     - Distance, tiles 0 to 3 (um)
+     - top-r2 (um)
+     - Rate (ps/um)
+     - Top used (ps)
+     - Top needed (ps)
+     - Partition used (ps)
+     - Constraint
+   * - ``smp_``
+     - range distribution, spine west end
+     - 105.7, 237.9, 105.7, 237.9
+     - 204.3
+     - 1.33
+     - 422
+     - 463
+     - 260
+     - input delay 612 ps
+   * - ``frm_``
+     - frame sequencer, spine west end
+     - 105.7, 237.9, 105.7, 237.9
+     - 179.3
+     - 1.55
+     - 475
+     - 556
+     - 250
+     - input delay 612 ps
+   * - ``lrq_``
+     - crossbar, spine centre
+     - 97.4, 103.6, 97.4, 103.6
+     - 94.7
+     - 1.10
+     - 427
+     - 494
+     - 176
+     - output delay 612 ps
+   * - ``lrs_``
+     - crossbar, spine centre
+     - 97.4, 103.6, 97.4, 103.6
+     - 94.7
+     - 1.65
+     - 231
+     - 284
+     - 238
+     - input delay 612 ps
+   * - ``brq_``
+     - crossbar, spine centre
+     - 97.4, 103.6, 97.4, 103.6
+     - 94.7
+     - 1.49
+     - 243
+     - 308
+     - 225
+     - input delay 612 ps
+   * - ``brs_``
+     - crossbar, spine centre
+     - 97.4, 103.6, 97.4, 103.6
+     - 94.7
+     - 1.10
+     - 333
+     - 447
+     - 284
+     - output delay 612 ps
+   * - ``det_``
+     - report merge, spine east end
+     - 231.7, 99.5, 231.7, 99.5
+     - 90.8
+     - 1.10
+     - 236
+     - 466
+     - 173
+     - output delay 612 ps
+   * - ``sts_``
+     - frame sequencer, spine west end
+     - 105.7, 237.9, 105.7, 237.9
+     - 147.9
+     - 1.10
+     - 183
+     - 357
+     - 174
+     - output delay 612 ps
+   * - ``rst_n``
+     - reset register, spine west end
+     - 105.7, 237.9, 105.7, 237.9
+     - 227.4
+     - 1.22
+     - 327
+     - 337
+     - 252
+     - input delay 612 ps
+   * - transform ``frm_``
+     - configuration, above the transform
+     - 182.3
+     - 139.6
+     - 1.62
+     - 330
+     - 372
+     - 204
+     - input delay 612 ps
+   * - transform ``rng_``
+     - range distribution, by the east tiles
+     - 268.0
+     - 200.6
+     - 1.19
+     - 424
+     - 562
+     - 209
+     - output delay 612 ps
+   * - transform ``sts_``
+     - counters, above the transform
+     - 200.0
+     - 184.0
+     - 1.10
+     - 395
+     - 549
+     - 193
+     - output delay 612 ps
+   * - transform ``rst_n``
+     - reset register, spine west end
+     - 32.0
+     - 20.8
+     - 1.10
+     - 238
+     - 247
+     - 201
+     - input delay 612 ps
+
+The largest top share needed is 562 ps (transform ``rng_``) and the largest
+partition share used is 284 ps (``brs_``). The split of 612 ps and 329 ps is
+therefore kept for the new outline, with at least 50 ps left on the top's side
+and 45 ps on the partition's side in every placement.
+
+Each top register is taken at its place in the floorplan: the crossbar at the
+spine centre, the range distribution and the frame sequencer at the spine's
+west end, the report merge at its east end, and the configuration and counter
+registers above the transform, at their x in top-r2 and the die's north edge.
+In top-r2 the per-tile registers of the range distribution and the report
+merge sat by their tiles instead. The ``smp_`` and ``det_`` rows take them at
+the spine's ends, and the transform ``rng_`` row by the east tiles, so each
+row has the longer of the two arrangements. Synthesis merges the reset
+registers of all five partitions into one flop, which the ``rst_n`` rows take
+at the spine's west end. The top share of the crossbar rows holds the
+selection logic measured in top-r2 (up to 269 ps on ``lrq_`` and 209 ps on
+``brs_``), and that of the transform ``sts_`` row the counters' increment (231
+ps).
+
+The ingress ports are 4.3 um from the die's west pins, as before, so their
+budget of 609 ps is unchanged. These paths kept 12.2 ps of slack in top-r2.
+The scan ports are at most about 231 um of top wire from the die's south pins,
+because the tiles lie between them. The longest scan path in top-r2 (234 um)
+took 0.50 ns of top wire and buffers, inside the shift mode's 1.0 ns.
 
 
 Sign-off

@@ -164,7 +164,9 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_min_distance -min_di
 # Cells stay pin_keepout clear of a partition's pin edges, along each edge's
 # pin span and 1 um beyond it. With port buffers in the first two global-route
 # cells of the transform's west edge, and the layers beside the pins blocked,
-# those cells overflowed by one track in runs xform-r5 and xform-r6.
+# those cells overflowed by one track in runs xform-r5 and xform-r6. The
+# keep-out is drawn row by row around the taps and end caps, which a
+# blockage over them would take off their rows.
 if {[info exists pin_keepout]} {
     set dbu [$tech getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -180,17 +182,56 @@ if {[info exists pin_keepout]} {
         }
     }
     set depth [expr {round($pin_keepout * $dbu)}]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+            lappend fixed [$inst getBBox]
+        }
+    }
+    set pieces 0
     dict for {edge values} $spans {
         set low [expr {[tcl::mathfunc::min {*}$values] - $dbu}]
         set high [expr {[tcl::mathfunc::max {*}$values] + $dbu}]
         switch $edge {
-            left { odb::dbBlockage_create $block [$die xMin] $low [expr {[$die xMin] + $depth}] $high }
-            right { odb::dbBlockage_create $block [expr {[$die xMax] - $depth}] $low [$die xMax] $high }
-            bottom { odb::dbBlockage_create $block $low [$die yMin] $high [expr {[$die yMin] + $depth}] }
-            top { odb::dbBlockage_create $block $low [expr {[$die yMax] - $depth}] $high [$die yMax] }
+            left { set area [list [$die xMin] $low [expr {[$die xMin] + $depth}] $high] }
+            right { set area [list [expr {[$die xMax] - $depth}] $low [$die xMax] $high] }
+            bottom { set area [list $low [$die yMin] $high [expr {[$die yMin] + $depth}]] }
+            top { set area [list $low [expr {[$die yMax] - $depth}] $high [$die yMax]] }
+        }
+        lassign $area ax0 ay0 ax1 ay1
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set y0 [expr {max($ay0, [$row_box yMin])}]
+            set y1 [expr {min($ay1, [$row_box yMax])}]
+            if {$y1 <= $y0} continue
+            set x0 [expr {max($ax0, [$row_box xMin])}]
+            set x1 [expr {min($ax1, [$row_box xMax])}]
+            set gaps [list [list $x0 $x1]]
+            foreach box $fixed {
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                set split {}
+                foreach gap $gaps {
+                    lassign $gap g0 g1
+                    if {[$box xMax] <= $g0 || [$box xMin] >= $g1} {
+                        lappend split $gap
+                        continue
+                    }
+                    if {[$box xMin] > $g0} { lappend split [list $g0 [$box xMin]] }
+                    if {[$box xMax] < $g1} { lappend split [list [$box xMax] $g1] }
+                }
+                set gaps $split
+            }
+            foreach gap $gaps {
+                lassign $gap g0 g1
+                if {$g1 > $g0} {
+                    odb::dbBlockage_create $block $g0 $y0 $g1 $y1
+                    incr pieces
+                }
+            }
         }
         puts [format "pin keep-out on the %s edge from %.3f to %.3f um" $edge [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
     }
+    puts "pin keep-outs: $pieces row pieces"
 }
 
 # scan flops

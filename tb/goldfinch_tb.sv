@@ -318,6 +318,56 @@ module goldfinch_tb;
         end
     end
 
+    // reset pulse width at the pins
+    localparam int RESET_LOW_CYCLES = 4;
+    localparam int RESET_SYNC_STAGES = 2;
+
+    int core_low_edges = 0;
+    int fabric_low_edges = 0;
+    realtime core_fell = 0.0;
+    realtime fabric_fell = 0.0;
+    realtime core_low_last = -1.0;
+    realtime fabric_low_last = -1.0;
+
+    // an edge in the same time step as a pin change counts as neither low nor high, because the first stage may take either value
+    always @(posedge core_clk) begin
+        if (core_rst_n === 1'b0 && $realtime > core_fell) begin
+            core_low_edges++;
+            core_low_last = $realtime;
+        end
+    end
+
+    always @(posedge fabric_clk) begin
+        if (fabric_rst_n === 1'b0 && $realtime > fabric_fell) begin
+            fabric_low_edges++;
+            fabric_low_last = $realtime;
+        end
+    end
+
+    always @(negedge core_rst_n) begin
+        core_low_edges = 0;
+        core_fell = $realtime;
+    end
+
+    always @(negedge fabric_rst_n) begin
+        fabric_low_edges = 0;
+        fabric_fell = $realtime;
+    end
+
+    always @(posedge core_rst_n) begin
+        int edges;
+        edges = core_low_edges - int'(core_low_last == $realtime);
+        core_low_width: assert (edges >= RESET_LOW_CYCLES)
+        else fail($sformatf("core_rst_n released after %0d core_clk edges low, fewer than %0d", edges, RESET_LOW_CYCLES));
+    end
+
+    always @(posedge fabric_rst_n) begin
+        int edges;
+        edges = fabric_low_edges - int'(fabric_low_last == $realtime);
+        fabric_low_width: assert (edges >= RESET_LOW_CYCLES)
+        else fail($sformatf("fabric_rst_n released after %0d fabric_clk edges low, fewer than %0d", edges, RESET_LOW_CYCLES));
+    end
+
     // ingress
     longint ingress_accepted = 0;
     longint ingress_cycle = 0;
@@ -822,6 +872,9 @@ module goldfinch_tb;
         $display("core reset with frame 0's configuration held in the register file");
         core_reset_begin();
         repeat (300) @(negedge core_clk);
+
+        // release on a rising edge, so the first stage takes the pin at this edge or at the next
+        @(posedge core_clk);
         core_reset_end();
         finish_stream();
     endtask
@@ -897,17 +950,12 @@ module goldfinch_tb;
         if (frames_started < 3) begin
             fail("frame 2 did not start while the fabric domain was in reset");
         end
-        fabric_quiet_check = 1'b0;
 
-        // first cycle after reset
-        fabric_rst_n = 1'b1;
+        // first access waits at the port through a release on a rising edge
         ahb_address(1'b0, REG_CFAR, 3'd2);
-        ahb_finish(1'b0, 32'h0, rdata, error);
+        fabric_release_finish(1'b0, 1'b0, 32'h0, rdata, error);
         if (error || rdata !== CFAR_DEFAULT) begin
             fail($sformatf("first access after fabric reset read 0x%08h (error %0d), expected 0x%08h", rdata, error, CFAR_DEFAULT));
-        end
-        if (ahb_waits == 0) begin
-            fail("first access after fabric reset was taken while the domain was still in reset");
         end
         expect_read(REG_ID, ID_VALUE);
         expect_read(REG_CTRL, 32'h0);
@@ -1139,7 +1187,7 @@ module goldfinch_tb;
         end
 
         // a write held through a fabric reset completes after it and is kept
-        held_through_fabric_reset(1'b1, REG_IFFT, 32'h0000_002A, rdata, error);
+        held_through_fabric_reset(1'b1, REG_IFFT, 32'h0000_002A, 1'b0, rdata, error);
         if (error) begin
             fail("write held through a fabric reset got ERROR");
         end
@@ -1150,7 +1198,7 @@ module goldfinch_tb;
 
         // a read held through a fabric reset returns the default
         ahb_write(REG_CFAR, 32'h0000_2209);
-        held_through_fabric_reset(1'b0, REG_CFAR, 32'h0, rdata, error);
+        held_through_fabric_reset(1'b0, REG_CFAR, 32'h0, 1'b1, rdata, error);
         if (error || rdata !== CFAR_DEFAULT) begin
             fail($sformatf("read held through a fabric reset gave 0x%08h (error %0d), expected 0x%08h", rdata, error, CFAR_DEFAULT));
         end
@@ -1160,19 +1208,42 @@ module goldfinch_tb;
 
     // the address phase is driven while the fabric domain is in reset and must wait it out
     task automatic held_through_fabric_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                             output logic [31:0] rdata, output bit error);
+                                             input bit late, output logic [31:0] rdata, output bit error);
         @(negedge fabric_clk);
         fabric_rst_n = 1'b0;
         repeat (4) @(negedge fabric_clk);
         fabric_quiet_check = 1'b1;
         ahb_address(write, address, 3'd2);
         repeat (20) @(negedge fabric_clk);
-        fabric_quiet_check = 1'b0;
+        fabric_release_finish(late, write, data, rdata, error);
+    endtask
+
+    // the pin is released on a rising edge, so the first stage takes it at this edge or at the next. a release 1 ps
+    // after the edge stands for the later case. the access waiting at the port is taken once the synchronizer has
+    // passed the release, RESET_SYNC_STAGES edges after the edge, or one edge more in the later case
+    task automatic fabric_release_finish(input bit late, input bit write, input logic [31:0] data, output logic [31:0] rdata,
+                                         output bit error);
+        int edges;
+        int earliest;
+        string side;
+        string access;
+
+        side = late ? string'("just after") : string'("on");
+        access = write ? string'("write") : string'("read");
+        @(posedge fabric_clk);
+        if (late) begin
+            #(0.001);
+        end
         fabric_rst_n = 1'b1;
+        repeat (RESET_SYNC_STAGES) @(negedge fabric_clk);
+        fabric_quiet_check = 1'b0;
         ahb_finish(write, data, rdata, error);
-        if (ahb_waits == 0) begin
-            fail($sformatf("%s at 0x%03h held through a fabric reset was taken without a wait state", write ? "write" : "read",
-                           address));
+        edges = RESET_SYNC_STAGES + ahb_waits;
+        earliest = RESET_SYNC_STAGES + int'(late);
+        $display("fabric reset released %s a rising edge, %s at 0x%03h taken %0d edges later", side, access, ahb_haddr, edges);
+        if (edges < earliest || edges > RESET_SYNC_STAGES + 1) begin
+            fail($sformatf("%s at 0x%03h was taken %0d edges after a fabric reset released %s a rising edge, expected %0d to %0d",
+                           access, ahb_haddr, edges, side, earliest, RESET_SYNC_STAGES + 1));
         end
     endtask
 
