@@ -202,11 +202,15 @@ The project holds the structure of both synchronizers through the two
 ``reset`` entries under [[crossing]] in the top's sign-off configuration.
 ``signoff run signoff/goldfinch.toml --only crossings`` passed 8 of 8 items on
 top-r2's database with the configuration at 1972b5f, and notes that it judges
-structure only, with pulse widths left to the bench. No testbench assertion
-covers the two pins. The bench drives each reset only on a falling edge of
-its clock, and nothing checks the minimum of four cycles low (Goldfinch-RDP
-interface, section Resets) or a release that the first stage takes a cycle
-late. The case analysis on ``scan_en`` is no false path and takes no endpoint
+structure only, with pulse widths left to the bench. In every run the
+testbench asserts that each pin is low for at least four rising edges of its
+own clock (``core_low_width`` and ``fabric_low_width``, after the
+Goldfinch-RDP interface, section Resets), and ``test=fabric_reset`` and
+``test=core_reset`` each release their pin once on a rising edge of its clock.
+There an AHB access waiting at the port must be taken two or three fabric
+edges after the release, and ``in_ready`` and ``rpt_valid`` must stay low for
+eight core cycles, because the core's own exit cycle cannot be seen at its
+ports. The case analysis on ``scan_en`` is no false path and takes no endpoint
 out of ``func``.
 
 Comment changes

@@ -329,7 +329,7 @@ module goldfinch_tb;
     realtime core_low_last = -1.0;
     realtime fabric_low_last = -1.0;
 
-    // an edge in the same time step as a pin change counts as neither low nor high, because the first stage may take either value
+    // an edge in the same time step as a pin change is not counted, because the first stage may take either value
     always @(posedge core_clk) begin
         if (core_rst_n === 1'b0 && $realtime > core_fell) begin
             core_low_edges++;
@@ -1218,9 +1218,9 @@ module goldfinch_tb;
         fabric_release_finish(late, write, data, rdata, error);
     endtask
 
-    // the pin is released on a rising edge, so the first stage takes it at this edge or at the next. a release 1 ps
-    // after the edge stands for the later case. the access waiting at the port is taken once the synchronizer has
-    // passed the release, RESET_SYNC_STAGES edges after the edge, or one edge more in the later case
+    // the pin is released on a rising edge, so the first stage takes it at this edge or at the next, and a release
+    // 1 ps later stands for the second case. the access waiting at the port is taken RESET_SYNC_STAGES edges after
+    // the release edge or one edge later, never earlier
     task automatic fabric_release_finish(input bit late, input bit write, input logic [31:0] data, output logic [31:0] rdata,
                                          output bit error);
         int edges;
