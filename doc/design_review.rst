@@ -4,8 +4,11 @@ Goldfinch-RDP design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and each fault found is kept below with its
 failing case. Rows 1 to 12 come from the review of the plan and rows 13 to 17
-from a second review of the architecture as changed by those fixes. Each fix
-is part of the Goldfinch-RDP specification.
+from a second review of the architecture as changed by those fixes. Rows 18
+to 24 come from a review of the floorplan as redrawn for an outline of about
+1.2:1 (tile 122.04 x 133.126 um, top 362.826 x 302.416 um), given only the
+requirements and the changed plan. Each fix is part of the Goldfinch-RDP
+specification.
 
 The last column names the bench runs (``test=``) and unit tests that exercise
 each case on the RTL and gives their result. Bench runs are those of the
@@ -211,3 +214,67 @@ recorded against them.
        ``crossing_delivery`` failed: the fabric acknowledged a status
        request that a short core reset had withdrawn, and that acknowledge
        closed the core's next handshake.
+   * - 18
+     - The redrawn tile left 122.04 - 5 x 16.72 = 38.44 um for three
+       channels, and the draft put 16.44 um of it in a centre band. That band
+       held the pins of four macros and their interface logic, the same as
+       an 11 um channel, so it was a plain channel over 12 um.
+     - high
+     - Three plain channels of exactly 12 um and the 2.44 um remainder
+       between the back-to-back columns 3 and 4. The centre channel
+       (x = 62.16 to 74.16 um) stays under the ports.
+     - scripts/check_floorplan.tcl on the placed tile: every channel at most
+       12 um, passes (see the runs record, tile-r9)
+   * - 19
+     - The budget text said every tile port is the same distance from the
+       spine centre. R0 and MX mirror y only, so the same port is 42.7 um from
+       the crossbar in tile 0 and 89.5 um in tile 1, and up to 238 um from the
+       range distribution at the spine's west end.
+     - high
+     - The top's share is derived again per port group from the worst of the
+       four placements and the top-r2 measurements (Partition port budgets).
+       The split of 612 ps and 329 ps holds with at least 50 ps to spare.
+     - flat timing of the routed design with the port groups of all four
+       tiles reported (``make own-flat-timing``)
+   * - 20
+     - The fixed outlines miss the freeze utilization targets: 4,881 um2 of
+       placed cells in the tile give 53.1% against 52%, and the transform
+       55.7% against 55%. Sizing from the placed area makes the tile
+       134.746 um high and the die 111,041 um2, over the outline goal.
+     - medium
+     - No change. The outline goal caps the tile at 16,300 um2, and the
+       tile's 16,247 um2 is within it. The floorplan check holds
+       utilization within 4 points of the target, and the placed tile
+       (53.0%) and transform (55.3%) meet it.
+     - scripts/check_floorplan.tcl on the placed tile and transform: passes
+   * - 21
+     - If the channels hold only the SRAM interfaces, the 48.8 um port band
+       must take about 4,300 um2 of logic, 72% against the 52% target.
+     - medium
+     - The placer spreads logic from the port band into the channels, and
+       routability is judged at global placement and global route.
+     - global route of the tile without overflow (tile-r9)
+   * - 22
+     - The plan said the read path pays for the SRAM clock lead. An early SRAM
+       clock costs setup on the paths into the SRAMs and gives it to the read
+       path, and at FF a flop's clock to output (33 ps) leaves each input 25
+       ps short of the macro's 50 ps hold while the tree's delays shrink.
+     - medium
+     - Text corrected. The lead is set at the slow corner large enough for
+       the fast corner's hold, and hold repair covers the rest.
+     - hold at FF in the tile's sign-off and the clock group check (SRAM
+       clock pins against the registers)
+   * - 23
+     - The top's south edge needs 96 + 96 scan ports, ``scan_en``, two clocks
+       and two resets, 197 pins, where the plan said 181.
+     - low
+     - Pin table corrected. 197 pins fit on 363 um.
+     - scripts/check_floorplan.tcl pin edges on the placed top
+   * - 24
+     - The macro is 16.72 x 42.0 um with its 139 signal pins on the long
+       edge, where the plan said 42.288 um and one short edge, and the east
+       channel faces two macros, not four.
+     - low
+     - Text corrected. The row pitch of 42.288 um keeps the upper row's pins
+       on the M4 tracks.
+     - the floorplan stage's macro track check on the tile

@@ -386,8 +386,12 @@ The kit's Liberty for these macros is typical only. Their paths carry a 10%
 derate, and figures that rest on them are estimates. Each
 ``fakeram_256x64`` input needs 50 ps of hold. The SRAM clock pins are driven
 from an earlier point of the clock tree than the registers that feed them, so
-most of that hold is met by skew rather than by delay cells, and the read path
-pays for it in setup.
+most of that hold is met by skew rather than by delay cells. The paths into
+the SRAMs (address, write data and enables) pay for it in setup, and the read
+path gains it. Because the macro view keeps its 50 ps hold at every corner
+while a flop's clock to output falls from about 63 ps at SS to 33 ps at FF,
+the lead is set at the slow corner large enough to leave the fast corner's
+hold met as the tree's delays shrink.
 
 
 Map read path
@@ -559,8 +563,8 @@ Floorplan
      - Basis
    * - tile
      - 122.040 x 133.126 um
-     - two macro rows of five columns under a 48 um port band, two 11 um
-       channels and a 16.44 um centre band, 52% at RTL freeze
+     - two macro rows of five columns under a 48 um port band, three 12 um
+       channels, 52% at RTL freeze
    * - transform
      - 89.964 x 180.106 um
      - 55% at RTL freeze, drawn at 1:2
@@ -587,10 +591,11 @@ therefore lies in a band along the port edge, the two map SRAMs sit in the
 macro row next to that band under the ports, and the corner-turn and clutter
 SRAMs sit behind them.
 
-The ten ``fakeram_256x64`` macros (16.72 x 42.288 um, all pins on one short
-edge on M4) stand in two rows of five columns from y = 0.288 um, 84.58 um in
-all. Columns face each other in pairs, pin edge to pin edge, and are placed
-R0 or MY only.
+The ten ``fakeram_256x64`` macros (16.72 x 42.0 um, all 139 signal pins on
+the long west edge on M4) stand in two rows of five columns from y = 0.288 um,
+on a row pitch of 42.288 um that keeps the upper row's pins on the M4 tracks.
+Columns face each other in pairs, pin edge to pin edge, and are placed R0 or
+MY only.
 
 .. list-table::
    :header-rows: 1
@@ -605,39 +610,39 @@ R0 or MY only.
      - MY, pins east
      - corner turn, corner turn
    * - 1
-     - 27.72
+     - 28.72
      - R0, pins west
      - corner turn, corner turn
    * - 2
-     - 44.44
+     - 45.44
      - MY, pins east
      - map, clutter
    * - 3
-     - 77.60
+     - 74.16
      - R0, pins west
      - map, clutter
    * - 4
-     - 94.32
+     - 93.32
      - MY, pins east
      - clutter, clutter
 
-Columns 0 and 1 face the west channel (11 um), columns 2 and 3 the centre
-band (16.44 um, x = 61.16 to 77.60 um) and column 4 the east channel (11 um)
-at the core edge. Columns 1 and 2, and 3 and 4, stand back to back. The
-width is 5 x 16.72 + 11 + 16.44 + 11 = 122.04 um. The centre band lies
-inside the ports' middle third (x = 40.68 to 81.36 um), so the map SRAMs'
-address, write and read-data pins face the bank read service directly under
-the ports. The band is wider than a plain channel because it carries both
-map SRAMs' interfaces, the bank read service and the clutter interface of
-the south row, and it is kept as a logic band. Each channel faces the pins
-of four macros, about 4 x 139 = 556 signal pins, and its rows hold the SRAM
-interface registers and the hold buffers that skew does not remove.
+Columns 0 and 1 face the west channel, columns 2 and 3 the centre channel
+(x = 62.16 to 74.16 um) and column 4 the east channel at the core edge, each
+12 um wide. Columns 1 and 2 stand back to back, and columns 3 and 4 back to
+back with the 2.44 um that the width leaves between them. The width is
+5 x 16.72 + 3 x 12 + 2.44 = 122.04 um. The centre channel lies inside the
+ports' middle third (x = 40.68 to 81.36 um), so the map SRAMs' address,
+write and read-data pins face the bank read service directly under the
+ports. The west and centre channels each face the pins of four macros and
+the east channel two, about 139 signal pins a macro. A channel's rows hold
+the SRAM interface registers and the hold buffers that skew does not remove,
+and the placer spreads the rest of the logic from the port band into them.
 
 The port band runs from y = 84.288 um to the north edge, 48.8 um, and holds
 the port registers, the CFAR lane, the Doppler FFT and the clock entry.
 The tile has 218 ports on the north edge's middle third (40.68 um). At one
-M5 pin every second track (0.096 um) and with the edge's M5 strap pairs kept
-clear, they take about 21 um of it.
+M5 pin every second track (0.096 um), and with the edge's M5 strap pairs kept
+clear, they take about 26 um of it.
 
 Transform
 ~~~~~~~~~
@@ -723,7 +728,7 @@ AHB on the north, and clocks, resets and scan on the south.
      - west quarter, 91 um above the transform
    * - south
      - clocks, resets, scan
-     - 181
+     - 197
      - 363 um
 
 Utilization is the standard-cell area, taps included, over the core area less

@@ -1,12 +1,14 @@
 # sram columns
 # Columns 0 and 1 face each other across the west channel, columns 2 and 3
-# across the centre band, and column 4 faces the east channel at the core
-# edge. Columns 1 and 2, and 3 and 4, stand back to back.
+# across the centre channel, under the ports, and column 4 faces the east
+# channel at the core edge. Columns 1 and 2 stand back to back, and columns
+# 3 and 4 back to back with the width's remainder between them.
 set column_width 16.72
 set row_height 42.288
+set back_gap [expr {$outline_width - 5 * $column_width - 3 * $sram_channel}]
 set columns {}
 set x 0.0
-foreach {orient gap} [list MY $sram_channel R0 0 MY $centre_band R0 0 MY $sram_channel] {
+foreach {orient gap} [list MY $sram_channel R0 0 MY $sram_channel R0 $back_gap MY $sram_channel] {
     lappend columns [list $x $orient]
     set x [expr {$x + $column_width + $gap}]
 }
@@ -14,8 +16,8 @@ if {abs($x - $outline_width) > 0.001} {
     fail "bank_tile columns and channels take [format %.3f $x] um of the $outline_width um outline"
 }
 
-# The map SRAMs take the row next to the port band, across the centre band
-# under the ports. The corner turn holds both rows of the west pair, and the
+# The map SRAMs take the row next to the port band, across the centre
+# channel under the ports. The corner turn holds both rows of the west pair, and the
 # clutter background the rest.
 set places {}
 foreach {row column} {1 2 1 3 1 0 1 1 0 0 0 1 1 4 0 2 0 3 0 4} {

@@ -1,17 +1,16 @@
 # floorplan
 # The outline is fixed at RTL freeze and derived in the plan (Floorplan, RTL
-# freeze). Its width holds five macro columns, two 11 um channels and the
-# 16.44 um centre band, and 492 rows give the core area that the freeze
-# netlist needs at 52%.
+# freeze). Its width holds five macro columns and three 12 um channels, with
+# 2.44 um left between the back-to-back columns 3 and 4, and 492 rows give
+# the core area that the freeze netlist needs at 52%.
 set outline_width 122.04
 set outline_height 133.126
 set aspect_limits {0.90 1.10}
 set utilization_target 52
 set sram_base 0.288
 set macro_halo 1.0
-set sram_channel 11.0
-set centre_band 16.44
-set logic_bands {{0 84.288 122.04 1000} {61.16 0 77.6 84.864}}
+set sram_channel 12.0
+set logic_bands {{0 84.288 122.04 1000}}
 set macro_orientations {R0 MY}
 set max_plain_channel 12
 
