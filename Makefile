@@ -46,6 +46,7 @@ own-flat-timing: ; bash scripts/own/flat_timing.sh
 own-vt-scan-%: ; bash scripts/own/vt_scan.sh $*
 own-scan-shift-%: ; bash scripts/own/scan_shift.sh $*
 own-clock-groups-%: ; bash scripts/own/clock_groups.sh $*
+own-top-routing: ; bash scripts/own/top_routing.sh
 
 include flow/flow.mk
 include flow/route.mk
