@@ -134,9 +134,62 @@ def landing(net_name, x, y):
     return on_pin and on_strap
 
 
+# patches
+# The path iterator leaves out the RECT patches of a wire, so they are taken
+# from the decoder. It gives no access to a patch's offsets, so these are read
+# from the k-th RECT opcode of the wire (opcode 14 under mask 0x1F).
+RECT_OPCODE = 14
+Decoder = odb.dbWireDecoder
+
+
+def patches(net, wire):
+    raw = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == RECT_OPCODE]
+    decoder = Decoder()
+    decoder.begin(wire)
+    point = None
+    found = []
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            break
+        if opcode in (Decoder.PATH, Decoder.SHORT, Decoder.VWIRE):
+            point = None
+        elif opcode == Decoder.JUNCTION:
+            junction = wire.getCoord(decoder.getJunctionValue())
+            point = (junction.getX(), junction.getY())
+        elif opcode == Decoder.POINT:
+            point = tuple(decoder.getPoint()[:2])
+        elif opcode == Decoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext()[:2])
+        elif opcode == Decoder.RECT:
+            if point is None or len(found) >= len(raw):
+                fail(f"cannot place a patch of net {net.getName()}")
+            index = raw[len(found)]
+            low_x, low_y, high_x, high_y = (wire.getData(index + step) for step in range(4))
+            found.append((decoder.getLayer(), (point[0] + low_x, point[1] + low_y, point[0] + high_x, point[1] + high_y)))
+    if len(found) != len(raw):
+        fail(f"net {net.getName()} has {len(raw)} patches and the decoder gave {len(found)}")
+    return found
+
+
+def check_metal(net, layer, box, kind):
+    level = layer.getRoutingLevel()
+    for inst, _, inner in partitions:
+        if not overlaps(box, inner) or level >= m7_level:
+            continue
+        if level == m6_level and not net.isSpecial() and on_reserved_track(box):
+            continue
+        if level == m6_level:
+            complain(inst, 0, f"signal M6 {kind} off the reserved tracks",
+                     f"net {net.getName()}: M6 {kind} at {where(box)} off the reserved tracks")
+        else:
+            complain(inst, 0, f"signal {layer.getName()} {kind}", f"net {net.getName()}: {layer.getName()} {kind} at {where(box)}")
+
+
 # signal nets
 segments = 0
 vias = 0
+patch_count = 0
 wire_path = odb.dbWirePath()
 shape = odb.dbWirePathShape()
 paths = odb.dbWirePathItr()
@@ -174,18 +227,13 @@ for net in block.getNets():
                 continue
             segments += 1
             layer = item.getTechLayer()
-            level = layer.getRoutingLevel()
-            for inst, outline, inner in partitions:
+            for inst, outline, _ in partitions:
                 if layer.getName() in length[inst.getName()]:
                     length[inst.getName()][layer.getName()] += centre_length(box, outline) / dbu
-                if not overlaps(box, inner) or level >= m7_level:
-                    continue
-                if level == m6_level and not special and on_reserved_track(box):
-                    continue
-                if level == m6_level:
-                    complain(inst, 0, "signal M6 wire off the reserved tracks", f"net {net.getName()}: M6 wire at {where(box)} off the reserved tracks")
-                else:
-                    complain(inst, 0, f"signal {layer.getName()} wire", f"net {net.getName()}: {layer.getName()} wire at {where(box)}")
+            check_metal(net, layer, box, "wire")
+    for layer, box in patches(net, wire):
+        patch_count += 1
+        check_metal(net, layer, box, "patch")
 if segments == 0:
     fail("no wire segment read from the signal nets")
 
@@ -220,7 +268,7 @@ for net in block.getNets():
                     complain(inst, 1, f"special {name} shape", f"special net {net.getName()}: {name} shape at {where(box)}")
 
 # report
-print(f"read {segments} segments and {vias} vias of routed nets, {special_shapes} special shapes")
+print(f"read {segments} segments, {patch_count} patches and {vias} vias of routed nets, {special_shapes} special shapes")
 print()
 print("signal wire length inside each partition outline (um), violations inside the outline less the pin strip")
 header = f"{'instance':<10} {'master':<12}" + "".join(f"{name:>10}" for name in layer_names) + f"{'signal':>9}{'special':>9}"
@@ -244,6 +292,12 @@ for category, messages in sorted(findings.items()):
         print(f"  ({len(messages) - SHOWN} more)")
     count += len(messages)
 print(f"violations: {count}")
+listing = os.environ.get("OWN_FINDINGS", "")
+if listing:
+    with open(listing, "w") as handle:
+        for category, messages in sorted(findings.items()):
+            handle.writelines(f"finding: {message}\n" for message in messages)
+    print(f"every finding is listed in {listing}")
 if count:
     print("TOP ROUTING FAIL")
     sys.exit(1)

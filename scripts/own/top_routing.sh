@@ -19,7 +19,8 @@ partitions="$(sed -n 's/^PARTITIONS_goldfinch *= *//p' "$root/flow/flow.mk")"
 mkdir -p "$out"
 
 log="$out/top_routing.log"
-OWN_DATABASE="$database" OWN_PARTITIONS="$partitions" timeout 900 \
+rm -f "$out/top_routing.findings"
+OWN_DATABASE="$database" OWN_PARTITIONS="$partitions" OWN_FINDINGS="$out/top_routing.findings" timeout 900 \
     openroad -python -exit "$root/scripts/own/top_routing.py" >"$log" 2>&1
 status=$?
 grep -v "^OpenROAD \|^Features included\|^This program is licensed\|^Components of this program\|\[WARNING ORD-0039\]" "$log"
