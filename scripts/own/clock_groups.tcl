@@ -212,7 +212,7 @@ proc arrival {pin} {
     set clock ""
     foreach side {min max} {
         set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-        if {$path eq "NULL"} {
+        if {$path eq "NULL" || [string match "* unclocked *" [$path tag]]} {
             error "no clock arrival"
         }
         if {![regexp {\m(\S+) ([\^v]) \(clock (?:prop|ideal)\)} [$path tag] -> source edge]} {
