@@ -8,11 +8,70 @@ if {$::env(ECO) eq "none"} {
 }
 read_built_constraints $root/constraints/$block_name.func.sdc
 use_cells
+free_scan_en
 set block [ord::get_db_block]
+set start [clock seconds]
+
+# parasitics of the routed wires
+# Extraction rewrites every routed wire in place, ordered from its driver and
+# without the router's patches, and the detailed router reads such a wire
+# back as pieces that miss their pins: it stopped with DRT-0206 on thousands
+# of nets that the ECO had not touched. Each wire is copied before extraction
+# and put back after it. The kit has one set of extraction rules, read for
+# both corners.
+proc extract_routed {spef} {
+    set saved {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $::block]
+        $copy append $wire
+        lappend saved $net $copy
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    foreach {net copy} $saved {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_corners {stage} {
+    foreach corner {SS FF} {
+        foreach delay {max min} {
+            set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+            set slack [expr {$path_end eq "" ? "none" : [format %.1f [get_property $path_end slack]]}]
+            puts "$stage: $corner $delay slack $slack ps"
+        }
+    }
+}
+
+extract_routed $build/eco_before.spef
+report_stage eco_before
+report_corners eco_before
+
 set before_insts {}
 foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [[$inst getMaster] getName]
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set before_nets {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    dict set before_nets [$net getName] [lsort $pins]
+}
+
+# Every net that the ECO edits from here on is marked by the global router,
+# which takes its wire off and routes it again at the end.
+global_route -start_incremental
 
 # port buffers
 # Every port that switches needs a buffer of its own between it and the
@@ -37,105 +96,121 @@ foreach port [get_ports *] {
 }
 puts "eco: $port_buffers port buffers"
 
-# parasitics of the routed wires
-# The kit has one set of extraction rules, read for both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco_before.spef
-}
-unset_case_analysis [get_ports scan_en]
-# The shift constraints time scan_en from the mean clock arrival with a
-# minimum delay of zero, which the functional constraints leave out.
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
-report_stage eco_before
-
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup < 0 || $hold < 0 || $port_buffers > 0} {
+if {$setup >= 0 && $hold >= 0 && $port_buffers == 0} {
+    global_route -end_incremental
+    puts "eco: no violation, database unchanged"
+    write_db $build/eco.odb
+    exit
+}
 
-    # repair at the slow and fast corners
-    # Cells that are neither new nor resized stay where they are while the
-    # others are legalized. The clock nets are left as built.
-    set clock_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            $net setDoNotTouch 1
-            lappend clock_nets $net
-        }
+# repair at the slow and fast corners
+# The clock nets are left as built. Nets that repair creates or edits get
+# parasitics from their global route, the others keep the extracted ones.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
     }
-    puts "eco: [llength $clock_nets] clock nets left as built"
-    repair_design
-    repair_timing -setup -setup_margin 5 -skip_last_gasp
-    repair_timing -hold -hold_margin 5 -setup_margin 0
+}
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -setup_margin 0
 
-    # Hold repair can give up on a few endpoints (RSZ-0064). Each of them
-    # gets a buffer of its own ahead of the pin, for up to three rounds.
-    for {set round 0} {$round < 3} {incr round} {
-        set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-        if {[llength $path_ends] == 0} break
-        set index 0
-        foreach path_end $path_ends {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
-                -load_pins [list [get_full_name [get_property $path_end endpoint]]] \
-                -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
-            incr index
-        }
-        puts "eco: round $round, $index hold buffers"
+# Hold repair can give up on a few endpoints (RSZ-0064). Each of them gets a
+# buffer of its own ahead of the pin, for up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} break
+    set index 0
+    foreach path_end $path_ends {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+            -load_pins [list [get_full_name [get_property $path_end endpoint]]] \
+            -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+        incr index
     }
-    set kept {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
-            && [dict get $before_insts $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend kept $inst
-        }
-    }
-    detailed_placement
-    foreach inst $kept {
-        $inst setPlacementStatus PLACED
-    }
+    puts "eco: round $round, $index hold buffers"
+}
 
-    # routing
-    # Incremental routing of the changed nets ended in a crash of the detailed
-    # router on this database (1,954 connectivity errors, then a segmentation
-    # fault in track assignment), so every signal net is routed again on the
-    # edited placement. The clock nets keep their wires: routed again, the
-    # tree's nets took other paths, and the SRAM clock pins lost 61 ps of
-    # their lead over the registers that feed them. A clock net that reaches a
-    # resized or new cell is routed again too, since its pin has moved.
-    proc changed {net} {
-        foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {![dict exists $::before_insts $name]
-                || [dict get $::before_insts $name] ne [[[$iterm getInst] getMaster] getName]} {
-                return 1
-            }
+# placement of new and resized cells
+# Every other cell stays where it is, so that its wires stay valid.
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+
+# edited nets
+# A net with new pins, or with a pin on a cell that was resized or moved,
+# must have lost its wire and have a new global route. The detailed router
+# routes exactly the nets without a wire.
+set edited 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
+            set moved 1
         }
-        return 0
     }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [changed $net]) && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
     }
-    set_global_routing_layer_adjustment M2-M3 0.5
-    set_global_routing_layer_adjustment M4-$top_layer 0.3
-    if {[catch {global_route -verbose -congestion_report_file $build/eco.congestion.rpt} message]} {
-        fail "global route overflows, see $build/eco.congestion.rpt: $message"
+    if {!$moved && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
+    if {[llength $pins] < 2} continue
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} {
+        fail "edited net $name kept its wire or has no global route"
     }
-    # The router reached the violations that it cannot clear by its sixth
-    # pass in the first routing of this tile.
-    detailed_route -droute_end_iter 8 -output_drc $build/eco.drc.rpt -verbose 1
-    if {[catch {check_placement -verbose -report_file_name $build/eco_placement.rpt} message]} {
-        fail "check_placement: $message"
-    }
-    foreach net $clock_nets {
+    incr edited
+}
+puts "eco: $edited nets to route"
+
+# detailed route of the edited nets
+# The router keeps every wire that it reads and routes the nets without one
+# in its first three passes; later passes work on the violations.
+detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set report [open $build/detail_route.drc.rpt]
+set first_violations [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $violations routing violations, $first_violations after the first route"
+if {$violations > $first_violations} {
+    fail "the ECO route left $violations violations, the first route $first_violations, see $build/eco.drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    fail "nets without a wire after the ECO route"
+}
+set antenna_violations [check_antennas -report_file $build/eco.antenna.rpt]
+if {$antenna_violations != 0} {
+    fail "$antenna_violations antenna violations, see $build/eco.antenna.rpt"
+}
+if {[catch {check_placement -verbose -report_file_name $build/eco_placement.rpt} message]} {
+    fail "check_placement: $message"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 0
     }
-} else {
-    puts "eco: no violation, database unchanged"
 }
+
+# timing on the new wires
+extract_routed $build/eco_after.spef
+report_stage eco_after
+report_corners eco_after
+puts "eco: [expr {[clock seconds] - $start}] s"
 
 write_db $build/eco.odb
