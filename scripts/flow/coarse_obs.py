@@ -8,7 +8,11 @@ the block serves as well: it covers the outline and leaves out only the
 strips along the edges that hold pins on that layer or on a layer next to
 it. Inside those strips the original obstructions are kept, so that the
 strips stay exact where the top reaches the pins. M6 and above keep their
-own shapes, so the M6 tracks left to the top stay open.
+own shapes, so the M6 tracks left to the top stay open. Each M6 track that
+the partition keeps (0.080 and 0.144 um in every 0.192 um) is closed by a
+strip of the track's width wherever no pin lies on it, because the top's
+router otherwise took free partition tracks over the tiles (run top-r2, 18
+wires and 22 vias).
 
 Run after clear_pin_obs.py, on the same file. Usage: coarse_obs.py LEF
 """
@@ -18,6 +22,9 @@ import sys
 COARSE = ("M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4", "V5")
 NEIGHBOURS = {"M3": ("V2", "M2", "V3", "M4"), "M4": ("V3", "M3", "V4", "M5"), "M5": ("V4", "M4", "V5")}
 STRIP = 0.3
+M6_PITCH = 0.192
+M6_OWNED = (0.080, 0.144)
+M6_HALF = 0.016
 SIZE = re.compile(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;")
 RECT = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;")
 
@@ -66,6 +73,47 @@ def main(path):
     if pin_count == 0:
         fail(f"{path} has no pin shape")
 
+    # M6 pin shapes, which the strips leave open
+    m6_pins = []
+    layer = None
+    in_pin = False
+    for line in lines:
+        text = line.strip()
+        if line.startswith("  PIN "):
+            in_pin = True
+        elif line.startswith("  END ") and in_pin:
+            in_pin = False
+        elif in_pin and text.startswith("LAYER"):
+            layer = text.split()[1]
+        elif in_pin and layer == "M6" and text.startswith("RECT"):
+            m6_pins.append(tuple(float(value) for value in RECT.match(line).groups()))
+    strips = []
+    track = 0
+    while True:
+        base = track * M6_PITCH
+        if base > height:
+            break
+        for offset in M6_OWNED:
+            y = base + offset
+            if y + M6_HALF > height:
+                continue
+            gaps = [(0.0, width)]
+            for pin in m6_pins:
+                if pin[3] <= y - M6_HALF + 1e-6 or pin[1] >= y + M6_HALF - 1e-6:
+                    continue
+                split = []
+                for g0, g1 in gaps:
+                    if pin[2] <= g0 or pin[0] >= g1:
+                        split.append((g0, g1))
+                        continue
+                    if pin[0] > g0:
+                        split.append((g0, pin[0]))
+                    if pin[2] < g1:
+                        split.append((pin[2], g1))
+                gaps = split
+            strips.extend((g0, y - M6_HALF, g1, y + M6_HALF) for g0, g1 in gaps if g1 - g0 > 1e-6)
+        track += 1
+
     def interior(name):
         sides = edges.get(name, set())
         return (STRIP if "left" in sides else 0.0, STRIP if "bottom" in sides else 0.0,
@@ -99,6 +147,11 @@ def main(path):
                 out.append(f"        RECT {area[0]:.4f} {area[1]:.4f} {area[2]:.4f} {area[3]:.4f} ;")
                 written.add(layer)
                 after += 1
+            if layer == "M6" and "M6" not in written:
+                for strip in strips:
+                    out.append(f"        RECT {strip[0]:.4f} {strip[1]:.4f} {strip[2]:.4f} {strip[3]:.4f} ;")
+                written.add("M6")
+                after += len(strips)
             continue
         if in_obs and text.startswith("RECT"):
             match = RECT.match(line)
@@ -117,8 +170,10 @@ def main(path):
     missing = [name for name in COARSE if name.startswith("M") and name not in written]
     if missing:
         fail(f"{path} has no obstruction on {' '.join(missing)}")
+    if "M6" not in written:
+        fail(f"{path} has no M6 obstruction to add the track strips to")
     open(path, "w").write("\n".join(out))
-    print(f"coarse_obs: {before} obstruction rectangles became {after} in {path}")
+    print(f"coarse_obs: {before} obstruction rectangles became {after} in {path}, {len(strips)} of them M6 track strips")
 
 
 if __name__ == "__main__":
