@@ -147,11 +147,13 @@ dict for {rule names} $ruled {
 # M5 strap pairs reach the top and bottom edges, so M5 pins there keep
 # clear of them to avoid shorts to the supply. The top's AHB pins had none
 # and shorted to VSS at the north edge in run top-r2.
+# In run tile-r9, pins 0.1 um clear of a strap pair still broke the M5
+# spacing along their wires, so they keep 0.2 um clear.
 set excludes {}
 if {[info exists strap_pitch]} {
-    for {set x 0.3} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
+    for {set x $strap_offset} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
         foreach edge {top bottom} {
-            lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $x - 0.1)}] [expr {$x + 0.412}]]
+            lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $x - 0.2)}] [expr {$x + 0.512}]]
         }
     }
 }

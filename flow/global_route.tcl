@@ -8,12 +8,14 @@ use_cells
 # A partition's pins are reached by the top from outside its edge. A wire of
 # another net on a track between two pins, close to the edge, left the top no
 # access to a transform input (DRT-0073), so the tracks between pins are
-# blocked for the first 0.3 um inside the edge.
+# blocked for the first 0.3 um inside the edge. The blockage keeps 0.048 um
+# from each pin: at 0.024 um the tile's pin wires broke the M5 spacing beside
+# it 20 times in run tile-r9. Pins two tracks apart leave no room for one.
 if {$grid_script eq "partition_grid.tcl"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set depth [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set spacing 24
+    set spacing 48
     set edges [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -44,7 +46,7 @@ if {$grid_script eq "partition_grid.tcl"} {
         for {set index 1} {$index < [llength $spans]} {incr index} {
             set low [expr {[lindex $spans [expr {$index - 1}] 1] + $spacing}]
             set high [expr {[lindex $spans $index 0] - $spacing}]
-            if {$high <= $low} continue
+            if {$high - $low < 24} continue
             switch $edge {
                 left { odb::dbObstruction_create $block $layer [$die xMin] $low [expr {[$die xMin] + $depth}] $high }
                 right { odb::dbObstruction_create $block $layer [expr {[$die xMax] - $depth}] $low [$die xMax] $high }

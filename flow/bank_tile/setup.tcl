@@ -26,6 +26,7 @@ set pin_keepout 1.2
 # square of that span.
 set grid_script partition_grid.tcl
 set strap_pitch 2.7
+set strap_offset 0.3
 
 # routing
 # the top owns every third M6 track, those at 0.016 um in each 0.192 um, so

@@ -20,6 +20,7 @@ set pin_rules {{in_* left 0.3333 0.6667} {rpt_* right 0.3333 0.6667} {ahb_* top 
 # M5 strap pairs every 5.4 um; the edge pins keep clear of them (floorplan.tcl)
 set grid_script goldfinch/grid.tcl
 set strap_pitch 5.4
+set strap_offset 0.3
 
 # routing
 set signal_layers M2-M7

@@ -29,6 +29,12 @@ set pin_keepout 1.2
 # square of that span.
 set grid_script partition_grid.tcl
 set strap_pitch 2.7
+# The first strap pair stands 1.5 um from the west edge, beyond the pin
+# keep-out, and the last ends 1.75 um before the east edge. At 0.3 um the
+# rails' via stacks up to the straps sat just past the M3 and M5 blockages
+# beside the pins, and the pins' M4 wires ran into their M3 and M4 pads:
+# 564 router markers at both pin edges in run xform-r7.
+set strap_offset 1.5
 # The delay memories' supply pins are M4 bars across their 6.08 and 8.36 um
 # widths, which the core's straps cross two or three times per rail: in
 # xform-r4 the drop peaked at the 32-deep memory at 1.40% against 1%. Their
