@@ -6,15 +6,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, straps and mesh
 # M7 straps cross the partitions every 10.8 um per rail and land on their M6
-# pins. M8 and M9 form the mesh that the bumps feed.
+# pins. M8 and M9 form the mesh that the bumps feed, one strap per rail
+# every 50/9 um, so that VSS straps pass through the VSS bump sites at
+# (25 + 50i, 25 + 50j) um and VDD straps through the VDD sites at
+# (50 + 50i, 50 + 50j) um. The offsets are strap centres, VSS first, from the core's
+# origin at (0, 0.27).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.178 -pitch 5.556 -offset 2.506
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.178 -pitch 5.556 -offset 2.778
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,26 +28,52 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # report fifo
-# The FIFO's supply pins are M4 bars across its 8.36 um width, which the
-# core's M5 straps every 5.4 um cross once or twice per rail: in run top-r2
-# the drop peaked there at 4.29% against the top's 2%. Its own M5 strap pairs
-# every 1.35 um join the bars to the M6 straps.
+# The FIFO draws 6.8 mW, over half of the top's own power, from M4 bars
+# across its 8.36 um width. In run top-r2 the core grid fed it through one
+# or two M5, M6 and M7 straps per rail and the drop peaked there at 4.29%
+# against the top's 2%. Its own grid has M5 strap pairs every 1.35 um,
+# M6 pairs every 1.344 um kept inside its outline, clear of the tiles above
+# and below, and M7 pairs every 2.72 um that reach the M8 mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.384 -pitch 1.344 -offset 0.2
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.816 -pitch 2.72 -offset 0.4
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
+
+# The top's M6 straps stop at the partitions, whose M6 tracks are their own
+# or reserved for the top's signals. pdngen keeps clear of the south tiles'
+# pins but ran straps across the mirrored north tiles, so it is given M6
+# blockages over every partition, which are removed again after it.
+set blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 pdngen
 
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
 # partition pins
 # The partitions' M6 supply pins are single-width wires, on which pdngen
-# builds no via (it wants the M7 enclosure inside the crossing), so a VIA67
-# is drawn wherever an M7 strap of the same rail crosses one.
+# builds no via (it wants the M7 enclosure inside the crossing), so a row of
+# five VIA67 cuts at the V6 pitch of 0.078 um is drawn along the wire
+# wherever an M7 strap of the same rail crosses one.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via [$tech findVia VIA67]
+set dbu [$tech getDbUnitsPerMicron]
+set cuts [lmap shift {-0.156 -0.078 0 0.078 0.156} {expr {round($shift * $dbu)}}]
+set margin [expr {round(0.2 * $dbu)}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set straps {}
@@ -73,9 +103,11 @@ foreach name {VDD VSS} {
                     set half [expr {([$geometry yMax] - [$geometry yMin]) / 2}]
                     foreach strap $straps {
                         set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
-                        if {$x > $x0 + 30 && $x < $x1 - 30 && [$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half} {
-                            odb::dbSBox_create $swire $via $x $y STRIPE
-                            incr count
+                        if {$x > $x0 + $margin && $x < $x1 - $margin && [$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half} {
+                            foreach shift $cuts {
+                                odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+                                incr count
+                            }
                         }
                     }
                 }
