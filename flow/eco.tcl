@@ -76,22 +76,24 @@ global_route -start_incremental
 # port buffers
 # Every port that switches needs a buffer of its own between it and the
 # logic. Scan stitching joined some scan ports straight to flops, and repair
-# took the buffer off others.
+# took the buffer off others. An output port that shares its net with loads
+# inside the block gets a buffer that drives the port alone.
 set port_buffers 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name eq "core_clk"} continue
-    set net [[$block findBTerm $name] getNet]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set direct 0
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set direct 1
-        }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $port] \
+            -buffer_name eco_port_$port_buffers -net_name eco_port_$port_buffers
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+            -buffer_name eco_port_$port_buffers -net_name eco_port_$port_buffers
     }
-    if {!$direct && [llength [$net getITerms]] == 1} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-        -buffer_name eco_port_$port_buffers -net_name eco_port_$port_buffers
     incr port_buffers
 }
 puts "eco: $port_buffers port buffers"
