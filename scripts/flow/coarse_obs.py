@@ -12,7 +12,9 @@ own shapes, so the M6 tracks left to the top stay open. Each M6 track that
 the partition keeps (0.080 and 0.144 um in every 0.192 um) is closed by a
 strip of the track's width wherever no pin lies on it, because the top's
 router otherwise took free partition tracks over the tiles (run top-r2, 18
-wires and 22 vias).
+wires and 22 vias). The strips stay out of the pin strip along an edge with
+M5 pins, where the top reaches them from M6: with the strips there, the
+tiles' clock pins had no access point at the top (run top-r3, DRT-0073).
 
 Run after clear_pin_obs.py, on the same file. Usage: coarse_obs.py LEF
 """
@@ -87,6 +89,33 @@ def main(path):
             layer = text.split()[1]
         elif in_pin and layer == "M6" and text.startswith("RECT"):
             m6_pins.append(tuple(float(value) for value in RECT.match(line).groups()))
+    # Along an edge with M5 pins the strips stop short of the pin strip,
+    # where the top reaches those pins from M6.
+    m5_sides = set()
+    layer = None
+    in_pin = False
+    for line in lines:
+        text = line.strip()
+        if line.startswith("  PIN "):
+            in_pin = True
+        elif line.startswith("  END ") and in_pin:
+            in_pin = False
+        elif in_pin and text.startswith("LAYER"):
+            layer = text.split()[1]
+        elif in_pin and layer == "M5" and text.startswith("RECT"):
+            box = tuple(float(value) for value in RECT.match(line).groups())
+            if abs(box[0]) < 1e-6:
+                m5_sides.add("left")
+            if abs(box[2] - width) < 1e-6:
+                m5_sides.add("right")
+            if abs(box[1]) < 1e-6:
+                m5_sides.add("bottom")
+            if abs(box[3] - height) < 1e-6:
+                m5_sides.add("top")
+    strip_left = STRIP if "left" in m5_sides else 0.0
+    strip_right = width - (STRIP if "right" in m5_sides else 0.0)
+    strip_bottom = STRIP if "bottom" in m5_sides else 0.0
+    strip_top = height - (STRIP if "top" in m5_sides else 0.0)
     strips = []
     track = 0
     while True:
@@ -95,9 +124,9 @@ def main(path):
             break
         for offset in M6_OWNED:
             y = base + offset
-            if y + M6_HALF > height:
+            if y - M6_HALF < strip_bottom or y + M6_HALF > strip_top:
                 continue
-            gaps = [(0.0, width)]
+            gaps = [(strip_left, strip_right)]
             for pin in m6_pins:
                 if pin[3] <= y - M6_HALF + 1e-6 or pin[1] >= y + M6_HALF - 1e-6:
                     continue
