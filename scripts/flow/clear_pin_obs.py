@@ -84,6 +84,42 @@ def main(path):
     def inside(a, b):
         return a[0] >= b[0] - 1e-6 and a[1] >= b[1] - 1e-6 and a[2] <= b[2] + 1e-6 and a[3] <= b[3] + 1e-6
 
+    # The blockages of neighbouring pins overlap and are written merged, so
+    # a shape counts as inside when it lies in the union of the windows
+    # along its edge.
+    bands = {}
+    for pin_layer, pin in pins:
+        area = window(pin)
+        if area is pin:
+            continue
+        side = "x" if abs(area[0]) < 1e-6 or abs(area[2] - width) < 1e-6 else "y"
+        key = (side, round(area[0], 4) if side == "x" else round(area[1], 4), round(area[2], 4) if side == "x" else round(area[3], 4))
+        bands.setdefault(key, []).append((area[1], area[3]) if side == "x" else (area[0], area[2]))
+    merged = {}
+    for key, spans in bands.items():
+        spans.sort()
+        joined = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= joined[-1][1] + 1e-6:
+                joined[-1][1] = max(joined[-1][1], high)
+            else:
+                joined.append([low, high])
+        merged[key] = joined
+
+    def in_windows(box):
+        for (side, low, high), joined in merged.items():
+            if side == "x":
+                if box[0] < low - 1e-6 or box[2] > high + 1e-6:
+                    continue
+                if any(box[1] >= a - 1e-6 and box[3] <= b + 1e-6 for a, b in joined):
+                    return True
+            else:
+                if box[1] < low - 1e-6 or box[3] > high + 1e-6:
+                    continue
+                if any(box[0] >= a - 1e-6 and box[2] <= b + 1e-6 for a, b in joined):
+                    return True
+        return False
+
     kept_beside = 0
 
     def blocks_pin(obs_layer, box):
@@ -93,7 +129,7 @@ def main(path):
                 if box[0] <= pin[2] and pin[0] <= box[2] and box[1] <= pin[3] and pin[1] <= box[3]:
                     return True
             elif overlaps(box, pin):
-                if inside(box, window(pin)):
+                if inside(box, window(pin)) or in_windows(box):
                     return True
                 kept_beside += 1
                 return False
