@@ -1,13 +1,11 @@
 ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
-# The ECO routes every signal net again, which takes as long as the first
-# detailed route. The transform and the top go to GDS from their first route
-# until the ECO routes only the nets that it changes. On the tile its router
-# stopped on a connectivity error, so the tile goes to GDS from its first
-# route too.
-ECO_bank_tile = none
-ECO_range_xform = none
+# The ECO repairs hold and setup on the routed partitions and routes only
+# the nets it edits. The top goes to GDS from its first route until its ECO
+# has been run on it.
+ECO_bank_tile = timing
+ECO_range_xform = timing
 ECO_goldfinch = none
 # the partitions' hand-off views, the typical one for the top's power
 VIEW_CORNERS = SS FF TT
@@ -74,7 +72,7 @@ $(call stage_key,route/$(1),antenna,$(1),$(R)/routed.odb $(ROUTE_COMMON_$(1)) fl
 $(R)/antenna.odb: $(R)/antenna.key
 	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/antenna.log flow/antenna.tcl
 
-$(call stage_key,route/$(1),eco,$(1) $(ROUTE_CORNERS) $(ECO_$(1)),$(R)/antenna.odb $(ROUTE_COMMON_$(1)) flow/corners.tcl flow/eco.tcl constraints/$(1).func.sdc)
+$(call stage_key,route/$(1),eco,$(1) $(ROUTE_CORNERS) $(ECO_$(1)),$(R)/antenna.odb $(R)/detail_route.drc.rpt $(ROUTE_COMMON_$(1)) flow/corners.tcl flow/eco.tcl constraints/$(1).func.sdc)
 $(R)/eco.odb: $(R)/eco.key
 	$(ROUTE_$(1)) ECO=$(ECO_$(1)) $(OPENROAD) -exit -no_init -log $(R)/eco.log flow/eco.tcl
 
