@@ -114,3 +114,26 @@ reason = "four-phase request and acknowledge of the configuration and status tra
 scheme = "qualified"
 from = ["u_cfg_sync.u_config.hold[*]_reg", "u_cfg_sync.u_status.hold[*]_reg"]
 reason = "the held words are stable while the synchronized request loads them into the destination registers"
+
+# supply feed
+# The SoC's bumps, one per rail every 50 um: VSS at (25 + 50i, 25 + 50j) um
+# and VDD at (50 + 50i, 50 + 50j) um, each on an M9 strap of its rail.
+[power]
+sources.VSS = [
+    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0],
+    ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0],
+    ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0],
+    ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0],
+    ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0],
+    ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0],
+    ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0],
+]
+sources.VDD = [
+    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0], ["M9", 50.0, 300.0],
+    ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 100.0, 300.0],
+    ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 150.0, 300.0],
+    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0], ["M9", 200.0, 300.0],
+    ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0], ["M9", 250.0, 250.0], ["M9", 250.0, 300.0],
+    ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0], ["M9", 300.0, 250.0], ["M9", 300.0, 300.0],
+    ["M9", 350.0, 50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 350.0, 300.0],
+]
