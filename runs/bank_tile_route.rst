@@ -418,3 +418,31 @@ equivalence, rtl and gate-level runs pass.
 off) to the same timing and the same 28 markers. The transform's global
 route overflowed with either form, and 4035cab takes the blockages out of
 the flow again.
+
+
+Floorplan at 1.2:1 (tile-r9)
+----------------------------
+
+tile-r9 (flow at fff440b) is the first run of the redrawn tile: 122.040 x
+133.126 um, three 12 um channels and the 2.44 um remainder between columns
+3 and 4, map SRAMs under the ports, leaf clock clusters of at most 16 um and
+16 sinks, pins with cell keep-outs 1.2 um deep along the pin span and M4 and
+M6 blockages beside each pin. The placed utilization is 53.0%. The routed
+tile's timing from the flow (extracted parasitics)::
+
+    func   SS  setup_wns    14.2 ps  hold_wns   -41.1 ps
+    func   FF  setup_wns   129.4 ps  hold_wns   -48.0 ps  hold_tns  -1764.4 ps
+
+The detailed route left 24 markers, all M5 spacing at the north edge: 20
+between a pin wire and the corridor blockage 0.024 um beside it, and 4
+between a pin wire and a VSS strap pair 0.1 um away::
+
+    Metal Spacing  obstruction and det_data[21] at 57.432 132.826 um   M5
+    Metal Spacing  smp_data[18] and VSS at 62.280 132.805 um            M5
+
+The corridor blockages now keep 0.048 um from the pins, which leaves none
+between pins two tracks apart, and pins keep 0.2 um from the strap pairs
+(20263fb). The top's global route on this tile's view stopped on DRT-0073 at
+the clock pins of u_tile0 and u_tile2 (run top-r3): the blockages of
+neighbouring pins were written into the abstract merged, so the abstract
+kept them as obstructions over the pins on M4 and M6 (2d564f2).

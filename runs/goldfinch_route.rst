@@ -183,3 +183,26 @@ read ports of all four tiles meet setup by 250 ps or more at SS; their worst
 hold is -2.5 ps, on ``u_tile3`` ``brq_*`` at FF. Hold inside the tiles reads
 -22.3 ps at SS flat against -56.1 ps alone, and in the transform +26.3 ps
 against +13.0 ps.
+
+
+Floorplan at 1.2:1 (top-r3)
+---------------------------
+
+top-r3 (flow at 4e7eac4, on the views of tile-r9 and xform-r7) is the first
+top on the redrawn floorplan, 362.826 x 302.416 um (1.200:1, 109,724 um2),
+with the bump-fed grid of 4e7eac4. It stopped in global route's pin access::
+
+    [ERROR DRT-0073] No access point for u_tile2/core_clk (bank_tile).
+    [ERROR DRT-0073] No access point for u_tile0/core_clk (bank_tile).
+
+Two changes of the abstracts left the tiles' clock pin closed on every side.
+The M6 track strips, which close the partition's own M6 tracks to the top,
+ran over the pins, and the blockages beside neighbouring pins on M4 and M6,
+written merged into one obstruction, were kept over the pins because no
+single pin's window held them. In the west tiles a top M7 strap also lies
+over the clock pin. The strips now stop short of the pin strip (c61c027) and
+the abstract drops a next-layer obstruction that lies in the union of the
+windows (2d564f2). The top flow was then run again by hand on tile-r9 and
+xform-r7 views rewritten with both fixes, outside make: pin access found a
+point for all 2,407 partition pins, and global route ended without overflow
+(setup +9.1 ps at global route).

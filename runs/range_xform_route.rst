@@ -189,3 +189,25 @@ transform routes as xform-r4 did; the top's abstract then still lets the
 partition's own wires over its pins be dropped, and the LVS shorts at the
 transform's east edge stay open. The flow at that commit, with the
 ``scan_en`` timing and the macro straps, has not been run on the transform.
+
+
+Pin edges (xform-r7)
+--------------------
+
+xform-r7 (flow at 30d0387) has the freeze outline fixed at 89.964 x 180.106
+um, pins four M4 tracks apart, cell keep-outs 1.2 um deep along both pin
+spans and blockages on M3 and M5 beside each pin. Its global route had no
+overflow, where xform-r5 and xform-r6 overflowed at the west edge. Timing
+from the flow: setup +20.1 ps (SS), hold +2.9 ps (SS) and -20.3 ps (FF).
+The detailed route left 564 markers, 202 at the west edge and 362 at the
+east edge, none inside::
+
+    Metal Spacing  M4   488
+    Short          VSS and in_data[52] at 0.255 85.033 um     M3
+    Short          VDD and rng_data[13] at 89.540 92.880 um   M4
+
+The rails' via stacks up to the first and last M5 strap pairs (at 0.3 um
+from the west edge and 1.6 um from the east edge) sat just past the 0.2 um
+blockages beside the pins, and the pins' M4 wires ran into their M3 and M4
+pads. The strap pairs now start 1.5 um from the west edge, beyond the
+keep-out, and end 1.75 um before the east edge (20263fb).
