@@ -8,14 +8,16 @@ use_cells
 # A partition's pins are reached by the top from outside its edge. A wire of
 # another net on a track between two pins, close to the edge, left the top no
 # access to a transform input (DRT-0073), so the tracks between pins are
-# blocked for the first 0.3 um inside the edge. The blockage keeps 0.048 um
-# from each pin: at 0.024 um the tile's pin wires broke the M5 spacing beside
-# it 20 times in run tile-r9. Pins two tracks apart leave no room for one.
+# blocked for the first 0.3 um inside the edge. A blockage wider than the
+# minimum width needs 0.072 um of spacing on M4 and M5, so it keeps that
+# from each pin: at 0.024 um the tile's pin wires broke the spacing 20 times
+# in run tile-r9, and at 0.048 um 22 times in tile-r10 and 476 times in
+# xform-r8. Pins two tracks apart leave no room for one.
 if {$grid_script eq "partition_grid.tcl"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set depth [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set spacing 48
+    set spacing 72
     set edges [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
