@@ -446,3 +446,20 @@ between pins two tracks apart, and pins keep 0.2 um from the strap pairs
 the clock pins of u_tile0 and u_tile2 (run top-r3): the blockages of
 neighbouring pins were written into the abstract merged, so the abstract
 kept them as obstructions over the pins on M4 and M6 (2d564f2).
+
+tile-r10 (flow at 20263fb) has the pins 0.2 um clear of the strap pairs and
+the corridor blockages 0.048 um from the pins. The markers at the strap
+pairs are gone, and 22 remain, each 0.048 um between a pin wire and a
+corridor blockage that spans a strap gap. Such a blockage is wider than the
+minimum width, and the M5 spacing table then asks 0.072 um::
+
+    Metal Spacing  obstruction and smp_beam[1] at 43.272 132.826 um   M5
+
+Timing from the flow, before any ECO: setup +11.3 ps (SS), hold -47.3 ps
+(SS) and -58.3 ps (FF, TNS -3,492.8 ps). The project's clock group check on
+this database passes: port registers at most 28.9 ps from the mean at SS
+(62.3 ps in tile-r7), SRAM clock pins 49.2 ps ahead of the registers. Other
+registers spread over 166.5 ps at SS, up to 464.5 ps against a mean of
+350.1 ps, and those late registers are where hold fails. The corridor
+blockages now keep 0.072 um from the pins (2106551), and the tile is routed
+again from global route with the ECO stage on (tile-r11).

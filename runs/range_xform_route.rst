@@ -211,3 +211,16 @@ from the west edge and 1.6 um from the east edge) sat just past the 0.2 um
 blockages beside the pins, and the pins' M4 wires ran into their M3 and M4
 pads. The strap pairs now start 1.5 um from the west edge, beyond the
 keep-out, and end 1.75 um before the east edge (20263fb).
+
+xform-r8 (flow at 20263fb, strap pairs 1.5 um from the west edge, corridor
+blockages 0.048 um from the pins) was stopped in its detailed route at pass
+17 with 483 markers, all M4 spacing beside the pins at both edges, two to a
+pin::
+
+    Metal Spacing  obstruction and in_data[23] at 0.000 85.728 um   M4
+
+Between pins four tracks apart, a corridor blockage 0.048 um from each pin
+is 0.072 um wide, and M4's spacing table asks 0.072 um beside any wire wider
+than the minimum. At 0.072 um from the pins the blockage is 0.024 um wide
+and needs 0.024 um (2106551). The transform is routed again from global
+route with the ECO stage on (xform-r9).

@@ -265,6 +265,56 @@ models, so all of them are estimates.
      - 3
      - 3,336, 75.7% with macros
      - 668f099
+   * - tile-r9
+     - bank_tile
+     - routed, no ECO
+     - +14.2
+     - 0
+     - -48.0
+     - 0
+     - 24
+     - not measured
+     - fff440b
+   * - tile-r10
+     - bank_tile
+     - routed, no ECO
+     - +11.3
+     - 0
+     - -58.3
+     - 0
+     - 22
+     - not measured
+     - 20263fb
+   * - xform-r7
+     - range_xform
+     - routed, no ECO
+     - +20.1
+     - 0
+     - -20.3
+     - 0
+     - 564
+     - not measured
+     - 30d0387
+   * - xform-r8
+     - range_xform
+     - detailed route stopped
+     - 
+     - 
+     - 
+     - 0
+     - 483 at pass 17
+     - not measured
+     - 20263fb
+   * - top-r3
+     - goldfinch
+     - global route stopped (DRT-0073)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4e7eac4
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
@@ -276,3 +326,8 @@ Overflow is the global router's before detailed routing, DRC is the count of
 detailed-router violations, and area is sign-off's cell area without fill and
 taps, with its utilization of the core including the macros. Their records
 are runs/NAME_route.rst, and the pictures runs/NAME_routed.png.
+
+Rows tile-r9, tile-r10, xform-r7 and xform-r8 were not signed off. Their
+timing is the flow's own, from extracted parasitics with propagated clocks,
+setup at SS and the worst hold at SS or FF in either mode, and their DRC is
+the detailed router's count.
