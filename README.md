@@ -34,15 +34,17 @@ The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift 
 
 ## RTL freeze
 
-The RTL was frozen at commit 941dbed, at which the utilization below was measured. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The measured utilization at freeze and the outlines that follow from it are derived in doc/plan.rst (Floorplan, RTL freeze):
+The RTL was frozen at commit 941dbed, at which the utilization below was measured. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The partition outlines are fixed as numbers in their setup files and derived in doc/plan.rst (Floorplan, RTL freeze):
 
 | Level | Utilization placed (target) | Outline | Area |
 |---|---|---|---|
-| bank_tile | 53.3% (52%) | 112.050 x 144.736 um | 16,218 um2 |
-| range_xform | 55.8% (55%) | 89.964 x 180.106 um | 16,203 um2 |
-| goldfinch | set by the partitions and channels | 342.900 x 325.906 um | 111,753 um2 |
+| bank_tile | 53.0% (52%) | 122.040 x 133.126 um | 16,247 um2 |
+| range_xform | 55.3% (55%) | 89.964 x 180.106 um | 16,203 um2 |
+| goldfinch | set by the partitions and channels | 362.826 x 302.416 um (1.200:1) | 109,724 um2 |
 
-One RTL change followed the freeze, in 34fc4be, for the failing gate-level runs of xform-r3: the assertions are armed after four cycles of reset, and the transform's output rounding units are inlined before synthesis. The assertions change only simulation; the inlining moves the transform's netlist (63,879 cells against 65,662) and with it the outline that the floorplan derives. Every routed run recorded from tile-r5, xform-r4 and top-r2 on includes it.
+The utilization is the floorplan check's, on the placed databases of tile-r10 and xform-r8.
+
+Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs of xform-r3, the assertions are armed after four cycles of reset and the transform's output rounding units are inlined before synthesis. In 44eb8a1, for the transform's failing rtl check (its read of the RTL was killed for memory), the twiddle tables of `fft_twiddle` are built as constants at elaboration. An exhaustive simulation of both table depths and directions gives the same outputs as before, and the unit tests pass. Every run from tile-r10 and xform-r8 on includes both changes.
 
 ## Status
 
