@@ -65,15 +65,15 @@ def main():
     root = pathlib.Path(__file__).resolve().parents[3]
     out = pathlib.Path(__file__).resolve().parent
     for name, path, reason, old, new in CASES:
-        before = (root / path).read_text().split("\n")
-        for index in range(len(before)):
-            if before[index:index + len(old)] == old:
+        before = (root / path).read_text().splitlines(keepends=True)
+        lines = [line.rstrip("\n") for line in before]
+        for index in range(len(lines)):
+            if lines[index:index + len(old)] == old:
                 break
         else:
             raise SystemExit(f"make_patches: {path} has no '{old[0]}' for {name}")
-        after = before[:index] + new + before[index + len(old):]
-        diff = difflib.unified_diff([line + "\n" for line in before], [line + "\n" for line in after],
-                                    f"a/{path}", f"b/{path}", n=3)
+        after = before[:index] + [line + "\n" for line in new] + before[index + len(old):]
+        diff = difflib.unified_diff(before, after, f"a/{path}", f"b/{path}", n=3)
         (out / f"{name}.patch").write_text(f"deliberate test bug: {reason}\n\n" + "".join(diff))
         print(f"{name}.patch")
 
