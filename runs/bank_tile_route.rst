@@ -463,3 +463,65 @@ registers spread over 166.5 ps at SS, up to 464.5 ps against a mean of
 350.1 ps, and those late registers are where hold fails. The corridor
 blockages now keep 0.072 um from the pins (2106551), and the tile is routed
 again from global route with the ECO stage on (tile-r11).
+
+
+ECO on the routed tile (tile-r11)
+---------------------------------
+
+tile-r11 (flow at 2106551) routes from global route with the corridor
+blockages 0.072 um from the pins, and is the first tile with the ECO stage
+(534eba5, c3f707b). The detailed route ended with no marker. The ECO added
+13 port buffers and 615 hold buffers, routed 1,165 nets in 771 s, and left
+no router marker and no antenna violation. Sign-off
+(``signoff run signoff/bank_tile.toml --record``, 483 s): SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - tile-r7
+     - tile-r11
+     - Limit
+   * - setup, func SS
+     - +29.7 ps
+     - -43.6 ps, 1 endpoint
+     - 0
+   * - hold, FF
+     - -36.7 ps, 143 endpoints
+     - -2.5 ps, 4 endpoints
+     - 0
+   * - port register skew, SS
+     - 62.2 ps, 8 of 215
+     - 94.4 ps, 1 of 215
+     - 47.05 ps
+   * - router markers
+     - 28
+     - 0
+     - 0
+   * - slew over 320 ps, SS
+     - 0
+     - 2 pins
+     - 0
+   * - IR drop
+     - 0.46%
+     - passes
+     - 1%
+   * - DRC, LVS, rtl, gate-level runs
+     - pass
+     - pass
+     -
+
+The setup miss is the scan input path scan_in[3] to
+u_doppler.queue[3][0]_reg/SI in func mode, through 12 hold buffers that the
+ECO put in for FF hold, which detailed routing then lengthened::
+
+    fail setup/func/SS: -0.043644 ns, scan_in[3] to u_doppler.queue[3][0]_reg/SI
+
+The same flop is the one port register over the skew limit, clocked at
+444.7 ps against a mean of 350.4 ps. It sits behind the Doppler FFT's clock
+gate, whose branch reaches 464.5 ps while the port registers are otherwise
+within 28.9 ps of the mean. Balancing that branch against the free tree,
+and a setup margin in the ECO's hold repair, are the next fixes. Not run on
+this database: flat timing and the own checks other than the clock group
+check of tile-r10.

@@ -224,3 +224,50 @@ is 0.072 um wide, and M4's spacing table asks 0.072 um beside any wire wider
 than the minimum. At 0.072 um from the pins the blockage is 0.024 um wide
 and needs 0.024 um (2106551). The transform is routed again from global
 route with the ECO stage on (xform-r9).
+
+
+ECO on the routed transform (xform-r9)
+--------------------------------------
+
+xform-r9 (flow at 2106551) routes from global route with the corridor
+blockages 0.072 um from the pins. The detailed route ended with no marker,
+where xform-r7 and xform-r8 left 564 and 483. The ECO added 14 port buffers
+and its hold buffers, routed 26 nets in 820 s, and left no marker. Sign-off
+(548 s): SIGNOFF FAIL on two open items and a pending row with nothing
+under it, which is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - xform-r4
+     - xform-r9
+     - Limit
+   * - setup, func SS
+     - +15.8 ps
+     - +24.2 ps
+     - 0
+   * - hold
+     - -2.6 ps (shift SS)
+     - +6.0 ps (FF)
+     - 0
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - IR drop
+     - 1.40%
+     - 1.48% VDD, 1.20% VSS
+     - 1%
+   * - rtl check
+     - killed for memory
+     - runs, 192 registers differ
+     - pass
+
+The IR drop peaks at the 32-deep delay memory in the south-west corner. The
+core's strap pairs now start 1.5 um from the west edge, which takes the
+first pair off the memory, and the drop rose from 1.40% to 1.48% on VDD.
+The rtl check reads the RTL since 44eb8a1 and fails on the delay-line
+registers of IFFT stages 3 and 4, whose names in the netlist
+(``line_im[0][100]_reg``) do not match the RTL's (``line_re[6][22]``).

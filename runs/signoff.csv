@@ -1,17 +1,17 @@
 name,figure,value
 bank_tile,bench_frame_interval_cycles,4096
-bank_tile,cell_area_um2,5161.51
-bank_tile,core_area_um2,16185.6
-bank_tile,die_area_um2,16217.7
+bank_tile,cell_area_um2,5182.45
+bank_tile,core_area_um2,16211.8
+bank_tile,die_area_um2,16246.7
 bank_tile,excepted_endpoints,0
 bank_tile,exceptions,1
-bank_tile,hold_slack_ns,-0.036717
+bank_tile,hold_slack_ns,-0.002545
 bank_tile,period_ns,0.941
-bank_tile,power_mw,54.6207
-bank_tile,setup_slack_ns,0.029746
-bank_tile,synth_cells,34988
+bank_tile,power_mw,54.3397
+bank_tile,setup_slack_ns,-0.043644
+bank_tile,synth_cells,34887
 bank_tile,timed_endpoints,25574
-bank_tile,wire_length_um,179930
+bank_tile,wire_length_um,203212
 goldfinch,bench_frame_interval_cycles,4096
 goldfinch,cell_area_um2,3336.06
 goldfinch,core_area_um2,111374
@@ -27,15 +27,15 @@ goldfinch,synth_cells,15971
 goldfinch,timed_endpoints,23512
 goldfinch,wire_length_um,203201
 range_xform,bench_frame_interval_cycles,4096
-range_xform,cell_area_um2,8939.03
-range_xform,core_area_um2,15868
-range_xform,die_area_um2,15893.5
+range_xform,cell_area_um2,8722.54
+range_xform,core_area_um2,16177.3
+range_xform,die_area_um2,16203.1
 range_xform,excepted_endpoints,0
 range_xform,exceptions,1
-range_xform,hold_slack_ns,-0.002644
+range_xform,hold_slack_ns,0.006016
 range_xform,period_ns,0.941
-range_xform,power_mw,48.3915
-range_xform,setup_slack_ns,0.015808
-range_xform,synth_cells,63879
+range_xform,power_mw,47.1296
+range_xform,setup_slack_ns,0.024179
+range_xform,synth_cells,62352
 range_xform,timed_endpoints,34347
-range_xform,wire_length_um,238822
+range_xform,wire_length_um,270091

@@ -315,6 +315,26 @@ models, so all of them are estimates.
      - 
      - 
      - 4e7eac4
+   * - tile-r11
+     - bank_tile
+     - routed, ECO, signed off
+     - -43.6
+     - -43.6
+     - -2.5
+     - 0
+     - 0
+     - 5,182
+     - 2106551
+   * - xform-r9
+     - range_xform
+     - routed, ECO, signed off
+     - +24.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,723
+     - 2106551
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
