@@ -127,7 +127,7 @@ views-$(1): $(R)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(R)/$(1)_$(corner).l
 route-$(1): timing-$(1) gds-$(1) $(if $(filter $(1),$(PARTITIONS_goldfinch)),views-$(1))
 
 route-check-$(1): $(R)/final.odb
-	$(ROUTE_$(1)) DATABASE=$(R)/final.odb $(OPENROAD) -exit -no_init \
+	$(ROUTE_$(1)) DATABASE=$(R)/final.odb ROUTED=1 $(OPENROAD) -exit -no_init \
 		-log $(R)/check_floorplan.log scripts/check_floorplan.tcl
 
 route-image-$(1): $(R)/final.odb

@@ -45,8 +45,13 @@ foreach inst $cell_insts {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), target %s%%" \
     $utilization $cell_area $core_area $macro_area $utilization_target]
+# The target holds at RTL freeze, on the placed database. A routed database
+# also holds the clock tree and the repair and ECO buffers, so there the
+# figure is reported only.
 if {$utilization_target eq ""} {
     puts "utilization: the level has no target"
+} elseif {[info exists ::env(ROUTED)]} {
+    puts "utilization: routed database, judged on the placed one"
 } elseif {abs($utilization - $utilization_target) > 4.0} {
     complain [format "utilization %.1f%% is more than 4 points from %s%%" $utilization $utilization_target]
 }
