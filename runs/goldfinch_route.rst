@@ -206,3 +206,68 @@ windows (2d564f2). The top flow was then run again by hand on tile-r9 and
 xform-r7 views rewritten with both fixes, outside make: pin access found a
 point for all 2,407 partition pins, and global route ended without overflow
 (setup +9.1 ps at global route).
+
+
+First top on the 1.2:1 floorplan (top-r4)
+-----------------------------------------
+
+top-r4 (flow at 2106551) is routed on the views of tile-r11 and xform-r9,
+with the bump-fed grid, the synchronizer first stages placed on their second
+stages, ``scan_en`` timed for hold in repair, and no ECO of its own. Global
+route had no overflow and the detailed route ended with no marker. The
+flow's timing from extracted parasitics::
+
+    func   SS  setup_wns    20.0 ps  hold_wns   -28.5 ps  hold_tns   -1043.8 ps
+    func   FF  setup_wns   194.5 ps  hold_wns   -10.0 ps  hold_tns    -123.5 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - top-r2
+     - top-r4
+     - Limit
+   * - hold, SS
+     - -266.4 ps (scan_en)
+     - -28.5 ps, 111 endpoints (report merge)
+     - 0
+   * - port register skew, fabric
+     - 236.2 ps
+     - 2.6 ps (own check)
+     - 100 ps
+   * - port register skew, core
+     - 61.1 ps
+     - 54.8 ps, 2 of 214
+     - 47.05 ps
+   * - router markers, routing shorts
+     - 3
+     - 0
+     - 0
+   * - LVS shorts
+     - 4
+     - 0
+     - 0
+   * - IR drop (bump sites)
+     - 4.29% (every M9 strap a source)
+     - passes
+     - 2%
+   * - slew over 320 ps, SS
+     - 23 pins
+     - 14 pins
+     - 0
+   * - outline
+     - 342.036 x 325.906 um, 1.05:1
+     - 362.826 x 302.416 um, 1.200:1
+     - about 1.2:1
+
+The four LVS shorts of top-r2 are gone: the transform's pins now have their
+neighbouring layers blocked and the abstract hides nothing outside their
+windows, the AHB pins keep clear of the straps, and the two shorts that
+were never located did not come back. The top routing check
+(``make own-top-routing``) finds no top signal off the reserved M6 tracks and
+no grid shape over a partition (888 findings in top-r2). The clock group
+check passes the synchronizer pairs (within 3.9 ps) and the partition clock
+pins with their view latencies (41.6 ps), and fails one core port register
+(51.7 ps). Not yet run on these databases: scan shift, the SLVT and chain
+check, and the top's ECO.

@@ -2,7 +2,7 @@
 
 Goldfinch-RDP is a range-Doppler echo processor in ASAP7 at 1.0625 GHz (941 ps). It takes one sensing beam-frame of 128 subcarriers by 32 OFDM symbols from the modem, multiplies each sample by the reciprocal of its transmitted symbol and runs a 128-point range IFFT in the transform partition (`range_xform`). Range bins go to four hardened bank tiles (`bank_tile`). Each tile removes static clutter, corner-turns its bins, runs a 32-point Doppler FFT, writes a magnitude map and runs one OS-CFAR lane that reads all four maps through the crossbar in the top (`goldfinch`). The top merges detections into a 64-bit report stream and holds a 32-bit AHB-Lite register port on the fabric clock.
 
-![goldfinch after detailed placement, partitions as abstracts](runs/goldfinch_placed.png)
+![goldfinch routed (top-r4), partitions as abstracts](runs/goldfinch_routed.png)
 
 The specification is in doc/ (reStructuredText): doc/plan.rst (architecture, floorplan, sizing), doc/interface.rst (ports, registers, frame and report formats), doc/integration.rst and doc/design_review.rst (review findings and the test or run that covers each). The bit-accurate reference model is in model/ and writes the bench's cases into tests/cases/ (`python3 model/make_cases.py`).
 
@@ -48,38 +48,41 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Nothing is signed off. Every level has been taken to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF: the tile (tile-r7) is SIGNOFF OPEN, with every miss under its row in signoff/pending; the transform (xform-r4) and the top (top-r2) are SIGNOFF FAIL. top-r2 was routed on the views of tile-r5 and xform-r4, so its GDS holds those partitions, not tile-r7. Flat timing and the combined IR check have each run once, on top-r2 with tile-r5 and xform-r4, and fail. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). One item is listed as a fault of the sign-off command (a row starting with `tool:`): the transform's rtl check, whose read of the RTL is killed by the kernel for memory on this machine; the transform's RTL unit tests against the model (`make unit`) and the sign-off's own gate-level runs stand in for it, and neither is an equivalence proof.
+Nothing is signed off. This pass redrew the floorplan at 1.2:1 and took every level to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF on it: the tile (tile-r11), the transform (xform-r9) and the top (top-r4, routed on the views of tile-r11 and xform-r9) are SIGNOFF FAIL, every miss with its figure in signoff/pending. Both partitions now go through the scripted ECO stage on the routed database. Flat timing ran on the same databases and fails. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command: the transform's rtl check, which was, now runs and fails on register names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +29.7 ps, hold -23.1 ps (SS), -36.7 ps (FF) | tile-r7, d274980, runs/bank_tile_route.rst |
-| core clock, transform | 941 ps, setup and hold at SS, TT and FF | setup +15.8 ps, hold -2.6 ps (shift SS, `scan_en`) | xform-r4, 167b6c0, runs/range_xform_route.rst |
-| core clock, top | 941 ps | setup +12.2 ps, hold -266.4 ps (shift SS, `scan_en` into the fabric reset synchronizer) | top-r2, 668f099, runs/goldfinch_route.rst |
-| routing | no router marker | tile 28 at the north edge; transform none; top 3 (AHB pins on a VSS strap) | tile-r7, xform-r4, top-r2 |
-| DRC, LVS | clean | tile and transform pass; top 3 M5.AUX.3 markers and 4 LVS shorts | tile-r7, xform-r4, top-r2 |
-| slew | 320 ps | tile and transform pass; top 23 pins at SS | tile-r7, xform-r4, top-r2 |
-| port register skew | 47.05 ps (fabric 100 ps) | tile 62.2 ps on 8 of 215; transform passes; top 236.2 ps (fabric) and 61.1 ps (core), at the reset synchronizers' first stages | tile-r7, xform-r4, top-r2 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.46%; transform 1.40%; top 4.29%; summed 5.69% (VSS) | tile-r7, xform-r4, top-r2, `make own-ir-combined` |
-| flat timing | both levels, extracted parasitics, both modes, SS and FF | setup -17.2 ps (func SS), hold -266.4 ps (shift SS); map read ports of all four tiles: setup at least +250 ps, hold -2.5 ps (u_tile3 at FF) | `make own-flat-timing` on top-r2 |
+| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup -43.6 ps on 1 endpoint (scan_in[3] to a Doppler SI behind ECO hold buffers), hold -2.5 ps (FF, 4 endpoints) | tile-r11, 2106551 |
+| core clock, transform | 941 ps | setup +24.2 ps, hold +6.0 ps (FF): passes | xform-r9, 2106551 |
+| core clock, top | 941 ps | setup passes (+20.0 ps in the flow's report); hold -28.5 ps at SS on 111 endpoints in the report merge | top-r4, 2106551 |
+| routing | no router marker | none on any level | tile-r11, xform-r9, top-r4 |
+| DRC, LVS | clean | tile and transform pass; top in runs/goldfinch_route.rst | tile-r11, xform-r9, top-r4 |
+| slew | 320 ps | tile 2 pins; transform passes; top 14 pins at SS (port buffers, SRAM clock buffers) | tile-r11, xform-r9, top-r4 |
+| clock slew | 60 ps | tile 78.3 ps on 1 pin at TT; top 95.9 ps on 343 report merge clock pins at TT | tile-r11, top-r4 |
+| port register skew | 47.05 ps (fabric 100 ps) | tile 94.4 ps on 1 of 215 (behind the Doppler clock gate); transform passes; top 54.8 ps on 2 of 214 (core), fabric 2.6 ps by the own check | tile-r11, xform-r9, top-r4 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile passes; transform 1.48% (VDD); top passes, fed at the bump sites | tile-r11, xform-r9, top-r4 |
+| flat timing | both levels, extracted parasitics, both modes, SS and FF | setup -120.6 ps at func SS (scan_in to SI paths, and in_sof to in_ready -30.5 ps), hold -28.5 ps; map read ports of all four tiles meet setup by 101.9 ps or more and hold by 21.7 ps or more | `make own-flat-timing` on top-r4 |
+| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | none elsewhere, and no grid shape over a partition | `make own-top-routing` on top-r4 |
+| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on 1 of 77 core port registers (51.7 ps); synchronizer pairs within 3.9 ps | `make own-clock-groups-NAME`, tile-r11, xform-r9, top-r4 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, this pass |
-| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass in about 20 s | `make bench`, 76391ea |
+| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, top-r4 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 | `make mutants`, 58d3214 |
 | coverage | 90% lines and branches, in CI from freeze | top 99.0% / 98.0%, tile 99.7% / 99.0%, transform 97.3% / 96.0% | `make coverage`, e685e4a |
 | map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | `make own-map-latency`, 85f4bf8 |
 | four-state reset | no control output unknown after reset | none unknown | `make own-fourstate`, 017b8ce |
 | `CFAR_WINDOW` | 12 to 24, nearest 113,000 placed cells | 12 | first synthesis, afd5bb0 |
-| cells, tile | 20,000 planned (bar 60,000) | 34,988 | tile-r7 sign-off |
-| cells, transform | 23,000 planned (bar 69,000) | 63,879 | xform-r4 sign-off |
-| cells, top of its own | 10,000 planned (bar 30,000) | 15,971 | top-r2 sign-off |
-| utilization at freeze | tile 52%, transform 55% | tile 53.3%, transform 55.8% | floorplan check on the placed databases, 7990f8c |
-| top outline | about 1.2:1 | 342.036 x 325.906 um (1.05:1) | top-r2 floorplan, open |
+| cells, tile | 20,000 planned (bar 60,000) | 34,887 | tile-r11 sign-off |
+| cells, transform | 23,000 planned (bar 69,000) | 62,352 | xform-r9 sign-off |
+| utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases |
+| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | top-r4 floorplan check |
+| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | `make route-check-NAME` |
 | SLVT share | at most 28% of cells | tile 0.6%, transform 2.3%, top 0.8% (flow's count at global route) | tile-r5, xform-r4, top-r2 |
-| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 375; shift runs pass through all 96 chains of the top | `make own-vt-scan-NAME`, `make own-scan-shift-NAME`, 5ca578d (placed) |
+| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 375 | floorplan check on the routed databases |
 
 Open items, each with its figure in signoff/pending:
 
-- The top: hold at the reset synchronizers, whose first stages sat at their pins 150 and 322 um from their second stages, and `scan_en`, which the flow did not time for hold (both fixed in the flow, 306f853 and b1f8a58, not yet run on the top); LVS shorts at the transform's pins, where the abstract had dropped a partition wire over them (blocking the neighbouring layers at the pins made the transform's global route overflow by one M4 track in three cells at its west edge, in both forms tried, xform-r5 and xform-r6, so the blockages are out of the flow again and the shorts stay open); two other LVS shorts and a short to VDD not located; the AHB pins on a VSS strap (fixed in b1f8a58); IR drop at the report FIFO's memory (denser straps in d274980, not yet run).
-- The tile's hold and port skew come from tree nets that run 40 um or more from the channels to leaf buffers east of the SRAMs. No ECO runs on the routed database: its router stops on connectivity errors of nets it did not touch, in the flow's ECO and in an incremental one tried this pass.
-- The transform's IR drop (1.40%) and its `scan_en` hold (-2.6 ps); both have fixes in the flow (d274980, b1f8a58) that have not yet been through global route, since xform-r5 and xform-r6 stopped there on the pin blockages, which are out of the flow again. The flow at the last commit has not been run through on any level: the last complete routed runs are tile-r7 (d274980), xform-r4 (167b6c0) and top-r2 (668f099).
-- The top outline is about 1.05:1, against about 1.2:1 in the requirements, because the measured partitions exceed the estimates.
-- The transform's outline follows from its netlist: after 34fc4be it is 89.046 x 178.486 um, against 89.964 x 180.106 um at freeze.
+- The tile: one scan-input setup path behind hold buffers that the ECO added, and the registers behind the Doppler FFT's clock gate, clocked up to 114 ps after the mean, which give the port skew and the last hold misses.
+- The transform: IR drop at the 32-deep delay memory, and the rtl check's register matching in IFFT stages 3 and 4.
+- The top: hold in the report merge (the top's ECO stage has not been run), clock slew at the report merge queue's registers, slew at port buffers and SRAM clock buffers, and port skew on two registers.
+- Flat timing: scan input paths into SI pins, timed in func mode, and two ingress paths of the transform.
+- The project's clock group check takes as port registers only those reached through D or Q, so it passes the tile where the sign-off counts a scan-input register over the skew limit.
