@@ -12,9 +12,8 @@ specification.
 
 The last column names the bench runs (``test=``) and unit tests that exercise
 each case on the RTL and gives their result. Bench runs are those of the
-sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11
-and 12 need checks on a routed or placed level, and none has yet been
-recorded against them.
+sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11,
+12 and 18 to 24 are covered by checks on the placed and routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +85,7 @@ recorded against them.
      - Partition M6 supply wires are drawn at minimum width on the
        partition's own tracks only. The top's M7 straps land on them about
        every 10 um.
-     - scripts/check_floorplan.tcl on all three placed levels (runs tile-4, xform-3, top-5): no partition M6 shape on a track the top owns, passes. Routing of the top over the partitions is not yet run.
+     - scripts/check_floorplan.tcl on all three placed levels (runs tile-4, xform-3, top-5): no partition M6 shape on a track the top owns, passes. On the routed databases of tile-r11, xform-r9 and top-r4, ``make route-check-NAME`` passes on all three levels and ``make own-top-routing`` finds no top signal off the reserved M6 tracks and no grid shape over a partition (888 findings on top-r2 before the abstracts closed the partitions' own M6 tracks).
    * - 6
      - A row scan to r = 137 tests cell 127 only when W/2 + 2 is 10. At
        W = 24 cells 124 to 127 of every row never see a full window, 128 cells
@@ -142,14 +141,14 @@ recorded against them.
      - Two rows of five columns, pin edges paired across two channels of
        about 9.5 um and one at the core edge, map SRAMs next to a 28 um port
        band, SRAM clocks early so that skew covers most of the hold.
-     - scripts/check_floorplan.tcl on the placed tile (run tile-4): two rows of five columns, R0 and MY only, channels at most 12 um, 53.1% utilization, passes. The SRAM input hold after clock tree synthesis is not yet measured.
+     - scripts/check_floorplan.tcl on the placed tile (run tile-4): two rows of five columns, R0 and MY only, channels at most 12 um, 53.1% utilization, passes. The tile was redrawn since (rows 18 and 24). On the routed tile-r11 the floorplan check passes, the SRAM clock pins lead the registers by 49.2 ps at SS (clock group check, tile-r10), and the ECO leaves hold at -2.5 ps on 4 endpoints at FF (the worst at a Doppler SI pin).
    * - 12
      - An outline of 315 x 252 um is 1.25:1, because a 12 um east channel
        existed only for the report FIFO.
      - medium
      - A 28 um spine holds the FIFO at its east end and the east margin is
        4 um, which gives 307 x 260 um, 1.18:1.
-     - The top placed on the routed partitions (run top-r1) is 342.900 x 325.906 um, 1.05:1, because the measured tile and transform areas exceed the estimates. The outline misses the 1.2:1 target and stays open.
+     - The redrawn floorplan (rows 18 to 24) gives 362.826 x 302.416 um, 1.200:1 and 109,724 um2, and the floorplan check on the routed top-r4 holds it within 1.15 to 1.25: passes.
    * - 13
      - Reports are stalled until cycle 12,000 behind a frame at the detection
        limit. Frame 0's CFAR ends near cycle 16,300, so frame 2's Doppler
