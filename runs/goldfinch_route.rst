@@ -271,3 +271,9 @@ check passes the synchronizer pairs (within 3.9 ps) and the partition clock
 pins with their view latencies (41.6 ps), and fails one core port register
 (51.7 ps). Not yet run on these databases: scan shift, the SLVT and chain
 check, and the top's ECO.
+
+Sign-off (``signoff run signoff/goldfinch.toml --record``, 2,095 s): SIGNOFF
+FAIL. DRC, LVS, routing and IR pass, and their pending rows, under which
+nothing failed, are removed; hold, clocks and slew stay open. The combined
+IR check on the sign-off reports of top-r4, tile-r11 and xform-r9 passes:
+2.744% on VDD (1.269% + 1.475%) and 2.758% on VSS against 3%.

@@ -48,7 +48,7 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Nothing is signed off. This pass redrew the floorplan at 1.2:1 and took every level to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF on it: the tile (tile-r11), the transform (xform-r9) and the top (top-r4, routed on the views of tile-r11 and xform-r9) are SIGNOFF FAIL, every miss with its figure in signoff/pending. Both partitions now go through the scripted ECO stage on the routed database. Flat timing ran on the same databases and fails. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command: the transform's rtl check, which was, now runs and fails on register names.
+Nothing is signed off. This pass redrew the floorplan at 1.2:1 and took every level to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF on it: the tile (tile-r11), the transform (xform-r9) and the top (top-r4, routed on the views of tile-r11 and xform-r9) are SIGNOFF FAIL, every miss with its figure in signoff/pending. Part of each FAIL verdict comes from pending rows under which nothing failed any more (routing, DRC, LVS and IR at the top, hold in the transform), which are now removed. Both partitions now go through the scripted ECO stage on the routed database. Flat timing ran on the same databases and fails. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command: the transform's rtl check, which was, now runs and fails on register names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -56,11 +56,11 @@ Nothing is signed off. This pass redrew the floorplan at 1.2:1 and took every le
 | core clock, transform | 941 ps | setup +24.2 ps, hold +6.0 ps (FF): passes | xform-r9, 2106551 |
 | core clock, top | 941 ps | setup passes (+20.0 ps in the flow's report); hold -28.5 ps at SS on 111 endpoints in the report merge | top-r4, 2106551 |
 | routing | no router marker | none on any level | tile-r11, xform-r9, top-r4 |
-| DRC, LVS | clean | tile and transform pass; top in runs/goldfinch_route.rst | tile-r11, xform-r9, top-r4 |
+| DRC, LVS | clean | pass on all three levels | tile-r11, xform-r9, top-r4 |
 | slew | 320 ps | tile 2 pins; transform passes; top 14 pins at SS (port buffers, SRAM clock buffers) | tile-r11, xform-r9, top-r4 |
 | clock slew | 60 ps | tile 78.3 ps on 1 pin at TT; top 95.9 ps on 343 report merge clock pins at TT | tile-r11, top-r4 |
 | port register skew | 47.05 ps (fabric 100 ps) | tile 94.4 ps on 1 of 215 (behind the Doppler clock gate); transform passes; top 54.8 ps on 2 of 214 (core), fabric 2.6 ps by the own check | tile-r11, xform-r9, top-r4 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile passes; transform 1.48% (VDD); top passes, fed at the bump sites | tile-r11, xform-r9, top-r4 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile passes; transform 1.48% (VDD); top 1.27% VDD and 1.56% VSS, fed at the bump sites; summed 2.744% VDD and 2.758% VSS: IR COMBINED PASS | tile-r11, xform-r9, top-r4, `make own-ir-combined` |
 | flat timing | both levels, extracted parasitics, both modes, SS and FF | setup -120.6 ps at func SS (scan_in to SI paths, and in_sof to in_ready -30.5 ps), hold -28.5 ps; map read ports of all four tiles meet setup by 101.9 ps or more and hold by 21.7 ps or more | `make own-flat-timing` on top-r4 |
 | reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | none elsewhere, and no grid shape over a partition | `make own-top-routing` on top-r4 |
 | clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on 1 of 77 core port registers (51.7 ps); synchronizer pairs within 3.9 ps | `make own-clock-groups-NAME`, tile-r11, xform-r9, top-r4 |
