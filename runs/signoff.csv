@@ -13,19 +13,19 @@ bank_tile,synth_cells,34887
 bank_tile,timed_endpoints,25574
 bank_tile,wire_length_um,203212
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3336.06
-goldfinch,core_area_um2,111374
-goldfinch,die_area_um2,111472
+goldfinch,cell_area_um2,3373.72
+goldfinch,core_area_um2,109621
+goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9220
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,-0.266434
+goldfinch,hold_slack_ns,-0.028547
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,11.8344
-goldfinch,setup_slack_ns,0.012201
+goldfinch,power_mw,11.5457
+goldfinch,setup_slack_ns,0.02
 goldfinch,synth_cells,15971
 goldfinch,timed_endpoints,23512
-goldfinch,wire_length_um,203201
+goldfinch,wire_length_um,203825
 range_xform,bench_frame_interval_cycles,4096
 range_xform,cell_area_um2,8722.54
 range_xform,core_area_um2,16177.3
