@@ -4,6 +4,7 @@ read_db $::env(PLACED)
 read_constraints $root/constraints/$block_name.func.sdc
 use_cells
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # macro clocks off the tree
 # The tree builder would put the SRAMs and partitions on a macro tree of
@@ -114,20 +115,17 @@ proc sram_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-read_constraints $root/constraints/$block_name.func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-set mean_arrival [mean_register_arrival]
-set taps {}
-foreach inst [$block getInsts] {
-    if {[string match sram_clkbuf* [$inst getName]] || ![ungated $inst]} continue
-    if {[[$inst findITerm Y] getNet] eq "NULL"} continue
-    set output [get_pins [$inst getName]/Y]
-    lappend taps [list [[[$inst findITerm Y] getNet] getName] [clock_arrival $output] {*}[$inst getLocation]]
-}
-if {[llength $taps] == 0} {
-    fail "the clock tree has no ungated buffer"
+proc collect_taps {} {
+    set ::taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sram_clkbuf* [$inst getName]] || [string match sram_clkrep* [$inst getName]] || ![ungated $inst]} continue
+        if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+        set output [get_pins [$inst getName]/Y]
+        lappend ::taps [list [[[$inst findITerm Y] getNet] getName] [clock_arrival $output] {*}[$inst getLocation]]
+    }
+    if {[llength $::taps] == 0} {
+        fail "the clock tree has no ungated buffer"
+    }
 }
 proc best_tap {x y target delay} {
     set best {}
@@ -144,6 +142,153 @@ proc best_tap {x y target delay} {
     return $best
 }
 
+# clock gates
+# The RTL instantiates each gate as an ICGx1, which drove its branch's leaf
+# buffers slowly, and the builder balanced gated against free branches only
+# by level: in tile-r11 the Doppler gate's registers were clocked up to
+# 114 ps after the mean register, one of them a port register, and at the
+# top the report merge queue's gated entries were late enough to miss hold
+# from their ungated launch registers. Each gate is sized up, and then fed
+# from the ungated tree net whose arrival brings the mean of its registers to
+# the mean of the ungated ones, in two passes: the second corrects each
+# choice by the wire that the first turned out to give.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+    fail "no ICGx4_ASAP7_75t_L master"
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        lappend gates $inst
+    }
+}
+puts "cts: [llength $gates] clock gates sized to ICGx4"
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return NULL
+        }
+        set net [input_net $driver]
+    }
+    return NULL
+}
+proc gate_excess {} {
+    set free_sum 0.0
+    set free_count 0
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set arrival [clock_arrival $pin]
+        set gate [gate_of $inst]
+        if {$gate eq "NULL"} {
+            set free_sum [expr {$free_sum + $arrival}]
+            incr free_count
+        } else {
+            dict incr counts [$gate getName]
+            dict set sums [$gate getName] [expr {([dict exists $sums [$gate getName]] ? [dict get $sums [$gate getName]] : 0.0) + $arrival}]
+        }
+    }
+    set excess [dict create]
+    if {$free_count == 0} {
+        return $excess
+    }
+    set free_mean [expr {$free_sum / $free_count}]
+    dict for {name sum} $sums {
+        dict set excess $name [expr {$sum / [dict get $counts $name] - $free_mean}]
+    }
+    return $excess
+}
+if {[llength $gates] > 0} {
+    read_constraints $root/constraints/$block_name.func.sdc
+    set_propagated_clock [all_clocks]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        estimate_parasitics -placement
+        report_worst_slack -max
+        collect_taps
+        set moved 0
+        set worst 0.0
+        dict for {name excess} [gate_excess] {
+            if {abs($excess) > abs($worst)} {
+                set worst $excess
+            }
+            if {abs($excess) < 10.0} continue
+            set gate [$block findInst $name]
+            set clock_pin [$gate findITerm CLK]
+            set feed [clock_driver [$clock_pin getNet]]
+            if {$feed eq "NULL"} continue
+            set feed_arrival [clock_arrival [get_pins [$feed getName]/Y]]
+            lassign [$gate getLocation] x y
+            lassign [best_tap $x $y [expr {$feed_arrival - $excess}] 0.0] tap_name
+            if {$tap_name ne [[$clock_pin getNet] getName]} {
+                $clock_pin disconnect
+                $clock_pin connect [$block findNet $tap_name]
+                incr moved
+            }
+        }
+        puts [format "cts: gate pass %d, worst branch offset %.1f ps, %d gates fed again" $pass $worst $moved]
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set handle [open $build/cts.gates.txt w]
+    dict for {name excess} [gate_excess] {
+        puts $handle [format "%-60s %7.1f ps after the ungated registers' mean" $name $excess]
+    }
+    close $handle
+}
+
+# far sinks
+# The builder hangs a few registers straight on a branch net, up to 52 um
+# from its buffer in tile-r12's tree; in tile-r11 one of them had 78 ps of
+# clock slew at TT. Each register more than 20 um from its net's driver gets
+# a leaf buffer of its own beside it.
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        if {double(abs($x - $dx) + abs($y - $dy)) / $dbu > 20.0} {
+            lappend far_sinks $iterm
+        }
+    }
+}
+set index 0
+foreach iterm $far_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [list [get_full_name [sram_pin $iterm]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name far_clkbuf_$index -net_name far_clk_$index
+    [$iterm getNet] setSigType CLOCK
+    incr index
+}
+puts "cts: $index far sinks given a leaf buffer"
+
+read_constraints $root/constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+set mean_arrival [mean_register_arrival]
+collect_taps
+
 # all pins are joined before the first buffer, since the resizer refuses
 # nets changed behind its back since the last estimate
 foreach iterm $sram_clocks {
@@ -152,7 +297,6 @@ foreach iterm $sram_clocks {
     $iterm connect [$block findNet $tap_name]
 }
 estimate_parasitics -placement
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -176,6 +320,65 @@ foreach iterm $sram_clocks {
     if {$tap_name ne [$tap getName]} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$block findNet $tap_name]
+    }
+}
+
+# long taps
+# A partition's clock pin leads the top's registers by its own port register
+# latency, so its tap can lie near the root, far from the pin: in top-r4 such
+# a tap net reached 515 ps of slew at the slow corner. A tap net longer than
+# 100 um gets repeaters every 80 um on the line from its tap to the pin's
+# buffer, and its tap is then chosen again from the first repeater with the
+# delay that the chain turned out to have.
+proc chain_head {buffer} {
+    set head $buffer
+    while 1 {
+        set driver [clock_driver [input_net $head]]
+        if {$driver eq "NULL" || ![string match sram_clkrep* [$driver getName]]} {
+            return $head
+        }
+        set head $driver
+    }
+}
+set repeaters 0
+foreach iterm $sram_clocks {
+    set buffer [clock_driver [$iterm getNet]]
+    set tap [clock_driver [input_net $buffer]]
+    if {$tap eq "NULL"} continue
+    lassign [$buffer getLocation] bx by
+    lassign [$tap getLocation] tx ty
+    set length [expr {double(abs($tx - $bx) + abs($ty - $by)) / $dbu}]
+    if {$length <= 100.0} continue
+    set steps [expr {int(ceil($length / 80.0))}]
+    set load [get_full_name [get_pins [$buffer getName]/A]]
+    for {set step 1} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set rx [expr {($bx + ($tx - $bx) * $fraction) / double($dbu)}]
+        set ry [expr {($by + ($ty - $by) * $fraction) / double($dbu)}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+            -location [list $rx $ry] \
+            -buffer_name sram_clkrep_$repeaters -net_name sram_clkrep_net_$repeaters
+        [[[$block findInst sram_clkrep_$repeaters] findITerm Y] getNet] setSigType CLOCK
+        set load sram_clkrep_$repeaters/A
+        incr repeaters
+    }
+}
+puts "cts: $repeaters repeaters on long macro taps"
+if {$repeaters > 0} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    foreach iterm $sram_clocks {
+        set buffer [clock_driver [$iterm getNet]]
+        set head [chain_head $buffer]
+        if {$head eq $buffer} continue
+        set tap [input_net $head]
+        set delay [expr {[clock_arrival [sram_pin $iterm]] - [clock_arrival [get_pins [$head getName]/A]]}]
+        lassign [$head getLocation] x y
+        lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay] tap_name
+        if {$tap_name ne [$tap getName]} {
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect [$block findNet $tap_name]
+        }
     }
 }
 

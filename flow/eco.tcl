@@ -117,7 +117,10 @@ foreach net [$block getNets] {
 }
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -setup_margin 0
+# The hold repair keeps 30 ps of setup: in tile-r11 it buffered a scan input
+# path to within 0 ps, and detailed routing then lengthened those buffers'
+# wires into a setup miss of 43.6 ps.
+repair_timing -hold -hold_margin 5 -setup_margin 30
 
 # Hold repair can give up on a few endpoints (RSZ-0064). Each of them gets a
 # buffer of its own ahead of the pin, for up to three rounds.
@@ -125,13 +128,20 @@ for {set round 0} {$round < 3} {incr round} {
     set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
     if {[llength $path_ends] == 0} break
     set index 0
+    set skipped 0
     foreach path_end $path_ends {
+        set endpoint [get_property $path_end endpoint]
+        if {[get_property $endpoint slack_max] < 60.0} {
+            incr skipped
+            continue
+        }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
             -load_pins [list [get_full_name [get_property $path_end endpoint]]] \
             -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
         incr index
     }
-    puts "eco: round $round, $index hold buffers"
+    puts "eco: round $round, $index hold buffers, $skipped endpoints left for want of 60 ps of setup"
+    if {$index == 0} break
 }
 
 # placement of new and resized cells

@@ -1,12 +1,11 @@
 ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
-# The ECO repairs hold and setup on the routed partitions and routes only
-# the nets it edits. The top goes to GDS from its first route until its ECO
-# has been run on it.
+# The ECO repairs hold and setup on every routed level and routes only the
+# nets it edits.
 ECO_bank_tile = timing
 ECO_range_xform = timing
-ECO_goldfinch = none
+ECO_goldfinch = timing
 # the partitions' hand-off views, the typical one for the top's power
 VIEW_CORNERS = SS FF TT
 
@@ -137,3 +136,11 @@ route-image-$(1): $(R)/final.odb
 endef
 
 $(foreach block,$(ROUTE_BLOCKS),$(eval $(call route_flow,$(block))))
+
+# hand-off views of every routed level, and the partitions' abstracts
+# against their layouts
+.PHONY: handoff own-abstract-check
+handoff: $(foreach level,$(LEVELS),route-$(level))
+	BUILD=$(BUILD) bash scripts/handoff.sh
+
+own-abstract-check: ; bash scripts/own/abstract_check.sh

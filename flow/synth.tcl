@@ -58,6 +58,14 @@ wreduce
 peepopt
 opt_clean
 booth fft_cmul* recip_mult*
+
+# memories
+# Delay lines are mapped to flops before the coarse pass, which would merge
+# their fixed-index reads into wide rows and name the flops after the rows
+# (line_re[1][70] for line_re[6][22]), so that the RTL comparison could not
+# pair them.
+memory -nowiden
+
 synth -top $design -run coarse:fine
 synth -top $design -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge

@@ -52,6 +52,10 @@ for level in bank_tile range_xform goldfinch; do
     run_check "vt_scan_$level" "^VT SCAN PASS" env OWN_OUT="$root/build/own/routed/$level" \
         bash scripts/own/vt_scan.sh "$level" "build/route/$level/final.odb"
 done
+for level in bank_tile range_xform goldfinch; do
+    run_check "clock_groups_$level" "^CLOCK GROUPS PASS" bash scripts/own/clock_groups.sh "$level"
+done
+run_check top_routing "^TOP ROUTING PASS" bash scripts/own/top_routing.sh
 run_check flat_timing "^FLAT TIMING PASS" bash scripts/own/flat_timing.sh
 run_check ir_combined "^IR COMBINED PASS" bash scripts/own/ir_combined.sh "$out"
 

@@ -136,8 +136,9 @@ if {[dict size $clocks] == 0} {
 }
 
 # port registers
-# A register is a port register when its D pin is driven from an input port,
-# or one of its outputs drives an output port, through repeaters alone.
+# A register is a port register when its D or SI pin is driven from an input
+# port, or one of its outputs drives an output port, through repeaters alone.
+# Scan inputs count because they are timed in the functional mode too.
 proc from_input {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -190,9 +191,11 @@ proc to_output {net} {
 }
 
 proc is_port_register {inst} {
-    set data [$inst findITerm D]
-    if {$data ne "NULL" && [from_input [$data getNet]]} {
-        return 1
+    foreach name {D SI} {
+        set data [$inst findITerm $name]
+        if {$data ne "NULL" && [from_input [$data getNet]]} {
+            return 1
+        }
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [to_output [$iterm getNet]]} {
