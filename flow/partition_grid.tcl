@@ -37,6 +37,32 @@ set via [$tech findVia VIA56]
 set core [$block getCoreArea]
 set track [expr {round(0.064 * $dbu)}]
 set half_width [expr {round(0.016 * $dbu)}]
+# macro straps to the halo edges
+# pdngen ends a macro's own M5 straps at its first and last connected pin
+# bar, short of the M6 bands just outside the memory, so they are run out to
+# the edges of its halo here, before the VIA56 cuts are placed.
+if {[info exists macro_strap_pitch]} {
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+        set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+        foreach name {VDD VSS} {
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach strap [$swire getWires] {
+                    if {[$strap isVia] || [$strap getTechLayer] ne $m5} continue
+                    if {[$strap xMin] < $x0 || [$strap xMax] > $x1 || [$strap yMin] < $y0 || [$strap yMax] > $y1} continue
+                    odb::dbSBox_create $swire $m5 [$strap xMin] $y0 [$strap xMax] $y1 STRIPE
+                    odb::dbSBox_destroy $strap
+                }
+            }
+        }
+    }
+}
+
 # one band of twelve tracks every 5.376 um, the first from the track at 2.704 um
 set band_pitch [expr {round(5.376 * $dbu)}]
 set first [expr {round(2.704 * $dbu)}]

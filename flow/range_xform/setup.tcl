@@ -38,8 +38,11 @@ set strap_offset 1.5
 # The delay memories' supply pins are M4 bars across their 6.08 and 8.36 um
 # widths, which the core's straps cross two or three times per rail: in
 # xform-r4 the drop peaked at the 32-deep memory at 1.40% against 1%. Their
-# own M5 strap pairs every 1.35 um join more of each bar to the M6 wires.
-set macro_strap_pitch 1.35
+# own M5 strap pairs join each bar to the M6 wires. Sign-off feeds a memory's
+# current into the middle of every bar, so at 1.35 um the one or two pairs
+# nearest the middle carried most of it, over single VIA56 cuts, and the
+# drop stayed at 1.48% in xform-r9.
+set macro_strap_pitch 0.675
 
 # routing
 # the top owns every third M6 track, those at 0.016 um in each 0.192 um, so
