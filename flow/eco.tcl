@@ -84,7 +84,7 @@ foreach port [get_ports *] {
     if {$name eq "core_clk"} continue
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     if {[$bterm getIoType] eq "OUTPUT"} {
