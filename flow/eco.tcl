@@ -53,176 +53,186 @@ extract_routed $build/eco_before.spef
 report_stage eco_before
 report_corners eco_before
 
-set before_insts {}
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# rounds
+# Repair works on global-route parasitics for the nets it edits, and
+# detailed routing moved slack by up to 35 ps from them in tile-r12, so a
+# round that leaves a violation is followed by a second one on the newly
+# extracted wires.
+for {set round 1} {$round <= 2} {incr round} {
+    set before_insts {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    dict set before_nets [$net getName] [lsort $pins]
-}
-
-# Every net that the ECO edits from here on is marked by the global router,
-# which takes its wire off and routes it again at the end.
-global_route -start_incremental
-
-# port buffers
-# Every port that switches needs a buffer of its own between it and the
-# logic. Scan stitching joined some scan ports straight to flops, and repair
-# took the buffer off others. An output port that shares its net with loads
-# inside the block gets a buffer that drives the port alone.
-set port_buffers 0
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name eq "core_clk"} continue
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $port] \
-            -buffer_name eco_port_$port_buffers -net_name eco_port_$port_buffers
-    } else {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-            -buffer_name eco_port_$port_buffers -net_name eco_port_$port_buffers
-    }
-    incr port_buffers
-}
-puts "eco: $port_buffers port buffers"
-
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0 && $port_buffers == 0} {
-    global_route -end_incremental
-    puts "eco: no violation, database unchanged"
-    write_db $build/eco.odb
-    exit
-}
-
-# repair at the slow and fast corners
-# The clock nets are left as built. Nets that repair creates or edits get
-# parasitics from their global route, the others keep the extracted ones.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-    }
-}
-repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-# The hold repair keeps 30 ps of setup: in tile-r11 it buffered a scan input
-# path to within 0 ps, and detailed routing then lengthened those buffers'
-# wires into a setup miss of 43.6 ps.
-repair_timing -hold -hold_margin 5 -setup_margin 30
-
-# Hold repair can give up on a few endpoints (RSZ-0064). Each of them gets a
-# buffer of its own ahead of the pin, for up to three rounds.
-for {set round 0} {$round < 3} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-    if {[llength $path_ends] == 0} break
-    set index 0
-    set skipped 0
-    foreach path_end $path_ends {
-        set endpoint [get_property $path_end endpoint]
-        if {[get_property $endpoint slack_max] < 60.0} {
-            incr skipped
-            continue
+    set before_nets {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
-            -load_pins [list [get_full_name [get_property $path_end endpoint]]] \
-            -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
-        incr index
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set before_nets [$net getName] [lsort $pins]
     }
-    puts "eco: round $round, $index hold buffers, $skipped endpoints left for want of 60 ps of setup"
-    if {$index == 0} break
-}
 
-# placement of new and resized cells
-# Every other cell stays where it is, so that its wires stay valid.
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
-        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend kept $inst
+    # Every net that the ECO edits from here on is marked by the global router,
+    # which takes its wire off and routes it again at the end.
+    global_route -start_incremental
+
+    # port buffers
+    # Every port that switches needs a buffer of its own between it and the
+    # logic. Scan stitching joined some scan ports straight to flops, and repair
+    # took the buffer off others. An output port that shares its net with loads
+    # inside the block gets a buffer that drives the port alone.
+    set port_buffers 0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name eq "core_clk"} continue
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $port] \
+                -buffer_name eco_port_${round}_$port_buffers -net_name eco_port_${round}_$port_buffers
+        } else {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+                -buffer_name eco_port_${round}_$port_buffers -net_name eco_port_${round}_$port_buffers
+        }
+        incr port_buffers
     }
-}
-detailed_placement
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+    puts "eco: $port_buffers port buffers"
 
-# edited nets
-# A net with new pins, or with a pin on a cell that was resized or moved,
-# must have lost its wire and have a new global route. The detailed router
-# routes exactly the nets without a wire.
-set edited 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
-            set moved 1
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= 0 && $hold >= 0 && $port_buffers == 0} {
+        global_route -end_incremental
+        puts "eco: round $round, no violation"
+        break
+    }
+
+    # repair at the slow and fast corners
+    # The clock nets are left as built. Nets that repair creates or edits get
+    # parasitics from their global route, the others keep the extracted ones.
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 1
         }
     }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    if {!$moved && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
-    if {[llength $pins] < 2} continue
-    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} {
-        fail "edited net $name kept its wire or has no global route"
-    }
-    incr edited
-}
-puts "eco: $edited nets to route"
+    repair_design
+    repair_timing -setup -setup_margin 20 -skip_last_gasp
+    # The hold repair keeps 30 ps of setup: in tile-r11 it buffered a scan input
+    # path to within 0 ps, and detailed routing then lengthened those buffers'
+    # wires into a setup miss of 43.6 ps.
+    repair_timing -hold -hold_margin 10 -setup_margin 30
 
-# detailed route of the edited nets
-# The router keeps every wire that it reads and routes the nets without one
-# in its first three passes; later passes work on the violations.
-detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set report [open $build/detail_route.drc.rpt]
-set first_violations [regexp -all {violation type} [read $report]]
-close $report
-puts "eco: $violations routing violations, $first_violations after the first route"
-if {$violations > $first_violations} {
-    fail "the ECO route left $violations violations, the first route $first_violations, see $build/eco.drc.rpt"
-}
-if {![design_is_routed -verbose]} {
-    fail "nets without a wire after the ECO route"
-}
-set antenna_violations [check_antennas -report_file $build/eco.antenna.rpt]
-if {$antenna_violations != 0} {
-    fail "$antenna_violations antenna violations, see $build/eco.antenna.rpt"
-}
-if {[catch {check_placement -verbose -report_file_name $build/eco_placement.rpt} message]} {
-    fail "check_placement: $message"
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 0
+    # Hold repair can give up on a few endpoints (RSZ-0064). Each of them gets a
+    # buffer of its own ahead of the pin, for up to three passes.
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+        if {[llength $path_ends] == 0} break
+        set index 0
+        set skipped 0
+        foreach path_end $path_ends {
+            set endpoint [get_property $path_end endpoint]
+            if {[get_property $endpoint slack_max] < 60.0} {
+                incr skipped
+                continue
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+                -load_pins [list [get_full_name [get_property $path_end endpoint]]] \
+                -buffer_name eco_hold_${round}_${pass}_$index -net_name eco_hold_${round}_${pass}_$index
+            incr index
+        }
+        puts "eco: round $round pass $pass, $index hold buffers, $skipped endpoints left for want of 60 ps of setup"
+        if {$index == 0} break
     }
-}
 
-# timing on the new wires
-extract_routed $build/eco_after.spef
-report_stage eco_after
-report_corners eco_after
-puts "eco: [expr {[clock seconds] - $start}] s"
+    # placement of new and resized cells
+    # Every other cell stays where it is, so that its wires stay valid.
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+            && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
+    detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+
+    # edited nets
+    # A net with new pins, or with a pin on a cell that was resized or moved,
+    # must have lost its wire and have a new global route. The detailed router
+    # routes exactly the nets without a wire.
+    set edited 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            if {![dict exists $before_insts [$inst getName]] || [dict get $before_insts [$inst getName]] ne $now} {
+                set moved 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        if {!$moved && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
+        if {[llength $pins] < 2} continue
+        if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} {
+            fail "edited net $name kept its wire or has no global route"
+        }
+        incr edited
+    }
+    puts "eco: $edited nets to route"
+
+    # detailed route of the edited nets
+    # The router keeps every wire that it reads and routes the nets without one
+    # in its first three passes; later passes work on the violations.
+    detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set report [open $build/detail_route.drc.rpt]
+    set first_violations [regexp -all {violation type} [read $report]]
+    close $report
+    puts "eco: $violations routing violations, $first_violations after the first route"
+    if {$violations > $first_violations} {
+        fail "the ECO route left $violations violations, the first route $first_violations, see $build/eco.drc.rpt"
+    }
+    if {![design_is_routed -verbose]} {
+        fail "nets without a wire after the ECO route"
+    }
+    set antenna_violations [check_antennas -report_file $build/eco.antenna.rpt]
+    if {$antenna_violations != 0} {
+        fail "$antenna_violations antenna violations, see $build/eco.antenna.rpt"
+    }
+    if {[catch {check_placement -verbose -report_file_name $build/eco_placement.rpt} message]} {
+        fail "check_placement: $message"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch 0
+        }
+    }
+
+    # timing on the new wires
+    extract_routed $build/eco_after.spef
+    report_stage eco_after
+    report_corners eco_after
+    puts "eco: round $round, [expr {[clock seconds] - $start}] s"
+
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= 0 && $hold >= 0} break
+}
 
 write_db $build/eco.odb
