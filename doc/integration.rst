@@ -1,93 +1,283 @@
 Goldfinch-RDP integration notes
 ===============================
 
-Goldfinch-RDP is a hard block of about 307 x 260 um that takes sensing
+Goldfinch-RDP is a hard block of 362.826 x 302.416 um that takes sensing
 beam-frames from the modem on a 64-bit ingress link and returns detections on
-a 64-bit report link, both on a 1.0625 GHz core clock. A 32-bit AHB-Lite
-subordinate on a 500 MHz fabric clock holds its configuration and counters.
-The SoC carries two instances, one for each 400 MHz carrier. The behaviour at
-the ports and the register map are specified in the Goldfinch-RDP interface,
-and the design, floorplan and power plan in the Goldfinch-RDP specification.
+a 64-bit report link, both on a 1.0625 GHz core clock (941 ps). A 32-bit
+AHB-Lite subordinate on a 500 MHz fabric clock holds its configuration and
+counters. Inside, the top (``goldfinch``) holds one transform partition
+(``range_xform``, instance ``u_xform``) and four instances of one bank tile
+partition (``bank_tile``, ``u_tile0`` to ``u_tile3``), each hardened on its
+own and read by the top through its abstract and timing views. The behaviour
+at the ports and the register map are specified in the Goldfinch-RDP
+interface, and the design, floorplan and power plan in the Goldfinch-RDP
+specification.
+
+Figures below name the run or database they were measured on. The runs
+tile-r11, xform-r9 and top-r4 are those of the run records. The pin
+tables are read from the databases by scripts/pin_plan.py, which prints
+them.
 
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 42 30
-
-   * - Group
-     - Edge
-     - Ports
-     - Clock
-   * - ingress
-     - west
-     - ``in_valid``, ``in_ready``, ``in_data[63:0]``, ``in_sof``,
-       ``in_beam[5:0]``
-     - ``core_clk``
-   * - reports
-     - east
-     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
-     - ``core_clk``
-   * - AHB-Lite
-     - north
-     - ``ahb_*``, 93 pins above the transform partition
-     - ``fabric_clk``
-   * - clocks, resets, scan
-     - south
-     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
-       ``scan_en``, ``scan_in[95:0]``, ``scan_out[95:0]``
-     - ``shift``, 10 ns
-
-The block should be placed with its west edge towards the modem, its east edge
-towards the consumer of the reports and its north edge towards the AHB
-fabric. It routes on M1 to M7 and carries its supply mesh on M8 and M9, so
-the abstract blocks every routing layer over the block and the SoC routes no
-signal across it.
-
-
-Clocks and resets
+Pins of the block
 -----------------
 
+The block should be placed with its west edge towards the modem, its east
+edge towards the consumer of the reports and its north edge towards the AHB
+fabric. Signal pins are on M4 (west and east edges) and M5 (north and south
+edges).
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 12 10 34 12
 
-   * - Clock
-     - Period
-     - Notes
+   * - Port group
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Ports
+   * - ``rpt_*``
+     - east
+     - M4
+     - 148.092 to 154.332
+     - 66
+   * - ``ahb_*``
+     - north
+     - M5
+     - 80.508 to 90.684
+     - 93
+   * - ``scan_in``
+     - south
+     - M5
+     - 0.828 to 318.396
+     - 96
+   * - ``scan_out``
+     - south
+     - M5
+     - 92.700 to 283.548
+     - 96
    * - ``core_clk``
-     - 941 ps
-     - setup uncertainty 28.3 ps, hold uncertainty 8 ps
+     - south
+     - M5
+     - 96.732
+     - 1
+   * - ``scan_en``
+     - south
+     - M5
+     - 96.828
+     - 1
+   * - ``core_rst_n``
+     - south
+     - M5
+     - 181.308
+     - 1
+   * - ``fabric_rst_n``
+     - south
+     - M5
+     - 181.404
+     - 1
    * - ``fabric_clk``
-     - 2.0 ns
-     - asynchronous to ``core_clk``, setup uncertainty 60 ps
-   * - both, in ``shift``
-     - 10 ns
-     - ``scan_en`` high, scan ports at 4 ns each way
+     - south
+     - M5
+     - 181.500
+     - 1
+   * - ``in_*``
+     - west
+     - M4
+     - 144.348 to 158.172
+     - 73
 
-The block divides no clock and forwards none. The two clocks may come from
-unrelated sources, and all crossings between them are synchronized inside the
-block.
+The table comes from the top's floorplan database of this pass
+(build/route/goldfinch/floorplan.odb), in which the pins are placed. The
+supply pins are the top's M9 straps (see Power), which the grid stage adds.
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
-pins. Each is synchronized inside to its own clock and acts synchronously.
-Its clock must therefore run while it is asserted, and it must be held low
-for at least four cycles of that clock. The two domains can be reset
-independently and in any order, and the outcome of each reset alone is listed
-in the Goldfinch-RDP interface, section Resets. Each instance should have its
-own pair of reset pins so that one carrier's block can be reset without
-stopping the other.
+
+Pins of the partitions
+----------------------
+
+A partition's pins are placed once by its floorplan stage. The tables
+below come from the routed databases of this pass, those named under Clocks,
+and the placed databases of the same pass (build/bank_tile/placed.odb,
+build/range_xform/placed.odb) give the same tables. Spans are pin centres
+from the edge's west or south end. The supply pins are bands of 0.032 um M6 wires
+across the full width on the partition's own tracks, one pin shape a wire.
+
+``bank_tile`` (122.040 x 133.126 um), every signal port on the north edge,
+which faces the spine in all four placements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 34 12
+
+   * - Port group
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Ports
+   * - ``smp_*``
+     - north
+     - M5
+     - 42.972 to 69.084
+     - 54
+   * - ``scan_out``
+     - north
+     - M5
+     - 44.412 to 45.852
+     - 16
+   * - ``scan_en``
+     - north
+     - M5
+     - 45.948
+     - 1
+   * - ``rst_n``
+     - north
+     - M5
+     - 46.716
+     - 1
+   * - ``lrs_*``
+     - north
+     - M5
+     - 46.812 to 80.988
+     - 17
+   * - ``lrq_*``
+     - north
+     - M5
+     - 48.348 to 50.268
+     - 13
+   * - ``frm_*``
+     - north
+     - M5
+     - 50.364 to 52.668
+     - 17
+   * - ``det_*``
+     - north
+     - M5
+     - 52.764 to 58.524
+     - 46
+   * - ``brs_*``
+     - north
+     - M5
+     - 58.620 to 61.020
+     - 19
+   * - ``brq_*``
+     - north
+     - M5
+     - 61.116 to 62.076
+     - 11
+   * - ``sts_*``
+     - north
+     - M5
+     - 68.508 to 68.796
+     - 4
+   * - ``tile_id``
+     - north
+     - M5
+     - 68.892 to 68.988
+     - 2
+   * - ``scan_in``
+     - north
+     - M5
+     - 79.452 to 80.892
+     - 16
+   * - ``core_clk``
+     - north
+     - M5
+     - 81.084
+     - 1
+   * - ``VDD``
+     - across
+     - M6
+     - y = 2.768 to 132.368, 100 wires
+     - 1
+   * - ``VSS``
+     - across
+     - M6
+     - y = 2.832 to 132.432, 100 wires
+     - 1
+
+``range_xform`` (89.964 x 180.106 um), ingress on the west edge and every
+other port on the east edge, which faces the spine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 34 12
+
+   * - Port group
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Ports
+   * - ``core_clk``
+     - east
+     - M4
+     - 60.060
+     - 1
+   * - ``scan_en``
+     - east
+     - M4
+     - 60.252
+     - 1
+   * - ``scan_in``
+     - east
+     - M4
+     - 60.444 to 64.092
+     - 20
+   * - ``frm_*``
+     - east
+     - M4
+     - 70.620 to 98.268
+     - 38
+   * - ``sts_*``
+     - east
+     - M4
+     - 70.812 to 96.924
+     - 5
+   * - ``scan_out``
+     - east
+     - M4
+     - 71.580 to 96.732
+     - 20
+   * - ``rng_*``
+     - east
+     - M4
+     - 74.268 to 95.580
+     - 81
+   * - ``rst_n``
+     - east
+     - M4
+     - 95.772
+     - 1
+   * - ``in_*``
+     - west
+     - M4
+     - 83.100 to 96.924
+     - 73
+   * - ``VDD``
+     - across
+     - M6
+     - y = 2.768 to 175.376, 132 wires
+     - 1
+   * - ``VSS``
+     - across
+     - M6
+     - y = 2.832 to 175.440, 132 wires
+     - 1
+
+The tables are printed by::
+
+    PIN_PLAN_DATABASES="build/route/goldfinch/floorplan.odb build/route/bank_tile/final.odb build/route/range_xform/final.odb" \
+        openroad -python -exit scripts/pin_plan.py
 
 
 Port timing
 -----------
 
-The block's port budgets are the specification's limits below. Delays are
-counted from the mean clock arrival at the block's registers, and each port
-is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. Minimum delays
-are 0 ns.
+Each port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load, and
+its delay counts from the mean clock arrival at the registers of the level
+that is timed. Minimum delays are 0.
+
+Block
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -99,117 +289,565 @@ are 0 ns.
      - Output delay
      - Left inside the block
    * - ``in_*``
-     - ``func``
+     - ``func``, ``shift``
      - 515 ps
      - 515 ps
-     - 941 - 515 = 426 ps less uncertainty
+     - 426 ps less uncertainty
    * - ``rpt_*``
-     - ``func``
+     - ``func``, ``shift``
      - 425 ps
      - 425 ps
-     - 941 - 425 = 516 ps less uncertainty
+     - 516 ps less uncertainty
    * - ``ahb_*``
+     - ``func``, ``shift``
+     - 800 ps
+     - 800 ps
+     - 1,200 ps of the 2 ns fabric period less uncertainty
+   * - ``scan_in``, ``scan_out``
      - ``func``
-     - 800 ps
-     - 800 ps
-     - 2,000 - 800 = 1,200 ps less uncertainty
-   * - ``scan_*``
+     - 100 ps
+     - 100 ps
+     - nominal, no scan data moves
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``shift``
      - 4.0 ns
      - 4.0 ns
-     - 10 - 4 = 6 ns less uncertainty
+     - 6 ns of the 10 ns shift period less uncertainty
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - both
+     - bounded by one period of their clock, no hold check
+     -
+     - asynchronous at the pin
 
-The ingress budget is large because the modem sits across the die. The SoC
-must deliver ``in_valid``, ``in_data``, ``in_sof`` and ``in_beam`` at the
-block's pins within 515 ps of the clock edge at the block's registers, and it
-has 515 ps to take ``in_ready`` from the pin to the modem. The same holds for
-the report link with 425 ps, and for the AHB signals with 800 ps of the 2 ns
-fabric period. The scan ports of the partitions pass straight to the block's
-scan pins with no register in the top.
+The SoC must deliver ``in_valid``, ``in_data``, ``in_sof`` and ``in_beam``
+at the block's pins within 515 ps of the clock edge at the block's registers,
+and it has 515 ps to take ``in_ready`` from the pin to the modem. The report
+link and the AHB signals work in the same way with their own figures. The
+scan ports of the partitions pass straight to the block's scan pins with no
+register in the top.
+
+Partitions
+~~~~~~~~~~
+
+Every partition port is registered inside its partition, so a port path is
+a register in the partition, wire in the top and at most one register of the
+top. The split of the period between the two sides is derived in the
+Goldfinch-RDP specification, section Partition port budgets. The partitions'
+constraints (constraints/bank_tile.*.sdc, constraints/range_xform.*.sdc)
+hold the outside share as the port delay. The inside share is what remains
+of the period for the wire between pin and flop, the flop's setup or clock
+to output and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 20 18
+
+   * - Ports
+     - Mode
+     - Outside (port delay)
+     - Inside
+     - Outside is
+   * - tile: ``smp_*``, ``frm_*``, ``lrs_*``, ``brq_*``, ``rst_n``,
+       ``tile_id``; transform: ``frm_*``, ``rst_n``
+     - ``func``
+     - 612 ps input
+     - 329 ps (35%)
+     - top register, crossbar logic, spine wire
+   * - tile: ``lrq_*``, ``brs_*``, ``det_*``, ``sts_*``; transform:
+       ``rng_*``, ``sts_*``
+     - ``func``
+     - 612 ps output
+     - 329 ps (35%)
+     - spine wire, crossbar logic, top register
+   * - transform: ``in_valid``, ``in_data``, ``in_sof``, ``in_beam``,
+       ``in_ready``
+     - ``func``
+     - 609 ps
+     - 332 ps (35%)
+     - 515 ps outside the die and 94 ps of top wire
+   * - both: ``scan_in``, ``scan_out``
+     - ``func``
+     - 612 ps
+     - 329 ps
+     - nominal, timed for the chain ends only
+   * - both: ``scan_en``, ``scan_in``, ``scan_out``
+     - ``shift``
+     - 5.0 ns
+     - 5.0 ns
+     - 4.0 ns outside the die and 1.0 ns of top wire
+   * - both: every functional port
+     - ``shift``
+     - 6.0 ns
+     - 4.0 ns
+     - no functional data in shift
+
+The ``tile_id`` inputs are tied by the top and carry no timing in use. One
+set of tile constraints must hold in all four tile placements, so the
+outside share covers the farthest of the four.
+
+Measured slack of the port groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst slack of each port group's paths at each
+instance in the flat timing run (``make own-flat-timing``, both levels with
+each partition instance's own SPEF). The last flat run is that of top-r4
+with tile-r11 and xform-r9. Its record keeps, for the four map read groups,
+only the worst over the groups, the tiles and the run's modes and corners,
+and it names the worst scan input and ingress paths at func SS. No other
+group has been reported on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Group
+     - ``u_tile0``
+     - ``u_tile1``
+     - ``u_tile2``
+     - ``u_tile3``
+     - ``u_xform``
+   * - ``lrq_*``, ``lrs_*``, ``brq_*``, ``brs_*``
+     - setup +101.9 ps or more, hold +21.7 ps or more (top-r4)
+     - as ``u_tile0``
+     - as ``u_tile0``
+     - as ``u_tile0``
+     - no such ports
+   * - ``smp_*``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - no such ports
+   * - ``frm_*``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``det_*``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - no such ports
+   * - ``sts_*``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``rng_*``
+     - no such ports
+     - no such ports
+     - no such ports
+     - no such ports
+     - not yet measured
+   * - ``in_*``
+     - no such ports
+     - no such ports
+     - no such ports
+     - no such ports
+     - setup -30.5 ps (``in_sof`` to ``in_ready``) and -19.6 ps
+       (``in_data[59]``) at func SS (top-r4)
+   * - ``rst_n``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``scan_in`` in ``func``
+     - not yet measured
+     - setup -120.6 ps (``scan_in[33]`` to an SI pin, top-r4)
+     - not yet measured
+     - setup -68.2 ps (``scan_in[78]``, top-r4)
+     - not yet measured
 
 
-Supply and IR drop
-------------------
+Clocks
+------
 
-The block has one supply pair. It enters on M9 at the SoC's bump sites, one
-per rail every 50 um in x and y, which is about 6 x 5 = 30 sites a rail over
-the block. The block's static drop limit is 3% of the supply on each rail,
-counted from the bump sites, so the drop in the package and bumps is outside
-it. Inside the block the limit is shared as 2.0% in the top and 1.0% in each
-partition, 12.6 mV and 6.3 mV at 0.63 V, because the drops of the two levels
-add.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
 
-For IR analysis the 43 macros count 63 mW (40 x 1.5 mW plus 3 x 1.0 mW),
-about 100 mA at 0.63 V. The cell power will come from the sustained workload
-run and is not known yet.
+   * - Clock
+     - Period
+     - Pins
+     - Notes
+   * - ``core_clk``
+     - 941 ps
+     - block south edge; tile north edge, transform east edge
+     - setup uncertainty 28.3 ps, hold 8 ps
+   * - ``fabric_clk``
+     - 2.0 ns
+     - block south edge only
+     - asynchronous to ``core_clk``, setup uncertainty 60 ps, hold 8 ps
+   * - both in ``shift``
+     - 10 ns
+     - as above
+     - setup uncertainty 300 ps, hold 8 ps
+
+The two clocks may come from unrelated sources. Every crossing between them
+is synchronized inside the block and bounded by one period of the receiving
+side's clock with no hold check, and no scan chain mixes them. The block
+divides no clock and forwards none, and the partitions see ``core_clk``
+only.
+
+Each level builds its own clock tree. The top hangs each partition's
+``core_clk`` pin on its own tree ahead of the mean arrival at its registers
+by the partition's mean clock latency of the port registers, which the
+partition's views stage writes for each corner (NAME_CORNER.latency in
+build/route/NAME). Both ends of a port path then see the clock together.
+The leads below are those of the routed partitions of this pass, whose
+databases the hand-off manifests name (build/route/bank_tile/final.odb with
+sha256 4851fb24..., build/route/range_xform/final.odb with sha256
+ffe2ec19...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Partition clock pin lead
+     - SS
+     - TT
+     - FF
+   * - ``bank_tile``
+     - 281.0 ps
+     - 212.8 ps
+     - 173.9 ps
+   * - ``range_xform``
+     - 213.4 ps
+     - 162.2 ps
+     - 132.6 ps
+
+The top must hold every port register, its own and the partitions' port
+registers seen through these leads, within 47.05 ps of the mean arrival on
+``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In top-r4
+the core port registers reached 54.8 ps on 2 of 214 and the fabric ones
+2.6 ps, and the project's clock group check passed the partition clock pins
+against their view latencies (41.6 ps).
+
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the
+pins. Each is synchronized inside to its own clock by a two-flop
+synchronizer and then acts synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The clock must therefore run while its reset is
+asserted, and the reset must be held low for at least four cycles of that
+clock. The top registers the synchronized core reset once more for each
+partition and drives the partition's ``rst_n`` port from that register.
+
+The two domains can be reset together or alone, in any order. A reset of
+one domain alone does this at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - Core reset alone
+     - Fabric reset alone
+   * - ``in_ready``
+     - low in reset, then low until a configuration transfer that started
+       after the reset has completed
+     - unchanged
+   * - ``rpt_valid``, ``rpt_data``
+     - ``rpt_valid`` low in reset, a record on offer is withdrawn, the
+       frames in flight are lost
+     - unchanged
+   * - ``ahb_hreadyout``
+     - unchanged, transfers are served
+     - low while the internal reset is asserted, a transfer then completes
+       on the reset values
+   * - ``ahb_hrdata``
+     - counters read 0 once the next status transfer has completed,
+       ``STATUS[0]`` reads 0 until a configuration transfer that started
+       after the reset has completed
+     - registers read their defaults, counters 0 until the next status
+       transfer, ``STATUS[0]`` 0 until a configuration transfer that started
+       after the reset has completed
+
+Each instance should have its own pair of reset pins, so that one carrier's
+block can be reset without stopping the other. The full effect of each reset
+is listed in the Goldfinch-RDP interface, section Resets.
+
+
+Scan
+----
+
+The block is full scan with ASAP7 scan flops. Chains are stitched by
+placement at each level, hold at most 400 flops and never mix clock domains.
+The partitions' chains pass straight to top-level ports, which gives the
+block 96 scan inputs and 96 scan outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 36
+
+   * - Scan ports
+     - Level
+     - Chains
+     - Flops a chain (routed run)
+   * - ``[15:0]`` and ``[95:92]``
+     - ``u_xform``
+     - 20
+     - 338 or 339 (xform-r9)
+   * - ``[16t + 31 : 16t + 16]``
+     - ``u_tile``\ t, t = 0 to 3
+     - 16 each
+     - 298 or 299 (tile-r11)
+   * - ``[90:80]``
+     - top, ``core_clk``
+     - 11
+     - at most 375 (top-r4)
+   * - ``[91]``
+     - top, ``fabric_clk``
+     - 1
+     - at most 375 (top-r4)
+
+``scan_en`` is held at 0 in ``func``, and the clock gates take their test
+enable from it. In ``shift`` both clocks run at 10 ns, ``scan_en`` arrives
+4.0 ns after either clock, and the scan ports are timed at 4.0 ns each way,
+which leaves 1.0 ns of top wire to the partitions' scan ports (5.0 ns). The
+two clocks stay asynchronous in ``shift``.
+
+
+Power
+-----
+
+Each level has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - Supply pins
+     - Static drop limit
+     - Fed from
+   * - ``bank_tile``
+     - M6, 100 wires a rail
+     - 1% (6.3 mV)
+     - the top's M7 straps, every 10.8 um a rail
+   * - ``range_xform``
+     - M6, 132 wires a rail
+     - 1% (6.3 mV)
+     - the top's M7 straps, every 10.8 um a rail
+   * - ``goldfinch``
+     - M9 mesh, straps of 1.6 um every 5.556 um
+     - 2% (12.6 mV)
+     - the SoC's bumps
+
+The drops of the two levels add along any path from a bump to a partition
+cell, so the 3% limit on each rail is shared as 2% in the top and 1% in a
+partition, counted from the bump sites. The drop in the package and bumps is
+outside it. The project's own check (``make own-ir-combined``) adds the
+top's drop to each partition's. In top-r4 with tile-r11 and xform-r9 the sum
+was 2.744% on VDD and 2.758% on VSS.
+
+The SoC must feed each rail on M9 at one bump site every 50 um in x and y,
+at the sites that signoff/goldfinch.toml lists under [power]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Rail
+     - Sites (um from the block's origin)
+     - Count
+   * - VSS
+     - (25 + 50i, 25 + 50j), i = 0 to 6, j = 0 to 5
+     - 42
+   * - VDD
+     - (50 + 50i, 50 + 50j), i = 0 to 6, j = 0 to 5
+     - 42
+
+The M8 and M9 straps pass through these sites. For IR analysis the 43 macros
+count 63 mW (40 x 1.5 mW plus 3 x 1.0 mW), about 100 mA at 0.63 V, and the
+cell power comes from the sign-off's workload run.
+
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``bank_tile``, ``range_xform``
+     - M1 to M6, every third M6 track left to the top
+     - M1 and M2 rails, M5 strap pairs, M6 pin wires
+   * - ``goldfinch``
+     - M1 to M7
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
+
+M6 is horizontal with a 0.064 um pitch. In a partition's own coordinates the
+top owns the tracks at y = 0.016 um plus a multiple of 0.192 um, and the
+partition keeps those at 0.080 and 0.144 um. The top runs the crossbar,
+range and report buses over the tiles on M7 and on these reserved tracks.
+The block uses every layer up to M9 over its whole outline, so the SoC must
+route no signal across it.
 
 
 Two instances
 -------------
 
-The two instances are the same hard block with the same views. Each has its
-own modem stream, report stream, 4 KB AHB window, pair of resets and 96 scan
-chains, and the SoC carries 192 scan inputs and 192 scan outputs for the two.
-They can share one core clock source and one fabric clock source, each
-balanced to its own instance. Nothing passes between the two instances.
+The SoC carries two instances, one for each 400 MHz carrier. They are the
+same hard block with the same views, and nothing passes between them. Each
+instance needs its own:
 
-A typical start of an instance is to release both resets, read ``ID``, write
-the configuration, wait until ``STATUS[0]`` reads 1 and then let the modem
-send frames.
+* modem stream on ``in_*`` and report consumer on ``rpt_*``
+* 4 KB AHB window on ``ahb_*``
+* pair of resets, ``core_rst_n`` and ``fabric_rst_n``
+* 96 scan inputs and 96 scan outputs, 192 of each for the two
+* set of 42 VDD and 42 VSS bump sites
+
+The two can share one core clock source and one fabric clock source, each
+balanced to its own instance. A typical start of an instance is to release
+both resets, read ``ID``, write the configuration, wait until ``STATUS[0]``
+reads 1 and then let the modem send frames.
 
 
 Hand-off views
 --------------
 
-``make route-NAME`` writes each level's views into build/route/NAME/.
+``make handoff`` routes every level as ``make signoff`` does and then runs
+scripts/handoff.sh, which collects each level's views from build/route/NAME
+into build/handoff/NAME. The script stops with ``HANDOFF FAIL`` and a list
+of the missing files when any input is missing, before it changes any
+folder. It can also be run alone on the levels given, for example
+``bash scripts/handoff.sh bank_tile range_xform``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 28 36 36
 
    * - View
-     - Levels
-     - Status
+     - Partitions
+     - Top
    * - GDS
-     - ``goldfinch``, ``bank_tile``, ``range_xform``
-     - partitions built (runs tile-r4, xform-r3), top in progress
-   * - LEF abstract
-     - ``bank_tile``, ``range_xform``
-     - built
-   * - Liberty timing model
-     - ``bank_tile``, ``range_xform``, at SS, FF and TT, one corner a session
-     - built
+     - NAME.gds
+     - goldfinch.gds, the partitions' GDS streamed in
+   * - LEF
+     - NAME.lef, the abstract that the top reads
+     - none, the flow writes no abstract of the top
+   * - Liberty
+     - NAME_SS.lib, NAME_TT.lib, NAME_FF.lib from the views stage
+     - goldfinch_SS.lib, goldfinch_TT.lib, goldfinch_FF.lib, written by the
+       script
+   * - clock pin lead
+     - NAME_SS.latency, NAME_TT.latency, NAME_FF.latency
+     - none
    * - netlist
-     - each level
-     - partitions built
+     - NAME.v
+     - goldfinch.v
    * - SPEF
-     - each level, one extraction written for SS and FF
-     - partitions built
+     - NAME_SS.spef, NAME_FF.spef
+     - goldfinch_SS.spef, goldfinch_FF.spef
    * - SDC
-     - each level, modes ``func`` and ``shift``
-     - written (constraints/)
+     - NAME.func.sdc, NAME.shift.sdc
+     - goldfinch.func.sdc, goldfinch.shift.sdc
+   * - manifest
+     - manifest.txt
+     - manifest.txt
 
-The Liberty models are written from the functional constraints without
-``set_driving_cell``, since the timing model would count that cell's delay
-into every arc. Each partition also writes the mean clock latency of its port
-registers at each corner (NAME_CORNER.latency). The top hangs each
-partition's clock pin on its tree that much ahead of its own registers, so
-that both sides of a port path see the clock together.
+Each Liberty view is written in its own session with one corner loaded,
+from the functional constraints without ``set_driving_cell``, which the
+timing model would otherwise count into every arc. The top's views read its
+final netlist, the partitions' LEF and Liberty of the same corner and its
+SPEF, with the parasitics read before the constraints so that the port
+delays count from the propagated mean clock arrival. The kit has one set of
+extraction rules, so both SPEF files hold the same extraction and the
+typical views read the slow corner's file. The manifest names the routed
+database that the views come from with its sha256, and lists every file
+with its size and sha256. The script fails if that database changes while
+the views are collected, and a level's folder is replaced only when all its
+views are written.
 
-The LEF abstract keeps the partition's wires as obstructions and leaves the
-top's M6 tracks open. The flow removes from it the partition's own wiring
-over its pins and the 0.3 um strip along each pin edge, in which the
-partition routes only to its pins (scripts/flow/clear_pin_obs.py). With those
-obstructions in place the top's router found no access point on some
-transform inputs.
-
-The pin plan and the partition port budgets are given in the specification,
-sections Floorplan and Partition port budgets.
+In this pass the partitions' hand-off folders have been written from the
+databases named under Clocks. The top has not been routed yet, so its
+folder and its timing views have not been written.
 
 
-Not done yet
-------------
+Abstracts
+---------
 
-The top's detailed route, GDS and sign-off, the flat timing run and the
-combined IR check are not finished. The macro timing rests on typical-only
-Liberty, and timing figures through an SRAM remain estimates.
+A partition's abstract (build/route/NAME/NAME.lef) is written from its
+routed database by the views stage. It keeps the partition's M6 wires as
+obstructions, closes the partition's own M6 tracks with strips and leaves
+the top's tracks open. On M1 to M5 it merges the obstructions into one
+rectangle a layer, except in a 0.3 um strip along each pin edge on the pin
+layers and their neighbours, where the original shapes are kept less the
+partition's wiring over its pins, so that the top's router can reach every
+pin (scripts/flow/clear_pin_obs.py, scripts/flow/coarse_obs.py).
+
+``make own-abstract-check`` compares each partition's abstract with its
+routed database (scripts/own/abstract_check.sh). It requires that every
+pin shape of the abstract is a shape of the same pin in the layout, and the
+reverse; that every layout shape on M3 to M6 within 2 um of the outline,
+wires, vias, supply wires, pins and macro and cell geometry included, is
+covered by the abstract's pin and obstruction shapes; and that no partition
+shape and no abstract obstruction lies on a reserved M6 track. An
+unreadable line of the abstract or a missing file fails the check.
+tests/own/abstract_check/fault.sh moves a pin shape, removes an obstruction,
+adds an obstruction on a reserved track, adds a line that the check cannot
+read and names a missing file, and each of these must fail it.
+
+The check fails on both routed partitions of this pass, those named
+under Clocks. In the tile it finds 294 shapes, all on M5 in the 0.3 um strip
+along the north edge (y = 132.826 to 133.126 um), which the abstract leaves
+open on the pin layer:
+
+* 238 shapes of the 218 pin nets: each pin's own wire from the pin's inner
+  end (y = 133.042 um) down to the merged obstruction, and 20 via
+  enclosures there. scripts/flow/clear_pin_obs.py drops these as the
+  partition's wiring over its pins.
+* 56 supply straps (28 VDD, 28 VSS) within the pin span, whose last 0.3 um
+  the abstract writes merged with the corridor blockages between the pins.
+  The merged rectangles lie inside the pin strip, and
+  scripts/flow/clear_pin_obs.py drops them as such.
+
+In the transform it finds 325 shapes on M4:
+
+* 266 shapes of the 240 pin nets in the 0.3 um strips along the west and
+  east edges, each pin's own wire between the pin and the merged
+  obstruction, as in the tile.
+* 59 M4 supply bars of the two delay memories at the west edge, which start
+  at x = 0.096 um and are covered only from x = 0.100 um, where the
+  memories' own obstruction begins.
+
+The top sees none of these shapes, so a top wire of another net placed
+there would short to them.
+
+An abstract leaves out:
+
+* the partition's wiring below M6 shape by shape, which the top may not use
+  over a partition in any case
+* the timing inside the partition: the top is timed through the Liberty
+  model, which holds the port arcs only, and paths inside a partition are
+  seen only in the flat timing run
+* the partition's clock tree, which reaches the top as one lead a corner
+* the supply drop inside the partition, which only the combined IR check
+  adds to the top's
+* coupling between the top's wires on M7 and the reserved M6 tracks and the
+  partition's wires below them, which neither level's extraction sees
+
+
+Estimates
+---------
+
+The kit's Liberty for the three SRAM macros (``fakeram_256x64``,
+``fakeregfile_64x64``, ``fakeregfile_32x46``) is typical only, and their
+paths carry a 10% derate at every corner. Every timing figure on a path
+into or out of an SRAM is therefore an estimate: the tiles' corner-turn,
+clutter and map paths, the map read path through ``brq_*`` and ``brs_*``
+(edges 2 to 5 of the read), the transform's IFFT delay lines, the top's
+report FIFO, the SRAM hold margins and the clock lead that meets them. The
+partitions' timing views and the top's timing with them inherit these
+estimates. The IR figures rest on the assumed macro power of 1.5 mW and
+1.0 mW and are estimates too.
