@@ -251,14 +251,17 @@ if {[llength $gates] > 0} {
 # far sinks
 # The builder hangs a few registers straight on a branch net, up to 52 um
 # from its buffer in tile-r12's tree; in tile-r11 one of them had 78 ps of
-# clock slew at TT. Each register more than 20 um from its net's driver gets
-# a leaf buffer of its own beside it.
+# clock slew at TT. Such a straggler, more than 20 um from its net's driver,
+# gets a leaf buffer of its own beside it. A net with more than two of them
+# is left as built: at the top the report merge queue's entries hang on
+# their clock gates, and 1,170 of their registers lay that far.
 set far_sinks {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [clock_driver $net]
     if {$driver eq "NULL"} continue
     lassign [$driver getLocation] dx dy
+    set stragglers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -266,8 +269,11 @@ foreach net [$block getNets] {
         if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
         lassign [$inst getLocation] x y
         if {double(abs($x - $dx) + abs($y - $dy)) / $dbu > 20.0} {
-            lappend far_sinks $iterm
+            lappend stragglers $iterm
         }
+    }
+    if {[llength $stragglers] <= 2} {
+        lappend far_sinks {*}$stragglers
     }
 }
 set index 0
@@ -340,7 +346,7 @@ proc chain_head {buffer} {
         set head $driver
     }
 }
-set repeaters 0
+set long_taps {}
 foreach iterm $sram_clocks {
     set buffer [clock_driver [$iterm getNet]]
     set tap [clock_driver [input_net $buffer]]
@@ -348,18 +354,29 @@ foreach iterm $sram_clocks {
     lassign [$buffer getLocation] bx by
     lassign [$tap getLocation] tx ty
     set length [expr {double(abs($tx - $bx) + abs($ty - $by)) / $dbu}]
-    if {$length <= 100.0} continue
+    if {$length > 100.0} {
+        lappend long_taps [list $buffer $bx $by $tx $ty $length]
+    }
+}
+# the taps were joined behind the resizer's back
+if {[llength $long_taps] > 0} {
+    estimate_parasitics -placement
+}
+set repeaters 0
+foreach entry $long_taps {
+    lassign $entry buffer bx by tx ty length
     set steps [expr {int(ceil($length / 80.0))}]
-    set load [get_full_name [get_pins [$buffer getName]/A]]
+    set load [$buffer findITerm A]
     for {set step 1} {$step < $steps} {incr step} {
         set fraction [expr {double($step) / $steps}]
         set rx [expr {($bx + ($tx - $bx) * $fraction) / double($dbu)}]
         set ry [expr {($by + ($ty - $by) * $fraction) / double($dbu)}]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+            -load_pins [list [get_full_name [get_pins [[$load getInst] getName]/A]]] \
             -location [list $rx $ry] \
             -buffer_name sram_clkrep_$repeaters -net_name sram_clkrep_net_$repeaters
-        [[[$block findInst sram_clkrep_$repeaters] findITerm Y] getNet] setSigType CLOCK
-        set load sram_clkrep_$repeaters/A
+        [$load getNet] setSigType CLOCK
+        set load [[clock_driver [$load getNet]] findITerm A]
         incr repeaters
     }
 }
