@@ -163,7 +163,14 @@ its own.
    * - leaf clusters
      - at most 16 sinks and 16 um across, less than a macro column with its
        halos (18.72 um), so no leaf net crosses an SRAM. Gated and free
-       branches are balanced by level
+       branches are balanced by level. One or two registers that the builder
+       leaves on a branch net more than 20 um from its buffer get a leaf
+       buffer of their own
+   * - clock gates
+     - the RTL's ``ICGx1`` is sized to ``ICGx4`` once the tree is built, and
+       each gate is then fed from the ungated tree net whose arrival puts the
+       mean of its registers on the mean of the ungated registers, in two
+       passes
    * - SRAM clock pins
      - taken off the tree before it is built and hung afterwards, each through
        its own buffer, on the ungated tree net whose arrival puts the pin
@@ -172,7 +179,8 @@ its own.
    * - partition clock pins
      - at the top, hung in the same way, ahead of the mean register arrival
        by the mean clock latency of the partition's port registers, which the
-       partition's view stage writes for each corner
+       partition's view stage writes for each corner. A tap net longer than
+       100 um gets a BUFx12 repeater every 80 um
 
 Skew and insertion delay are measured per group (port registers, SRAM clock
 pins, partition clock pins, synchronizer stages, other registers) by the

@@ -525,3 +525,117 @@ within 28.9 ps of the mean. Balancing that branch against the free tree,
 and a setup margin in the ECO's hold repair, are the next fixes. Not run on
 this database: flat timing and the own checks other than the clock group
 check of tile-r10.
+
+Clock gates and a second ECO round (tile-r12)
+---------------------------------------------
+
+tile-r12 is the first run from an empty build folder on a new machine, at
+flow commit 06d9c42. Three changes went in ahead of it. Synthesis maps the
+delay lines to flops before its coarse pass (``memory -nowiden``), for the
+transform's rtl check, so the tile's netlist changed too (35,177 cells
+against 34,887). The Doppler FFT's clock gate, an ICGx1 in the RTL, is sized
+to ICGx4 after the tree is built and then fed from the tree net that brings
+its registers' mean arrival to that of the ungated registers. Registers that
+the builder hung alone on a branch net more than 20 um from its buffer get a
+leaf buffer of their own (three here). The ECO repairs with 20 ps of setup
+margin and keeps 30 ps of setup in hold repair, and a round that leaves a
+violation is followed by a second one on the newly extracted wires.
+
+With placement parasitics the gated branch's mean sat 3.3 ps after the
+ungated registers', and the 215 port registers spread over 38 ps. Global
+route ended at -73.2 ps of setup. Its own repair reached +5.2 ps, but the
+final legalization of 599 hold buffers moved cells by up to 19.7 um and
+stretched the clutter filter's paths from ``stage4`` to the SRAM write data.
+Detailed routing left no marker. The ECO then ran two rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Step
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Cells added
+   * - routed, before the ECO
+     - -40.5 ps
+     - -36.9 ps
+     - -83.8 ps
+     -
+   * - ECO round 1 (2,595 nets rerouted)
+     - -26.4 ps
+     - +13.2 ps
+     - -1.7 ps
+     - 13 port, 1,603 hold buffers
+   * - ECO round 2 (29 nets)
+     - +1.3 ps
+     - +13.4 ps
+     - +10.0 ps
+     - 8 hold buffers
+
+The setup repair of round 1 could not buffer the ``stage4`` fanout
+(RSZ-0075, makeBufferedNet failed), and its estimate of +5.8 ps came out of
+detailed routing at -26.4 ps. Round 2 worked on the extracted wires.
+
+Sign-off (``signoff run signoff/bank_tile.toml --record``): slack and clocks
+now pass. Port register skew and clock-pin slew, the misses of tile-r11, are
+gone, and the own clock group check puts the 210 port registers within
+13.8 ps of the mean at FF. The verdict was SIGNOFF FAIL only because the
+pending rows for slack and clocks had nothing under them any more; they are
+removed. One class stays open::
+
+    fail slew/func/SS: 20 pins over; worst clkbuf_leaf_117_core_clk_regs/A 0.4059 ns (at most 0.32)
+
+Every one of those pins is the input of a leaf clock buffer. The builder
+drove eight leaf buffers from one BUFx12 up to 88 um away
+(``clknet_4_5__leaf_core_clk_regs``, 612 um of summed driver-to-load
+distance, 35.6 fF and 7.0 kohm in the extraction), and the gated branch has
+a net of the same shape. On the M5 estimate at CTS the same nets were within
+the limit. A repeater distance of 30 um in the builder was tried on the
+placed tile (CTS only) and left the net as it was. The fix is left for the
+next run: a repeater near each far group of leaf buffers, built in the tree
+stage, since any change to the tile's tree changes the views that the top
+is routed on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - tile-r11
+     - tile-r12
+     - Limit
+   * - setup, SS
+     - -43.6 ps
+     - +1.3 ps
+     - 0
+   * - hold, FF
+     - -2.5 ps
+     - +10.0 ps
+     - 0
+   * - port register skew
+     - 94.4 ps on 1 of 215
+     - passes
+     - 47.05 ps
+   * - clock-pin slew, TT
+     - 78.3 ps on 1 pin
+     - passes
+     - 60 ps
+   * - slew over 320 ps, SS
+     - 2 pins
+     - 20 pins (leaf clock buffer inputs)
+     - 0
+   * - routed utilization
+     - 57.4%
+     - 58.2%
+     - reported only
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+DRC, LVS, IR, routing, equivalence, rtl and the gate-level runs pass. The own
+checks on the routed database pass: floorplan (the outline, 0.917 aspect,
+no M6 track on the top's third), scan shift through all 16 chains of 298 or
+299 flops, the SLVT share (0.4%) and the clock groups. The abstract check
+fails (signoff/pending).
