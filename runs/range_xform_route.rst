@@ -271,3 +271,76 @@ first pair off the memory, and the drop rose from 1.40% to 1.48% on VDD.
 The rtl check reads the RTL since 44eb8a1 and fails on the delay-line
 registers of IFFT stages 3 and 4, whose names in the netlist
 (``line_im[0][100]_reg``) do not match the RTL's (``line_re[6][22]``).
+
+Delay-line names and macro straps (xform-r10)
+---------------------------------------------
+
+xform-r10 ran from an empty build folder at flow commit 06d9c42, with two
+fixes for the two misses of xform-r9.
+
+The rtl check's 192 differing registers came from synthesis, not from the
+check. The RTL's delay lines (``line_re``, ``line_im``, ``line_scale`` in
+``g_flops``) are read as memories, and the coarse pass's ``memory_share``
+merged their fixed-index reads into wide ports, which reshaped each memory of
+IFFT stages 3 and 4 into two rows of eight or four words. The flops were then
+named after row and bit: RTL ``g_stage[4]...line_re[6][22]`` became
+``line_re[1][70]_reg``, and ``line_re[1][0]`` existed on both sides as
+different registers. Synthesis now maps memories to flops before the coarse
+pass (``memory -nowiden``). The flop count is unchanged at 6,773, and the
+netlist grew from 62,354 to 63,888 cells. The sign-off command has no key for
+renamed registers, and ``[[retimed]]`` would have moved their fan-out onto the
+random runs, so it was not used.
+
+The IR drop at the 32-deep delay memory came from its own grid. The core's
+straps stop at the memory's halo, and its own M5 strap pairs ended at its
+first and last connected M4 bar, short of two of the four M6 bands that pass
+over it. Sign-off feeds each memory's current into the middle of every bar,
+and at a pitch of 1.35 um the one or two pairs nearest the middle carried most
+of it through single VIA56 cuts. The macro straps now run out to the halo's
+edges and stand every 0.675 um. An OpenROAD model of sign-off's IR analysis on
+the placed database, scaled to sign-off's figure for the old grid, gave
+about 0.74% for the new one before the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - xform-r9
+     - xform-r10
+     - Limit
+   * - setup, func SS
+     - +24.2 ps
+     - +21.0 ps
+     - 0
+   * - hold
+     - +6.0 ps (FF)
+     - +9.9 ps (FF)
+     - 0
+   * - IR drop
+     - 1.48% VDD, 1.20% VSS
+     - 0.739%
+     - 1%
+   * - rtl check
+     - 192 registers differ
+     - passes
+     - pass
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - cells (synthesis)
+     - 62,352
+     - 63,888
+     - 69,000
+
+Global route ended at +5.0 ps, and the ECO needed one round (13 port
+buffers, 58 hold buffers, 146 nets rerouted), from -3.2 ps of hold at FF to
++9.9 ps. Sign-off (``signoff run signoff/range_xform.toml --record``) gave
+SIGNOFF FAIL on its first pass only for the rtl and IR rows of
+signoff/pending, under which nothing failed. With those rows removed the same
+database gives SIGNOFF PASS, 28 checks passed and none open. Routed
+utilization is 57.0% by sign-off's count. The own checks on the routed
+database pass: floorplan (aspect 0.500), scan shift through all 20 chains of
+338 or 339 flops, the SLVT share (1.6%) and the clock groups. The abstract
+check fails (signoff/pending).
