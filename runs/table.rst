@@ -335,6 +335,26 @@ models, so all of them are estimates.
      - 0
      - 8,723
      - 2106551
+   * - tile-r12
+     - bank_tile
+     - routed, ECO in two rounds, signed off
+     - +1.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,251
+     - 06d9c42
+   * - xform-r10
+     - range_xform
+     - routed, ECO, signed off (PASS)
+     - +21.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - 06d9c42
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
