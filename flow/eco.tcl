@@ -199,7 +199,48 @@ for {set round 1} {$round <= 2} {incr round} {
     # detailed route of the edited nets
     # The router keeps every wire that it reads and routes the nets without one
     # in its first three passes; later passes work on the violations.
-    detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1
+    # A pin that a new cell leaves without an access point stops the router
+    # (DRT-1231, at the top's report merge queue in top-r5). The new and
+    # resized cells are then placed again one site apart from their
+    # neighbours, the nets on them lose their wires, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1} message]} break
+        set log [open $build/eco.log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$attempt > 2 || [llength $pins] == 0} {
+            fail "detailed_route: $message"
+        }
+        puts "eco: attempt $attempt stopped at [lindex $pins end], new cells padded"
+        set moved {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set name [$inst getName]
+            if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            } else {
+                lappend moved $inst
+            }
+        }
+        global_route -start_incremental
+        set_placement_padding -instances $moved -left 1 -right 1
+        detailed_placement
+        set_placement_padding -instances $moved -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+    }
     set violations [drt::detailed_route_num_drvs]
     set report [open $build/detail_route.drc.rpt]
     set first_violations [regexp -all {violation type} [read $report]]
