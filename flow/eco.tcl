@@ -205,13 +205,10 @@ for {set round 1} {$round <= 2} {incr round} {
     # neighbours, the nets on them lose their wires, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1} message]} break
-        set log [open $build/eco.log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {$attempt > 2 || [llength $pins] == 0} {
+        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
             fail "detailed_route: $message"
         }
-        puts "eco: attempt $attempt stopped at [lindex $pins end], new cells padded"
+        puts "eco: attempt $attempt stopped on a pin without an access point, new cells padded"
         set moved {}
         set locked {}
         foreach inst [$block getInsts] {
