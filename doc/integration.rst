@@ -388,13 +388,17 @@ outside share covers the farthest of the four.
 Measured slack of the port groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each port group's paths at each
-instance in the flat timing run (``make own-flat-timing``, both levels with
-each partition instance's own SPEF). The last flat run is that of top-r4
-with tile-r11 and xform-r9. Its record keeps, for the four map read groups,
-only the worst over the groups, the tiles and the run's modes and corners,
-and it names the worst scan input and ingress paths at func SS. No other
-group has been reported on its own.
+The tables give the worst slack of the paths through each port group at
+each instance in the flat timing run of top-r5 with tile-r12 and xform-r10
+(make own-flat-timing), which reads both levels with each partition
+instance's own SPEF. Each cell holds the worst setup slack and
+then the worst hold slack over the SS and FF corners, in ps. A constant
+group has no constrained path because every pin of it is held, ``tile_id``
+by the top's tie cells and ``scan_en`` by the case analysis of ``func``.
+The run prints the same figures per corner in
+build/own/flat_timing/summary.txt.
+
+In ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -406,62 +410,214 @@ group has been reported on its own.
      - ``u_tile2``
      - ``u_tile3``
      - ``u_xform``
-   * - ``lrq_*``, ``lrs_*``, ``brq_*``, ``brs_*``
-     - setup +101.9 ps or more, hold +21.7 ps or more (top-r4)
-     - as ``u_tile0``
-     - as ``u_tile0``
-     - as ``u_tile0``
-     - no such ports
    * - ``smp_*``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +385.1 / +54.6
+     - +378.1 / +31.6
+     - +387.9 / +46.1
+     - +383.3 / +27.4
      - no such ports
    * - ``frm_*``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +323.4 / +54.1
+     - +415.1 / +23.0
+     - +331.2 / +47.0
+     - +420.3 / +34.6
+     - +413.9 / +71.9
+   * - ``lrs_*``
+     - +641.2 / +52.2
+     - +568.0 / +5.3
+     - +633.1 / +46.4
+     - +517.7 / +17.1
+     - no such ports
+   * - ``brq_*``
+     - +574.2 / +85.4
+     - +657.1 / +13.5
+     - +596.4 / +52.3
+     - +601.2 / +22.1
+     - no such ports
+   * - ``lrq_*``
+     - +416.4 / +65.7
+     - +301.0 / +111.3
+     - +425.2 / +56.3
+     - +304.9 / +102.9
+     - no such ports
+   * - ``brs_*``
+     - +402.3 / +58.8
+     - +166.1 / +131.3
+     - +413.7 / +64.2
+     - +200.3 / +151.1
+     - no such ports
    * - ``det_*``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +570.9 / +34.2
+     - +493.6 / +17.1
+     - +583.6 / +44.2
+     - +508.4 / +28.3
      - no such ports
    * - ``sts_*``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +553.9 / +48.9
+     - +448.1 / +58.2
+     - +542.2 / +42.6
+     - +441.5 / +67.3
+     - +325.7 / +51.5
    * - ``rng_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - not yet measured
+     - +333.1 / +40.0
    * - ``in_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - setup -30.5 ps (``in_sof`` to ``in_ready``) and -19.6 ps
-       (``in_data[59]``) at func SS (top-r4)
+     - +20.3 / +22.7
    * - ``rst_n``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``scan_in`` in ``func``
-     - not yet measured
-     - setup -120.6 ps (``scan_in[33]`` to an SI pin, top-r4)
-     - not yet measured
-     - setup -68.2 ps (``scan_in[78]``, top-r4)
-     - not yet measured
+     - +497.3 / +158.8
+     - +482.3 / +136.5
+     - +503.1 / +153.2
+     - +490.5 / +130.0
+     - +576.0 / +105.4
+   * - ``tile_id``
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - no such ports
+   * - ``scan_en``
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+   * - ``scan_in``
+     - +229.0 / +121.6
+     - +34.3 / +69.9
+     - +258.7 / +126.7
+     - -212.7 / +56.2
+     - +417.1 / +53.2
+   * - ``scan_out``
+     - +387.2 / +200.8
+     - +248.5 / +216.9
+     - +343.7 / +190.0
+     - +308.1 / +203.0
+     - +465.6 / +100.1
 
+In ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Group
+     - ``u_tile0``
+     - ``u_tile1``
+     - ``u_tile2``
+     - ``u_tile3``
+     - ``u_xform``
+   * - ``smp_*``
+     - +9172.4 / +54.6
+     - +9165.4 / +31.6
+     - +9175.2 / +46.1
+     - +9170.6 / +27.4
+     - no such ports
+   * - ``frm_*``
+     - +9110.7 / +54.1
+     - +9202.4 / +23.0
+     - +9118.5 / +47.0
+     - +9207.6 / +34.6
+     - +9201.2 / +71.9
+   * - ``lrs_*``
+     - +9428.5 / +52.2
+     - +9355.3 / +5.3
+     - +9420.4 / +46.4
+     - +9305.0 / +17.1
+     - no such ports
+   * - ``brq_*``
+     - +9361.5 / +85.4
+     - +9444.4 / +13.5
+     - +9383.7 / +52.3
+     - +9388.5 / +22.1
+     - no such ports
+   * - ``lrq_*``
+     - +9203.7 / +65.7
+     - +9088.3 / +111.3
+     - +9212.5 / +56.3
+     - +9092.2 / +102.9
+     - no such ports
+   * - ``brs_*``
+     - +9189.6 / +58.8
+     - +8953.4 / +131.3
+     - +9201.0 / +64.2
+     - +8987.6 / +151.1
+     - no such ports
+   * - ``det_*``
+     - +9358.2 / +34.2
+     - +9280.9 / +17.1
+     - +9370.9 / +44.2
+     - +9295.7 / +28.3
+     - no such ports
+   * - ``sts_*``
+     - +9341.2 / +48.9
+     - +9235.4 / +58.2
+     - +9329.5 / +42.6
+     - +9228.8 / +67.3
+     - +9113.0 / +51.5
+   * - ``rng_*``
+     - no such ports
+     - no such ports
+     - no such ports
+     - no such ports
+     - +9120.4 / +40.0
+   * - ``in_*``
+     - no such ports
+     - no such ports
+     - no such ports
+     - no such ports
+     - +8807.6 / +22.7
+   * - ``rst_n``
+     - +9284.6 / +158.8
+     - +9269.6 / +136.5
+     - +9290.4 / +153.2
+     - +9277.8 / +130.0
+     - +9363.3 / +105.4
+   * - ``tile_id``
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - constant, not timed
+     - no such ports
+   * - ``scan_en``
+     - +3585.4 / +292.6
+     - +2686.9 / +720.1
+     - +3435.8 / +362.6
+     - +2158.1 / +962.9
+     - +3884.7 / +137.6
+   * - ``scan_in``
+     - +5116.4 / +121.6
+     - +4921.6 / +69.9
+     - +5146.0 / +126.7
+     - +4674.6 / +56.2
+     - +5304.4 / +53.2
+   * - ``scan_out``
+     - +5274.5 / +200.8
+     - +5135.8 / +216.9
+     - +5231.0 / +190.0
+     - +5195.4 / +203.0
+     - +5352.9 / +100.1
+
+The one port group below 0 is ``scan_in`` at ``u_tile3``, on the path from
+``scan_in[75]`` to ``u_tile3/scan_in[11]`` and an SI pin of the Doppler
+stage (-212.7 ps at SS, -65.3 ps at FF). The top drives the tile pin from a
+hold buffer at the east edge of the die (``hold7965``, BUFx5 at x = 360.7 um)
+over 486 um of routed wire, whose Manhattan length is 126 um. The pin sees a
+slew of 1,671 ps at SS, and the tile's own hold buffer behind the pin takes
+194 ps at that slew. The data reach the tile pin about 790 ps after the tile's mean
+clock arrival against the 612 ps of the tile's budget, and the inside path
+takes 364 ps of its 329 ps. The top's timing with the tile's views reads
++2.7 ps on the same pin, because the view's setup arc at the pin does not
+follow a slew that far outside the tile's own sign-off. ``u_tile1`` has the same pattern on ``scan_in[43]`` (439 um of wire,
++34.3 ps), which was the failing path of top-r4 (-120.6 ps on
+``scan_in[33]``). The ingress paths meet setup by 20.3 ps at SS, where
+top-r4 had -30.5 ps from ``in_sof``.
 
 Clocks
 ------

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/own/flat_timing.sh
-# Any input can be given in its own variable, for example FLAT_BANK_TILE_V or
-# FLAT_BANK_TILE_SPEF_SS, and FLAT_ROUTE moves every default input at once.
+# Any input can be given in its own variable, for example FLAT_BANK_TILE_V,
+# FLAT_BANK_TILE_SPEF_SS or FLAT_GOLDFINCH_SDC_FUNC, and FLAT_ROUTE moves every
+# default input under build/route at once.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -32,6 +33,12 @@ tiles="u_tile0 u_tile1 u_tile2 u_tile3"
 instances=(u_tile0 bank_tile u_tile1 bank_tile u_tile2 bank_tile u_tile3 bank_tile u_xform range_xform)
 levels=(bank_tile range_xform goldfinch)
 
+# port groups of each partition, as its constraints set them
+declare -A groups=(
+    [bank_tile]="smp_* frm_* lrs_* brq_* lrq_* brs_* det_* sts_* rst_n tile_id* scan_en scan_in* scan_out*"
+    [range_xform]="in_* frm_* rng_* sts_* rst_n scan_en scan_in* scan_out*"
+)
+
 # inputs
 input() {
     local variable="FLAT_$(echo "$1" | tr a-z A-Z)"
@@ -57,8 +64,11 @@ for level in "${levels[@]}"; do
     done
 done
 [ "$missing" -eq 0 ] || fail "$missing inputs missing or empty"
+declare -A constraints
 for mode in $modes; do
-    [ -f "$root/constraints/$top.$mode.sdc" ] || fail "missing input: $top constraints $root/constraints/$top.$mode.sdc"
+    variable="FLAT_$(echo "${top}_sdc_$mode" | tr a-z A-Z)"
+    constraints[$mode]="${!variable:-$root/constraints/$top.$mode.sdc}"
+    [ -f "${constraints[$mode]}" ] || fail "missing input: $top constraints ${constraints[$mode]}"
 done
 
 # cell views as the flow reads them, one corner a session
@@ -157,7 +167,8 @@ session() {
     done
     FLAT_MODE="$mode" FLAT_CORNER="$corner" FLAT_OUT="$out" FLAT_TOP="$top" FLAT_TILES="$tiles" \
         FLAT_LIBS="${libs[$corner]}" FLAT_NETLISTS="${netlists[*]}" FLAT_TOP_SPEF="${files[$top.$corner]}" \
-        FLAT_PARTITIONS="$partitions" FLAT_SDC="$root/constraints/$top.$mode.sdc" \
+        FLAT_PARTITIONS="$partitions" FLAT_SDC="${constraints[$mode]}" \
+        FLAT_GROUPS="bank_tile {${groups[bank_tile]}} range_xform {${groups[range_xform]}}" \
         timeout "$limit" sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/own/flat_timing.tcl" \
         >"$out/flat_${mode}_$corner.log" 2>&1
     echo "$? $SECONDS" >"$out/flat_${mode}_$corner.status"
@@ -192,6 +203,10 @@ done
 number='^-?[0-9]+(\.[0-9]+)?$'
 tile_count=$(echo "$tiles" | wc -w)
 partition_count=$((${#instances[@]} / 2))
+group_count=0
+for ((index = 1; index < ${#instances[@]}; index += 2)); do
+    group_count=$((group_count + $(wc -w <<<"${groups[${instances[index]}]}")))
+done
 for name in "${sessions[@]}"; do
     read -r mode corner <<<"$name"
     results="$out/results_${mode}_$corner.txt"
@@ -201,11 +216,15 @@ for name in "${sessions[@]}"; do
             $8 == "hold_wns" && $10 == "hold_tns" && $5 ~ number && $7 ~ number && $9 ~ number && $11 ~ number {next}
         $1 == "port" && NF == 7 && $4 == "setup" && $6 == "hold" && $5 ~ number && $7 ~ number {next}
         $1 == "inside" && NF == 5 && $4 == "hold" && $5 ~ number {next}
+        $1 == "group" && NF == 7 && $4 == "setup" && $6 == "hold" &&
+            ($5 ~ number || $5 == "constant") && ($7 ~ number || $7 == "constant") {next}
+        $1 == "path" && NF == 7 && ($4 == "setup" || $4 == "hold") && $5 ~ number && $5 < 0 {next}
         {print "line " NR ": " $0; bad = 1}
         END {exit bad}' "$results" || fail "$mode $corner: results line not understood"
     [ "$(grep -c "^total " "$results")" -eq 1 ] || fail "$mode $corner: no whole-design result"
     [ "$(grep -c "^port " "$results")" -eq $((tile_count * 4)) ] || fail "$mode $corner: port group results missing"
     [ "$(grep -c "^inside " "$results")" -eq "$partition_count" ] || fail "$mode $corner: partition results missing"
+    [ "$(grep -c "^group " "$results")" -eq "$group_count" ] || fail "$mode $corner: port group results missing"
 done
 
 # block hold from each partition's own final timing, where it was run
@@ -228,21 +247,35 @@ summary="$out/summary.txt"
         awk '$1 == "total" {printf "%-6s %-6s %12.1f %14.1f %12.1f\n", $2, $3, $5, $7, $9}' "$out/results_${mode}_$corner.txt"
     done
     echo
-    echo "Worst setup / hold slack through each tile's port group"
+    echo "Worst setup / hold slack of the paths through each port group of each"
+    echo "partition instance. A group marked constant has no constrained path"
+    echo "because every one of its pins is held at a constant."
     echo
-    printf "%-8s %-6s" tile ports
-    for name in "${sessions[@]}"; do printf " %17s" "${name/ /_}"; done
+    printf "%-8s %-10s" instance group
+    for name in "${sessions[@]}"; do printf " %19s" "${name/ /_}"; done
     echo
-    for tile in $tiles; do
-        for group in lrq brq brs lrs; do
-            printf "%-8s %-6s" "$tile" "${group}_*"
+    for ((index = 0; index < ${#instances[@]}; index += 2)); do
+        instance="${instances[index]}"
+        read -r -a patterns <<<"${groups[${instances[index + 1]}]}"
+        for group in "${patterns[@]}"; do
+            printf "%-8s %-10s" "$instance" "$group"
             for name in "${sessions[@]}"; do
                 read -r mode corner <<<"$name"
-                awk -v tile="$tile" -v group="$group" '$1 == "port" && $2 == tile && $3 == group {
-                    printf " %8.1f /%7.1f", $5, $7}' "$out/results_${mode}_$corner.txt"
+                awk -v instance="$instance" -v group="$group" '$1 == "group" && $2 == instance && $3 == group {
+                    printf " %9s /%8s", $5, $7}' "$out/results_${mode}_$corner.txt"
             done
             echo
         done
+    done
+    echo
+    echo "Port group paths below 0"
+    echo
+    printf "%-6s %-6s %-8s %-10s %-6s %8s  %s\n" mode corner instance group check slack "startpoint -> endpoint"
+    for name in "${sessions[@]}"; do
+        read -r mode corner <<<"$name"
+        awk -v mode="$mode" -v corner="$corner" '$1 == "path" {
+            printf "%-6s %-6s %-8s %-10s %-6s %8.1f  %s -> %s\n", mode, corner, $2, $3, $4, $5, $6, $7}' \
+            "$out/results_${mode}_$corner.txt"
     done
     echo
     echo "Worst hold slack inside each partition instance, flat (block alone)"
@@ -267,11 +300,13 @@ summary="$out/summary.txt"
 cat "$summary"
 
 # verdict
-negative="$(cat "$out"/results_*.txt | awk '
+# A map read group is counted once, from its port line.
+negative="$(awk -v number="$number" '
     $1 == "total" {count += ($5 < 0) + ($9 < 0)}
-    $1 == "port" {count += ($5 < 0) + ($7 < 0)}
+    $1 == "port" {count += ($5 < 0) + ($7 < 0); ported[FILENAME " " $2 " " $3 "_*"] = 1}
     $1 == "inside" {count += ($5 < 0)}
-    END {print count + 0}')"
+    $1 == "group" {grouped[FILENAME " " $2 " " $3] = ($5 ~ number && $5 < 0) + ($7 ~ number && $7 < 0)}
+    END {for (key in grouped) if (!(key in ported)) count += grouped[key]; print count + 0}' "$out"/results_*.txt)"
 [ "$negative" -eq 0 ] || fail "$negative slacks below 0, see $summary"
 [ "$modes" = "func shift" ] && [ "$corners" = "SS FF" ] || fail "only $modes at $corners ran"
 echo "FLAT TIMING PASS"

@@ -63,6 +63,22 @@ foreach {instance module spef} $::env(FLAT_PARTITIONS) {
     }
 }
 
+# every partition port but the clock in exactly one port group
+foreach {instance module spef} $::env(FLAT_PARTITIONS) {
+    set patterns [dict get $::env(FLAT_GROUPS) $module]
+    foreach pin [get_pins -quiet $instance/*] {
+        set name [get_property $pin name]
+        if {$name eq "core_clk"} continue
+        set matches 0
+        foreach pattern $patterns {
+            incr matches [string match $pattern $name]
+        }
+        if {$matches != 1} {
+            finding "$instance/$name is in $matches port groups, not one"
+        }
+    }
+}
+
 # Tap cells are physical only and the kit gives them no timing view, so they
 # are the only black boxes allowed.
 set boxes [dict create]
@@ -289,32 +305,85 @@ proc worst {paths} {
     return $slack
 }
 
-# map read path through the crossbar, at each tile placement
+# A pin is held when a constant reaches its net, from a tie cell of the top
+# or from case analysis.
+proc held {pin} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        return 1
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set found 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [sta::pin_sim_logic_value $other] in {0 1}} {
+            set found 1
+            break
+        }
+    }
+    $pins finish
+    return $found
+}
+
+# port groups of each partition instance
+# A group without a constrained path is a finding. The only exception is a
+# group outside the map read path whose every pin is held, which has nothing
+# to time and is reported as constant.
 set start [clock milliseconds]
 set file $out/ports_${mode}_$corner.txt
-close [open $file w]
-foreach tile $::env(FLAT_TILES) {
-    foreach group {lrq brq brs lrs} {
-        set pins [get_pins -quiet $tile/${group}_*]
+set reports [open $file w]
+set options {-fields {slew cap fanout input hier} -digits 1}
+sta::parse_report_path_options report_checks options full 0
+set map_groups {lrq_* brq_* brs_* lrs_*}
+foreach {instance module spef} $::env(FLAT_PARTITIONS) {
+    foreach pattern [dict get $::env(FLAT_GROUPS) $module] {
+        set pins [get_pins -quiet $instance/$pattern]
         if {[llength $pins] == 0} {
-            finding "$tile has no ${group}_* ports"
+            finding "$instance has no $pattern ports"
             continue
         }
-        set line "port $tile $group"
-        foreach {side check} {max setup min hold} {
-            set slack [worst [find_timing_paths -through $pins -path_delay $side -group_path_count 1]]
-            if {$slack eq ""} {
-                finding "no constrained $check path through $tile/${group}_*"
-                append line " $check none"
-            } else {
-                report_checks -through $pins -path_delay $side -fields {slew cap fanout} -digits 1 >> $file
-                append line [format " %s %.1f" $check $slack]
+        set mapped [expr {$instance in $::env(FLAT_TILES) && $pattern in $map_groups}]
+        set constant [expr {!$mapped}]
+        foreach pin $pins {
+            if {![held $pin]} {
+                set constant 0
+                break
             }
         }
+        set line "group $instance $pattern"
+        foreach {side check} {max setup min hold} {
+            set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+            set slack [worst $ends]
+            if {$slack ne ""} {
+                set value [format %.1f $slack]
+                puts $reports "\n$instance $pattern $check $value"
+                puts -nonewline $reports [captured "report of $instance/$pattern" {sta::report_path_ends $ends}]
+                foreach end $ends {
+                    if {[get_property $end slack] == $slack} break
+                }
+                if {$value < 0} {
+                    puts $results [format "path %s %s %s %s %s %s" $instance $pattern $check $value \
+                        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+                }
+            } elseif {$constant} {
+                set value constant
+            } else {
+                finding "no constrained $check path through $instance/$pattern"
+                set value none
+            }
+            append line " $check $value"
+        }
         puts $results $line
+        if {$mapped} {
+            puts $results "port $instance [string trimright $pattern _*] [lrange $line 3 end]"
+        }
     }
 }
-puts [format "ports: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+close $reports
+puts [format "groups: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # hold inside each partition instance, from its registers to its own endpoints
 set start [clock milliseconds]

@@ -56,6 +56,15 @@ cp "$standin/goldfinch.v" "$faults/clash_goldfinch.v"
 printf 'module bank_tile (core_clk);\n input core_clk;\n BUFx2_ASAP7_75t_L keep (.A(core_clk));\nendmodule\n' \
     >>"$faults/clash_goldfinch.v"
 
+# a transform with a port in no port group
+awk '/^module range_xform \(/ {sub(/\(/, "(spare_in, "); print; header = 1; next}
+    header && /^ *input / {print " input spare_in;"; header = 0}
+    {print}' "$standin/range_xform.v" >"$faults/ungrouped_range_xform.v"
+
+# constraints that leave the range stream untimed
+cp "$root/constraints/goldfinch.func.sdc" "$faults/untimed.func.sdc"
+echo 'set_false_path -through [get_pins u_xform/rng_*]' >>"$faults/untimed.func.sdc"
+
 # fault, the tile SPEF it reads, extra settings and the finding it must give
 # The clean case must finish its session without a finding.
 expected=(
@@ -65,6 +74,8 @@ expected=(
     "truncated|$faults/truncated_SS.spef||^finding: read_spef -path u_tile0 .*truncated_SS.spef"
     "clash|$tile/bank_tile_SS.spef|FLAT_GOLDFINCH_V=$faults/clash_goldfinch.v|^flat_timing: module clash: the goldfinch netlist defines bank_tile differently"
     "timeout|$tile/bank_tile_SS.spef|FLAT_TIMEOUT=10|^flat_timing: func SS: sta time-out after 10 s"
+    "ungrouped|$tile/bank_tile_SS.spef|FLAT_RANGE_XFORM_V=$faults/ungrouped_range_xform.v|^finding: u_xform/spare_in is in 0 port groups"
+    "untimed|$tile/bank_tile_SS.spef|FLAT_GOLDFINCH_SDC_FUNC=$faults/untimed.func.sdc|^finding: no constrained setup path through u_xform/rng_\*"
 )
 
 failed=0
