@@ -277,3 +277,93 @@ FAIL. DRC, LVS, routing and IR pass, and their pending rows, under which
 nothing failed, are removed; hold, clocks and slew stay open. The combined
 IR check on the sign-off reports of top-r4, tile-r11 and xform-r9 passes:
 2.744% on VDD (1.269% + 1.475%) and 2.758% on VSS against 3%.
+
+Clock gates and long taps (top-r5)
+----------------------------------
+
+top-r5 is the top on the views of tile-r12 and xform-r10, at flow commit
+62372ce, placed again in its routing folder. Its tree stage sized the 80
+clock gates of the report merge to ICGx4 and fed each from the tree net that
+matched its registers' mean to the ungated mean, on placement parasitics
+(worst branch offset -56.8 ps before, 25.7 ps after two passes). The first
+run of the stage stopped twice, on EST-0104 (taps joined behind the
+resizer's back, then estimated) and on a repeater that the resizer had
+renamed, and the straggler rule matched 1,170 registers of the queue
+entries, which hang on their clock gates. Both were fixed in the stage
+(9433cf9, 62372ce): stragglers are buffered only where a net has one or two,
+which keeps the partitions' trees as they were, and 19 were buffered here.
+Seven repeaters were put on partition taps longer than 100 um. With
+placement parasitics the partition clock pins led the mean register by
+205.5 ps (transform, against 213.4), 295.1, 235.4, 290.8 and 228.7 ps
+(tiles 0 to 3, against 281.0).
+
+Global route ended at -76.4 ps of setup after the final legalization, as in
+the tile, and detailed routing left no marker. The ECO found setup -20.8 ps
+and hold -34.4 ps at SS and -7.8 ps at FF, inserted 59 port and 233 hold
+buffers, and its detailed route stopped on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_report_merge.g_lane\[2\].u_queue.entry\[409\]_reg/D does not have access point
+
+A retry that was to read the pin from the log found the log not yet written,
+and the top went to GDS from its first route (``ECO_goldfinch = none``). The
+retry now places the new cells again one site apart on any DRT-1231; it has
+not yet run to its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - top-r4
+     - top-r5
+     - Limit
+   * - setup, SS
+     - passes
+     - passes (+2.7 ps in the flow's report)
+     - 0
+   * - hold, SS
+     - -28.5 ps, 111 endpoints
+     - -34.4 ps, 3 endpoints
+     - 0
+   * - hold, FF
+     - -10.0 ps, 39 endpoints
+     - -7.8 ps, 21 endpoints
+     - 0
+   * - port register skew, core
+     - 54.8 ps, 2 of 214
+     - 50.6 ps, 2 of 214
+     - 47.05 ps
+   * - clock-pin slew, TT
+     - 95.9 ps, 343 pins
+     - 105.2 ps, 384 pins
+     - 60 ps
+   * - slew over 320 ps, SS
+     - 14 pins
+     - 7 pins
+     - 0
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+Every hold miss and every clock-slew miss is at the report merge queue's
+entries. The worst hold path is a scan hop from ``u_core_reset.stage2_reg``
+into ``g_lane[2].u_queue.entry[196]_reg/SI``, with the capture clock 117 ps
+after the launch clock. Each entry's clock gate drives its 42 registers
+straight, and the placer spreads them with the data, so the gated nets are
+long. On the M5 estimate they looked balanced, and routed they are slow and
+late. Sizing the gates did not cure it. The next fix is a leaf buffer per
+cluster of each entry's registers, built in the tree stage, and the top's ECO.
+
+Flat timing on these databases (``make own-flat-timing``, now per port
+group) fails setup by 212.7 ps at func SS on one scan input of ``u_tile3``.
+A top hold buffer left at the east edge drives 486 um of wire, mostly on M2
+and M3, to the tile's pin, with 1,671 ps of slew there; the tile view's arc
+does not follow a slew that far outside the tile's own sign-off, so the
+top's timing reads +2.7 ps on it. Every other port group of the four tiles
+and the transform meets setup and hold in both modes, and both misses of
+top-r4 are gone. The own top routing check finds two top nets with M6 wires
+at y = 136.832 um, on tracks of ``u_tile0`` and ``u_tile1`` at their spine
+edges, and the clock group check fails the core port registers (50.6 ps)
+and the partition port registers (67.6 ps apart at SS, from the short
+leads of tiles 1 and 3).

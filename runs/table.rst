@@ -355,6 +355,26 @@ models, so all of them are estimates.
      - 0
      - 8,819
      - 06d9c42
+   * - top-r4
+     - goldfinch
+     - routed, signed off
+     - passes
+     - 0
+     - -28.5
+     - 0
+     - 0
+     - not recorded
+     - 2106551
+   * - top-r5
+     - goldfinch
+     - routed, ECO stopped (DRT-1231), signed off
+     - passes
+     - 0
+     - -34.4
+     - 0
+     - 0
+     - 3,636 (floorplan check)
+     - 62372ce
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.

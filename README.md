@@ -30,7 +30,7 @@ The project needs the installed `signoff` command, which is its sign-off, plus O
 
 It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,bench` on every level. CI calls `make ci` through .ci/run, which adds the mutant check on the top, coverage on every level, the four-state and map-latency simulations, the tile's flow through global placement with its floorplan check and fault cases, early sign-off of both partitions and the top's placement on the placed partitions' views. The flow runs per level with `make place-NAME` and `make route-NAME`; `make signoff` routes every level to GDS and then runs `signoff run` with `--record` on each level and the project's own checks on the routed databases (scripts/signoff_all.sh). build/ holds every result and is never committed.
 
-The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift through every chain), `own-fourstate` (no control output unknown after reset), `own-map-latency` (all 16 lane-bank pairs), `own-vt-scan-NAME` (SLVT share and chain lengths), `route-check-NAME` (floorplan targets on the routed database), `own-flat-timing` (both levels flat, every partition instance with its own SPEF, both modes at SS and FF) and `own-ir-combined` (the top's and the partitions' IR drops added per rail).
+The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift through every chain), `own-fourstate` (no control output unknown after reset), `own-map-latency` (all 16 lane-bank pairs), `own-vt-scan-NAME` (SLVT share and chain lengths), `route-check-NAME` (floorplan targets on the routed database), `own-flat-timing` (both levels flat, every partition instance with its own SPEF, both modes at SS and FF, each port group of each instance), `own-ir-combined` (the top's and the partitions' IR drops added per rail), `own-clock-groups-NAME` (skew and insertion delay per clock group), `own-top-routing` (top wires over the partitions) and `own-abstract-check` (each partition's abstract against its layout). `make handoff` writes the hand-off views of every routed level into build/handoff/NAME (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode); doc/integration.rst gives the pin plan, budgets and integration notes.
 
 ## RTL freeze
 
@@ -48,41 +48,43 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Nothing is signed off. This pass redrew the floorplan at 1.2:1 and took every level to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF on it: the tile (tile-r11), the transform (xform-r9) and the top (top-r4, routed on the views of tile-r11 and xform-r9) are SIGNOFF FAIL, every miss with its figure in signoff/pending. Part of each FAIL verdict comes from pending rows under which nothing failed any more (routing, DRC, LVS and IR at the top, hold in the transform), which are now removed. Both partitions now go through the scripted ECO stage on the routed database. Flat timing ran on the same databases and fails. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command: the transform's rtl check, which was, now runs and fails on register names.
+Nothing is signed off at the top. This pass ran from an empty build folder on a new machine: the tile (tile-r12) and the transform (xform-r10) at flow commit 06d9c42, and the top (top-r5) on their views at 62372ce, each to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF. The transform gives SIGNOFF PASS. The tile gives SIGNOFF OPEN: everything passes except slew on 20 inputs of leaf clock buffers. The top gives SIGNOFF FAIL, with hold, clock slew and port skew open at the report merge queue and 7 pins over the slew limit. The top's ECO stopped on a pin without an access point, so the top went to GDS from its first route. The flow files changed after the partitions' runs only where the partitions do not reach (the tree stage's straggler limit and long taps, the ECO's retry, and the top's ECO setting), and the partitions' own results were not run again on them. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup -43.6 ps on 1 endpoint (scan_in[3] to a Doppler SI behind ECO hold buffers), hold -2.5 ps (FF, 4 endpoints) | tile-r11, 2106551 |
-| core clock, transform | 941 ps | setup +24.2 ps, hold +6.0 ps (FF): passes | xform-r9, 2106551 |
-| core clock, top | 941 ps | setup passes (+20.0 ps in the flow's report); hold -28.5 ps at SS on 111 endpoints in the report merge | top-r4, 2106551 |
-| routing | no router marker | none on any level | tile-r11, xform-r9, top-r4 |
-| DRC, LVS | clean | pass on all three levels | tile-r11, xform-r9, top-r4 |
-| slew | 320 ps | tile 2 pins; transform passes; top 14 pins at SS (port buffers, SRAM clock buffers) | tile-r11, xform-r9, top-r4 |
-| clock slew | 60 ps | tile 78.3 ps on 1 pin at TT; top 95.9 ps on 343 report merge clock pins at TT | tile-r11, top-r4 |
-| port register skew | 47.05 ps (fabric 100 ps) | tile 94.4 ps on 1 of 215 (behind the Doppler clock gate); transform passes; top 54.8 ps on 2 of 214 (core), fabric 2.6 ps by the own check | tile-r11, xform-r9, top-r4 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile passes; transform 1.48% (VDD); top 1.27% VDD and 1.56% VSS, fed at the bump sites; summed 2.744% VDD and 2.758% VSS: IR COMBINED PASS | tile-r11, xform-r9, top-r4, `make own-ir-combined` |
-| flat timing | both levels, extracted parasitics, both modes, SS and FF | setup -120.6 ps at func SS (scan_in to SI paths, and in_sof to in_ready -30.5 ps), hold -28.5 ps; map read ports of all four tiles meet setup by 101.9 ps or more and hold by 21.7 ps or more | `make own-flat-timing` on top-r4 |
-| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | none elsewhere, and no grid shape over a partition | `make own-top-routing` on top-r4 |
-| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on 1 of 77 core port registers (51.7 ps); synchronizer pairs within 3.9 ps | `make own-clock-groups-NAME`, tile-r11, xform-r9, top-r4 |
+| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +1.3 ps, hold +10.0 ps (FF): passes | tile-r12, 06d9c42 |
+| core clock, transform | 941 ps | setup +21.0 ps, hold +9.9 ps (FF): passes | xform-r10, 06d9c42 |
+| core clock, top | 941 ps | setup passes (+2.7 ps in the flow's report); hold -34.4 ps at SS on 3 endpoints and -7.8 ps at FF on 21, all at the report merge queue | top-r5, 62372ce |
+| routing | no router marker | none on any level | tile-r12, xform-r10, top-r5 |
+| DRC, LVS | clean | pass on the tile and the transform; top: see signoff/pending and runs/goldfinch_route.rst | tile-r12, xform-r10, top-r5 |
+| slew | 320 ps | tile 20 pins (leaf clock buffer inputs on two long branch nets); transform passes; top 7 pins at SS | tile-r12, xform-r10, top-r5 |
+| clock slew | 60 ps | tile and transform pass; top 105.2 ps on 384 report merge queue clock pins at TT | tile-r12, xform-r10, top-r5 |
+| port register skew | 47.05 ps (fabric 100 ps) | tile and transform pass; top 50.6 ps on 2 of 214 core port registers | tile-r12, xform-r10, top-r5 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.593%, transform 0.739%, top passes; summed: see `make own-ir-combined` in runs/goldfinch_route.rst | tile-r12, xform-r10, top-r5 |
+| rtl check | RTL and netlist registers equivalent | passes on all three levels | tile-r12, xform-r10, top-r5 |
+| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | setup -212.7 ps at func SS on one scan input of u_tile3 behind a top hold buffer with 486 um of wire; every other port group meets setup and hold; hold -34.4 ps inside the top | `make own-flat-timing` on top-r5 |
+| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | two top nets with M6 wires at the tiles' spine edges | `make own-top-routing` on top-r5 |
+| abstracts | every shape that the top can touch | pin shapes and the M6 reservation match; pin wires and strap ends in the 0.3 um edge strip are left out | `make own-abstract-check` on tile-r12 and xform-r10 |
+| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on core port registers (50.6 ps) and partition port registers (67.6 ps apart) | `make own-clock-groups-NAME`, tile-r12, xform-r10, top-r5 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, this pass |
-| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, top-r4 |
+| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, top-r5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 | `make mutants`, 58d3214 |
-| coverage | 90% lines and branches, in CI from freeze | top 99.0% / 98.0%, tile 99.7% / 99.0%, transform 97.3% / 96.0% | `make coverage`, e685e4a |
-| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | `make own-map-latency`, 85f4bf8 |
-| four-state reset | no control output unknown after reset | none unknown | `make own-fourstate`, 017b8ce |
+| coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top passes | sign-off coverage, tile-r12, xform-r10, top-r5 |
+| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | `make own-map-latency`, this pass |
+| four-state reset | no control output unknown after reset | none unknown | `make own-fourstate`, this pass |
+| scan shift | every chain flushed | passes on all three routed levels | `make own-scan-shift-NAME`, tile-r12, xform-r10, top-r5 |
 | `CFAR_WINDOW` | 12 to 24, nearest 113,000 placed cells | 12 | first synthesis, afd5bb0 |
-| cells, tile | 20,000 planned (bar 60,000) | 34,887 | tile-r11 sign-off |
-| cells, transform | 23,000 planned (bar 69,000) | 62,352 | xform-r9 sign-off |
-| utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases |
-| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | top-r4 floorplan check |
-| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | `make route-check-NAME` |
-| SLVT share | at most 28% of cells | tile 0.6%, transform 2.3%, top 0.8% (flow's count at global route) | tile-r5, xform-r4, top-r2 |
-| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 375 | floorplan check on the routed databases |
+| cells, tile | 20,000 planned (bar 60,000) | 35,177 | tile-r12 sign-off |
+| cells, transform | 23,000 planned (bar 69,000) | 63,888 | xform-r10 sign-off |
+| utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases of tile-r10 and xform-r8 |
+| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | top-r5 floorplan check |
+| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | `make route-check-NAME`, this pass |
+| SLVT share | at most 28% of cells | tile 0.4%, transform 1.6%, top 0.7% | `make own-vt-scan-NAME` on the routed databases |
+| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 376 | `make own-vt-scan-NAME` and the floorplan check on the routed databases |
 
 Open items, each with its figure in signoff/pending:
 
-- The tile: one scan-input setup path behind hold buffers that the ECO added, and the registers behind the Doppler FFT's clock gate, clocked up to 114 ps after the mean, which give the port skew and the last hold misses.
-- The transform: IR drop at the 32-deep delay memory, and the rtl check's register matching in IFFT stages 3 and 4.
-- The top: hold in the report merge (the top's ECO stage has not been run), clock slew at the report merge queue's registers, slew at port buffers and SRAM clock buffers, and port skew on two registers.
-- Flat timing: scan input paths into SI pins, timed in func mode, and two ingress paths of the transform.
-- The project's clock group check takes as port registers only those reached through D or Q, so it passes the tile where the sign-off counts a scan-input register over the skew limit.
+- The tile: slew on the inputs of leaf clock buffers that one tree buffer drives up to 88 um away. The fix belongs in the tree stage, and changes the views that the top is routed on.
+- The top: the report merge queue entries' clock gates drive their registers straight over long nets, which gives the hold misses, the clock slew and part of the skew. The top's ECO stopped on DRT-1231; its retry has not yet run to its end.
+- Flat timing: one scan input of u_tile3 behind a top hold buffer with a long wire.
+- The abstracts leave out pin wires and strap ends in the edge strip, and two top nets use M6 tracks at the tiles' spine edges.
