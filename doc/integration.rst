@@ -14,7 +14,7 @@ interface, and the design, floorplan and power plan in the Goldfinch-RDP
 specification.
 
 Figures below name the run or database they were measured on. The runs
-tile-r11, xform-r9 and top-r4 are those of the run records. The pin
+tile-r12, xform-r10 and top-r5 are those of the run records. The pin
 tables are read from the databases by scripts/pin_plan.py, which prints
 them.
 
@@ -678,10 +678,10 @@ ffe2ec19...).
 
 The top must hold every port register, its own and the partitions' port
 registers seen through these leads, within 47.05 ps of the mean arrival on
-``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In top-r4
-the core port registers reached 54.8 ps on 2 of 214 and the fabric ones
-2.6 ps, and the project's clock group check passed the partition clock pins
-against their view latencies (41.6 ps).
+``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In top-r5
+the core port registers reached 50.6 ps on 2 of 214, and the project's clock
+group check put the partitions' port registers, seen through the leads that
+the tree gave them, 67.6 ps apart at SS. Both are open items of the top.
 
 
 Resets
@@ -749,19 +749,19 @@ block 96 scan inputs and 96 scan outputs.
    * - ``[15:0]`` and ``[95:92]``
      - ``u_xform``
      - 20
-     - 338 or 339 (xform-r9)
+     - 338 or 339 (xform-r10)
    * - ``[16t + 31 : 16t + 16]``
      - ``u_tile``\ t, t = 0 to 3
      - 16 each
-     - 298 or 299 (tile-r11)
+     - 298 or 299 (tile-r12)
    * - ``[90:80]``
      - top, ``core_clk``
      - 11
-     - at most 375 (top-r4)
+     - at most 376 (top-r5)
    * - ``[91]``
      - top, ``fabric_clk``
      - 1
-     - at most 375 (top-r4)
+     - 186 (top-r5)
 
 ``scan_en`` is held at 0 in ``func``, and the clock gates take their test
 enable from it. In ``shift`` both clocks run at 10 ns, ``scan_en`` arrives

@@ -222,9 +222,10 @@ for {set round 1} {$round <= 2} {incr round} {
             }
         }
         global_route -start_incremental
-        set_placement_padding -instances $moved -left 1 -right 1
+        set padded [get_cells [lmap inst $moved {$inst getName}]]
+        set_placement_padding -instances $padded -left 1 -right 1
         detailed_placement
-        set_placement_padding -instances $moved -left 0 -right 0
+        set_placement_padding -instances $padded -left 0 -right 0
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
