@@ -367,3 +367,13 @@ at y = 136.832 um, on tracks of ``u_tile0`` and ``u_tile1`` at their spine
 edges, and the clock group check fails the core port registers (50.6 ps)
 and the partition port registers (67.6 ps apart at SS, from the short
 leads of tiles 1 and 3).
+
+Sign-off of top-r5 (``signoff run signoff/goldfinch.toml --record``,
+4,231 s): SIGNOFF FAIL. Routing, IR, rtl, equivalence, the bench (12 of 12)
+and the gate-level runs pass. DRC fails on two M5.AUX.3 markers at
+(282.91, 137.16) um and LVS on one short, VSS to ``smp_data[3]``, not yet
+located. Both lie at the spine edge of the south tiles, where the abstract
+check finds the tiles' pin wires and strap ends missing from their
+abstracts, which is the likely cause. The combined IR check on the sign-off
+reports of top-r5, tile-r12 and xform-r10 passes: 2.037% on VDD
+(1.298% + 0.739%) and 2.224% on VSS against 3%.

@@ -1,41 +1,41 @@
 name,figure,value
 bank_tile,bench_frame_interval_cycles,4096
-bank_tile,cell_area_um2,5182.45
+bank_tile,cell_area_um2,5250.75
 bank_tile,core_area_um2,16211.8
 bank_tile,die_area_um2,16246.7
 bank_tile,excepted_endpoints,0
 bank_tile,exceptions,1
-bank_tile,hold_slack_ns,-0.002545
+bank_tile,hold_slack_ns,0.010036
 bank_tile,period_ns,0.941
-bank_tile,power_mw,54.3397
-bank_tile,setup_slack_ns,-0.043644
-bank_tile,synth_cells,34887
+bank_tile,power_mw,54.5277
+bank_tile,setup_slack_ns,0.001299
+bank_tile,synth_cells,35177
 bank_tile,timed_endpoints,25574
-bank_tile,wire_length_um,203212
+bank_tile,wire_length_um,207485
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3373.72
+goldfinch,cell_area_um2,3364.58
 goldfinch,core_area_um2,109621
 goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9220
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,-0.028547
+goldfinch,hold_slack_ns,-0.034447
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,11.5457
-goldfinch,setup_slack_ns,0.02
-goldfinch,synth_cells,15971
+goldfinch,power_mw,11.526
+goldfinch,setup_slack_ns,0.002733
+goldfinch,synth_cells,15956
 goldfinch,timed_endpoints,23512
-goldfinch,wire_length_um,203825
+goldfinch,wire_length_um,202933
 range_xform,bench_frame_interval_cycles,4096
-range_xform,cell_area_um2,8722.54
+range_xform,cell_area_um2,8818.98
 range_xform,core_area_um2,16177.3
 range_xform,die_area_um2,16203.1
 range_xform,excepted_endpoints,0
 range_xform,exceptions,1
-range_xform,hold_slack_ns,0.006016
+range_xform,hold_slack_ns,0.009876
 range_xform,period_ns,0.941
-range_xform,power_mw,47.1296
-range_xform,setup_slack_ns,0.024179
-range_xform,synth_cells,62352
+range_xform,power_mw,47.0375
+range_xform,setup_slack_ns,0.021046
+range_xform,synth_cells,63888
 range_xform,timed_endpoints,34347
-range_xform,wire_length_um,270091
+range_xform,wire_length_um,270170

@@ -48,7 +48,7 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Nothing is signed off at the top. This pass ran from an empty build folder on a new machine: the tile (tile-r12) and the transform (xform-r10) at flow commit 06d9c42, and the top (top-r5) on their views at 62372ce, each to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF. The transform gives SIGNOFF PASS. The tile gives SIGNOFF OPEN: everything passes except slew on 20 inputs of leaf clock buffers. The top gives SIGNOFF FAIL, with hold, clock slew and port skew open at the report merge queue and 7 pins over the slew limit. The top's ECO stopped on a pin without an access point, so the top went to GDS from its first route. The flow files changed after the partitions' runs only where the partitions do not reach (the tree stage's straggler limit and long taps, the ECO's retry, and the top's ECO setting), and the partitions' own results were not run again on them. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
+Nothing is signed off at the top. This pass ran from an empty build folder on a new machine: the tile (tile-r12) and the transform (xform-r10) at flow commit 06d9c42, and the top (top-r5) on their views at 62372ce, each to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF. The transform gives SIGNOFF PASS. The tile gives SIGNOFF OPEN: everything passes except slew on 20 inputs of leaf clock buffers. The top gives SIGNOFF FAIL: DRC (2 markers) and LVS (1 short) at the tiles' spine edges, hold, clock slew and port skew open at the report merge queue, and 7 pins over the slew limit. The top's ECO stopped on a pin without an access point, so the top went to GDS from its first route. The flow files changed after the partitions' runs only where the partitions do not reach (the tree stage's straggler limit and long taps, the ECO's retry, and the top's ECO setting), and the partitions' own results were not run again on them. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -56,11 +56,11 @@ Nothing is signed off at the top. This pass ran from an empty build folder on a 
 | core clock, transform | 941 ps | setup +21.0 ps, hold +9.9 ps (FF): passes | xform-r10, 06d9c42 |
 | core clock, top | 941 ps | setup passes (+2.7 ps in the flow's report); hold -34.4 ps at SS on 3 endpoints and -7.8 ps at FF on 21, all at the report merge queue | top-r5, 62372ce |
 | routing | no router marker | none on any level | tile-r12, xform-r10, top-r5 |
-| DRC, LVS | clean | pass on the tile and the transform; top: see signoff/pending and runs/goldfinch_route.rst | tile-r12, xform-r10, top-r5 |
+| DRC, LVS | clean | pass on the tile and the transform; top: 2 M5.AUX.3 markers and 1 LVS short (VSS to smp_data[3]) at the tiles' spine edges | tile-r12, xform-r10, top-r5 |
 | slew | 320 ps | tile 20 pins (leaf clock buffer inputs on two long branch nets); transform passes; top 7 pins at SS | tile-r12, xform-r10, top-r5 |
 | clock slew | 60 ps | tile and transform pass; top 105.2 ps on 384 report merge queue clock pins at TT | tile-r12, xform-r10, top-r5 |
 | port register skew | 47.05 ps (fabric 100 ps) | tile and transform pass; top 50.6 ps on 2 of 214 core port registers | tile-r12, xform-r10, top-r5 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.593%, transform 0.739%, top passes; summed: see `make own-ir-combined` in runs/goldfinch_route.rst | tile-r12, xform-r10, top-r5 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.593%, transform 0.739%, top 1.298% VDD and 1.508% VSS; summed 2.037% VDD and 2.224% VSS: IR COMBINED PASS | tile-r12, xform-r10, top-r5, `make own-ir-combined` |
 | rtl check | RTL and netlist registers equivalent | passes on all three levels | tile-r12, xform-r10, top-r5 |
 | flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | setup -212.7 ps at func SS on one scan input of u_tile3 behind a top hold buffer with 486 um of wire; every other port group meets setup and hold; hold -34.4 ps inside the top | `make own-flat-timing` on top-r5 |
 | reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | two top nets with M6 wires at the tiles' spine edges | `make own-top-routing` on top-r5 |
@@ -87,4 +87,4 @@ Open items, each with its figure in signoff/pending:
 - The tile: slew on the inputs of leaf clock buffers that one tree buffer drives up to 88 um away. The fix belongs in the tree stage, and changes the views that the top is routed on.
 - The top: the report merge queue entries' clock gates drive their registers straight over long nets, which gives the hold misses, the clock slew and part of the skew. The top's ECO stopped on DRT-1231; its retry has not yet run to its end.
 - Flat timing: one scan input of u_tile3 behind a top hold buffer with a long wire.
-- The abstracts leave out pin wires and strap ends in the edge strip, and two top nets use M6 tracks at the tiles' spine edges.
+- The abstracts leave out pin wires and strap ends in the edge strip. At the tiles' spine edges two top nets use M6 tracks, and the top has 2 DRC markers and 1 LVS short, which those gaps probably cause.
