@@ -64,8 +64,38 @@ write_timing_model -library_name ${block_name}_$corner $build/${block_name}_$cor
 
 # The layout view keeps the wires' own shapes as obstructions, so the M6
 # tracks left to the top stay open over the tile. After this session,
-# scripts/flow/clear_pin_obs.py opens the pins and scripts/flow/coarse_obs.py
-# merges the obstructions on M1 to M5 into one shape a layer.
+# scripts/flow/clear_pin_obs.py joins each pin's own wire in the pin strip to
+# the pin and scripts/flow/coarse_obs.py merges the obstructions on M1 to M5
+# into one shape a layer.
 if {$corner eq "SS"} {
+    # routing blockages
+    # The windows beside each edge pin on the layers next to its own only
+    # steered the partition's router, and written as obstructions they would
+    # cover the pins from above and below. They are taken out of the block in
+    # memory only, and the database is not written again. The corridors
+    # between edge pins on the pin layer stay, so that the top keeps out of
+    # the partition's strip between the pins.
+    set block [ord::get_db_block]
+    set pin_layers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict set pin_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    set removed 0
+    set kept 0
+    foreach obstruction [$block getObstructions] {
+        if {[dict exists $pin_layers [[[$obstruction getBBox] getTechLayer] getName]]} {
+            incr kept
+            continue
+        }
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+    puts "views: $removed routing blockages beside edge pins taken out of the abstract, $kept between edge pins kept"
+
     write_abstract_lef -bloat_factor 0 $build/$block_name.lef
 }

@@ -1,143 +1,124 @@
-"""Takes a partition's own pin wiring out of its abstract's obstructions.
+"""Joins each partition pin's own wire in the pin strip to the pin's port.
 
-The abstract writes every wire of the partition as an obstruction, the stubs
-and vias that join a pin included, and the blockages that keep the tracks
-between edge pins and the layers beside each pin free. Over an edge pin they
-left the top's router no access point (DRT-0073). Dropped are: obstructions
-on the pin's layer that touch the pin, obstructions on the pin's layer inside
-the blocked strip along a pin edge, and obstructions on the layers next to
-the pin's layer that lie inside the pin's keep-clear window (the pin and
-0.05 um to either side, 0.2 um deep), which the partition's route blocked.
-An obstruction on a next layer that reaches outside that window is a
-partition shape the top could touch, so it is kept.
+The abstract writes every wire of the partition as an obstruction, the stub
+that joins an edge pin to the wiring inside included. Over a pin such an
+obstruction left the top's router no access point (DRT-0073), and where it
+was dropped instead, the top saw nothing there and its wires met the hidden
+shapes (sign-off of top-r5: two M5 markers and a short of VSS to
+smp_data[3] at the tiles' spine edge). So on the layer of each pin, an
+obstruction that touches the pin, directly or through other obstructions
+within the 0.3 um strip along the pin's edge, is taken as the pin's own
+wire. Its part inside the strip is added to the pin's port as extra
+rectangles, so that the top's router sees the same net there and can
+connect to it, and its part outside the strip stays an obstruction, which
+coarse_obs.py then merges. What lies on the pin's own shapes is dropped as a
+copy (the supply pins' wires are written both ways). Every other obstruction
+is kept, supply strap ends, macro shapes and the blockages between the pins
+included. The blockages beside the pins on the next layers are not in the
+abstract at all, because flow/views.tcl takes them out before writing it.
+
+Run before coarse_obs.py, on the same file. Usage: clear_pin_obs.py LEF
 """
 import re
 import sys
 
-NEIGHBOURS = {"M3": ("V2", "M3", "V3", "M4", "V4"), "M4": ("V3", "M3", "V4", "M5"), "M5": ("V4", "M4", "V5", "M6")}
-STRIP = 0.3 + 1e-6
-SIDE = 0.05
-DEPTH = 0.2
+STRIP = 0.3
+CELL = 2.0
+UNITS = re.compile(r"^\s*DATABASE\s+MICRONS\s+([0-9]+)\s*;")
 SIZE = re.compile(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;")
-RECT = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;")
+RECT = re.compile(r"^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$")
+
+
+def fail(message):
+    sys.exit(f"clear_pin_obs: {message}")
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def clip(a, b):
+    box = (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def subtract(piece, cover):
+    if cover[0] >= piece[2] or cover[2] <= piece[0] or cover[1] >= piece[3] or cover[3] <= piece[1]:
+        return [piece]
+    rest = []
+    if piece[0] < cover[0]:
+        rest.append((piece[0], piece[1], cover[0], piece[3]))
+    if cover[2] < piece[2]:
+        rest.append((cover[2], piece[1], piece[2], piece[3]))
+    low, high = max(piece[0], cover[0]), min(piece[2], cover[2])
+    if piece[1] < cover[1]:
+        rest.append((low, piece[1], high, cover[1]))
+    if cover[3] < piece[3]:
+        rest.append((low, cover[3], high, piece[3]))
+    return rest
+
+
+def subtract_all(pieces, covers):
+    for cover in covers:
+        pieces = [part for piece in pieces for part in subtract(piece, cover)]
+    return pieces
 
 
 def main(path):
     lines = open(path).read().split("\n")
+    units = [UNITS.match(line) for line in lines if UNITS.match(line)]
+    sizes = [SIZE.match(line) for line in lines if SIZE.match(line)]
+    if len(units) != 1 or len(sizes) != 1:
+        fail(f"{path} has {len(units)} DATABASE MICRONS and {len(sizes)} SIZE lines, not one each")
+    dbu = int(units[0].group(1))
+
+    def to_dbu(number):
+        return round(float(number) * dbu)
+
+    def microns(value):
+        return f"{value / dbu:.4f}"
+
+    width, height = (to_dbu(value) for value in sizes[0].groups())
+    depth = round(STRIP * dbu)
+    strips = {"left": (0, 0, depth, height), "right": (width - depth, 0, width, height),
+              "bottom": (0, 0, width, depth), "top": (0, height - depth, width, height)}
+
+    # pin shapes
     pins = []
+    pin = None
     layer = None
-    in_pin = False
-    in_obs = False
-    for line in lines:
+    for index, line in enumerate(lines):
         word = line.strip().split(" ")[0] if line.strip() else ""
         if line.startswith("  PIN "):
-            in_pin = True
-        elif line.startswith("  END ") and in_pin:
-            in_pin = False
-        elif line.strip().startswith("LAYER"):
+            pin = line.split()[1]
+        elif line.startswith("  OBS") or line.startswith("  END"):
+            pin = None
+        elif word == "LAYER":
             layer = line.split()[1]
-        elif in_pin and word == "RECT":
-            box = tuple(float(value) for value in RECT.match(line).groups())
-            pins.append((layer, box))
+        elif word == "RECT" and pin is not None:
+            match = RECT.match(line)
+            if not match:
+                fail(f"cannot read {line!r}")
+            box = tuple(to_dbu(value) for value in match.groups()[1:])
+            sides = [side for side, hit in (("left", box[0] == 0), ("right", box[2] == width),
+                                            ("bottom", box[1] == 0), ("top", box[3] == height)) if hit]
+            pins.append({"name": pin, "layer": layer, "box": box, "line": index,
+                         "strips": [strips[side] for side in sides]})
     if not pins:
-        sys.exit(f"clear_pin_obs: {path} has no pin shape")
-    size = [SIZE.match(line) for line in lines if SIZE.match(line)]
-    if len(size) != 1:
-        sys.exit(f"clear_pin_obs: {path} has {len(size)} SIZE lines, not one")
-    width, height = (float(value) for value in size[0].groups())
-    edges = set()
-    for pin_layer, box in pins:
-        if box[0] == 0.0:
-            edges.add((pin_layer, "left"))
-        if abs(box[2] - width) < 1e-6:
-            edges.add((pin_layer, "right"))
-        if box[1] == 0.0:
-            edges.add((pin_layer, "bottom"))
-        if abs(box[3] - height) < 1e-6:
-            edges.add((pin_layer, "top"))
+        fail(f"{path} has no pin shape")
+    shapes_of = {}
+    for item in pins:
+        shapes_of.setdefault((item["name"], item["layer"]), []).append(item["box"])
+    pin_strips = {}
+    for item in pins:
+        if item["name"] not in ("VDD", "VSS"):
+            pin_strips.setdefault(item["layer"], set()).update(item["strips"])
 
-    def in_strip(obs_layer, box):
-        return (((obs_layer, "left") in edges and box[2] <= STRIP)
-                or ((obs_layer, "right") in edges and box[0] >= width - STRIP)
-                or ((obs_layer, "bottom") in edges and box[3] <= STRIP)
-                or ((obs_layer, "top") in edges and box[1] >= height - STRIP))
-
-    pins_by_layer = {}
-    for pin_layer, box in pins:
-        for name in NEIGHBOURS.get(pin_layer, ()) + (pin_layer,):
-            pins_by_layer.setdefault(name, []).append((pin_layer, box))
-
-    def window(pin):
-        if abs(pin[0]) < 1e-6:
-            return (pin[0], pin[1] - SIDE, pin[0] + DEPTH, pin[3] + SIDE)
-        if abs(pin[2] - width) < 1e-6:
-            return (pin[2] - DEPTH, pin[1] - SIDE, pin[2], pin[3] + SIDE)
-        if abs(pin[1]) < 1e-6:
-            return (pin[0] - SIDE, pin[1], pin[2] + SIDE, pin[1] + DEPTH)
-        if abs(pin[3] - height) < 1e-6:
-            return (pin[0] - SIDE, pin[3] - DEPTH, pin[2] + SIDE, pin[3])
-        return pin
-
-    def overlaps(a, b):
-        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-    def inside(a, b):
-        return a[0] >= b[0] - 1e-6 and a[1] >= b[1] - 1e-6 and a[2] <= b[2] + 1e-6 and a[3] <= b[3] + 1e-6
-
-    # The blockages of neighbouring pins overlap and are written merged, so
-    # a shape counts as inside when it lies in the union of the windows
-    # along its edge.
-    bands = {}
-    for pin_layer, pin in pins:
-        area = window(pin)
-        if area is pin:
-            continue
-        side = "x" if abs(area[0]) < 1e-6 or abs(area[2] - width) < 1e-6 else "y"
-        key = (side, round(area[0], 4) if side == "x" else round(area[1], 4), round(area[2], 4) if side == "x" else round(area[3], 4))
-        bands.setdefault(key, []).append((area[1], area[3]) if side == "x" else (area[0], area[2]))
-    merged = {}
-    for key, spans in bands.items():
-        spans.sort()
-        joined = [list(spans[0])]
-        for low, high in spans[1:]:
-            if low <= joined[-1][1] + 1e-6:
-                joined[-1][1] = max(joined[-1][1], high)
-            else:
-                joined.append([low, high])
-        merged[key] = joined
-
-    def in_windows(box):
-        for (side, low, high), joined in merged.items():
-            if side == "x":
-                if box[0] < low - 1e-6 or box[2] > high + 1e-6:
-                    continue
-                if any(box[1] >= a - 1e-6 and box[3] <= b + 1e-6 for a, b in joined):
-                    return True
-            else:
-                if box[1] < low - 1e-6 or box[3] > high + 1e-6:
-                    continue
-                if any(box[0] >= a - 1e-6 and box[2] <= b + 1e-6 for a, b in joined):
-                    return True
-        return False
-
-    kept_beside = 0
-
-    def blocks_pin(obs_layer, box):
-        nonlocal kept_beside
-        for pin_layer, pin in pins_by_layer.get(obs_layer, ()):
-            if obs_layer == pin_layer:
-                if box[0] <= pin[2] and pin[0] <= box[2] and box[1] <= pin[3] and pin[1] <= box[3]:
-                    return True
-            elif overlaps(box, pin):
-                if inside(box, window(pin)) or in_windows(box):
-                    return True
-                kept_beside += 1
-                return False
-        return False
-
-    kept = []
-    dropped = 0
-    for line in lines:
+    # obstructions
+    obstructions = []
+    layer = None
+    in_obs = False
+    for index, line in enumerate(lines):
         if line.startswith("  OBS"):
             in_obs = True
         elif in_obs and line.startswith("  END"):
@@ -147,15 +128,98 @@ def main(path):
         elif in_obs and line.strip().startswith("RECT"):
             match = RECT.match(line)
             if not match:
-                sys.exit(f"clear_pin_obs: cannot read {line!r}")
-            box = tuple(float(value) for value in match.groups())
-            if blocks_pin(layer, box) or in_strip(layer, box):
-                dropped += 1
+                fail(f"cannot read {line!r}")
+            obstructions.append({"layer": layer, "line": index, "indent": match.group(1),
+                                 "box": tuple(to_dbu(value) for value in match.groups()[1:]), "pin": None})
+
+    def cells(name, box):
+        size = round(CELL * dbu)
+        for i in range(box[0] // size, box[2] // size + 1):
+            for j in range(box[1] // size, box[3] // size + 1):
+                yield name, i, j
+
+    grid = {}
+    for number, item in enumerate(obstructions):
+        for cell in cells(item["layer"], item["box"]):
+            grid.setdefault(cell, []).append(number)
+
+    # each pin's own wire
+    # An obstruction reached from a pin through the strip belongs to that
+    # pin; one reached from two pins would mean a blockage written merged
+    # with the pins' wires, so the script stops.
+    for item in pins:
+        layer = item["layer"]
+        queue = []
+        for number in {n for cell in cells(layer, item["box"]) for n in grid.get(cell, ())}:
+            if touches(obstructions[number]["box"], item["box"]):
+                queue.append(number)
+        while queue:
+            number = queue.pop()
+            shape = obstructions[number]
+            if shape["pin"] == item["name"]:
                 continue
-        kept.append(line)
-    open(path, "w").write("\n".join(kept))
-    print(f"clear_pin_obs: {dropped} obstructions over {len(pins)} pin shapes dropped from {path}, "
-          f"{kept_beside} on the next layers kept where they reach outside a pin's window")
+            if shape["pin"] is not None:
+                fail(f"{shape['layer']} obstruction on line {shape['line'] + 1} touches pins {shape['pin']} and {item['name']}")
+            shape["pin"] = item["name"]
+            for strip in item["strips"]:
+                part = clip(shape["box"], strip)
+                if part is None:
+                    continue
+                for other in {n for cell in cells(layer, part) for n in grid.get(cell, ())}:
+                    near = clip(obstructions[other]["box"], strip)
+                    if obstructions[other]["pin"] != item["name"] and near and touches(near, part):
+                        queue.append(other)
+
+    # ports and obstructions
+    pin_strip_list = {}
+    for item in pins:
+        pin_strip_list.setdefault((item["name"], item["layer"]), set()).update(item["strips"])
+    added = {}
+    replaced = {}
+    joined = 0
+    copies = 0
+    for shape in obstructions:
+        if shape["pin"] is None:
+            continue
+        joined += 1
+        key = (shape["pin"], shape["layer"])
+        pieces = subtract_all([shape["box"]], shapes_of[key])
+        inside = []
+        for strip in pin_strip_list[key]:
+            inside.extend(part for part in (clip(piece, strip) for piece in pieces) if part)
+        rest = subtract_all(pieces, pin_strip_list[key])
+        if not pieces:
+            copies += 1
+        added.setdefault(key, []).extend(inside)
+        replaced[shape["line"]] = [f"{shape['indent']}RECT {' '.join(microns(v) for v in box)} ;" for box in rest]
+    port_lines = {}
+    for key, boxes in added.items():
+        unique = sorted(set(boxes))
+        anchor = next(item["line"] for item in pins if (item["name"], item["layer"]) == key)
+        indent = RECT.match(lines[anchor]).group(1)
+        port_lines[anchor] = [f"{indent}RECT {' '.join(microns(v) for v in box)} ;" for box in unique]
+    port_count = sum(len(value) for value in port_lines.values())
+
+    out = []
+    for index, line in enumerate(lines):
+        if index in replaced:
+            out.extend(replaced[index])
+            continue
+        out.append(line)
+        out.extend(port_lines.get(index, ()))
+    open(path, "w").write("\n".join(out))
+
+    # obstructions left in the signal pins' strips
+    kept = {}
+    for shape in obstructions:
+        boxes = [shape["box"]] if shape["line"] not in replaced else []
+        for strip in pin_strips.get(shape["layer"], ()):
+            if any(clip(box, strip) for box in boxes):
+                kept[shape["layer"]] = kept.get(shape["layer"], 0) + 1
+                break
+    print(f"clear_pin_obs: {joined} obstructions on {len({key[0] for key in added})} pins' own wires in {path}, "
+          f"{port_count} port rectangles added in the pin strips, {copies} copies of pin shapes dropped; "
+          f"obstructions kept in the pin strips: " + (", ".join(f"{count} on {name}" for name, count in sorted(kept.items())) or "none"))
 
 
 if __name__ == "__main__":

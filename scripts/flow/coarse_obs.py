@@ -7,14 +7,17 @@ below M6, so on M1 to M5 and the cuts V1 to V5 one rectangle a layer over
 the block serves as well: it covers the outline and leaves out only the
 strips along the edges that hold pins on that layer or on a layer next to
 it. Inside those strips the original obstructions are kept, so that the
-strips stay exact where the top reaches the pins. M6 and above keep their
-own shapes, so the M6 tracks left to the top stay open. Each M6 track that
-the partition keeps (0.080 and 0.144 um in every 0.192 um) is closed by a
-strip of the track's width wherever no pin lies on it, because the top's
-router otherwise took free partition tracks over the tiles (run top-r2, 18
-wires and 22 vias). The strips stay out of the pin strip along an edge with
-M5 pins, where the top reaches them from M6: with the strips there, the
-tiles' clock pins had no access point at the top (run top-r3, DRT-0073).
+strips stay exact where the top reaches the pins. There clear_pin_obs.py has
+already written each pin's own wire into the pin's port, and the part of
+that wire beyond the strip is covered by the layer's one rectangle. M6 and
+above keep their own shapes, so the M6 tracks left to the top stay open.
+Each M6 track that the partition keeps (0.080 and 0.144 um in every
+0.192 um) is closed by a strip of the track's width wherever no pin lies on
+it, because the top's router otherwise took free partition tracks over the
+tiles (run top-r2, 18 wires and 22 vias). The strips stay out of the pin
+strip along an edge with M5 pins, where the top reaches them from M6: with
+the strips there, the tiles' clock pins had no access point at the top (run
+top-r3, DRT-0073).
 
 Run after clear_pin_obs.py, on the same file. Usage: coarse_obs.py LEF
 """

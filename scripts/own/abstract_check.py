@@ -309,6 +309,23 @@ for inst in block.getInsts():
 print(f"read {segments} wire segments and vias, {special} supply shapes and {len(block.getInsts())} instances; "
       + ", ".join(f"{len(shapes[name])} shapes on {name}" for name in LAYERS))
 
+
+def subtract(piece, cover):
+    if cover[0] >= piece[2] or cover[2] <= piece[0] or cover[1] >= piece[3] or cover[3] <= piece[1]:
+        return [piece]
+    rest = []
+    if piece[0] < cover[0]:
+        rest.append((piece[0], piece[1], cover[0], piece[3]))
+    if cover[2] < piece[2]:
+        rest.append((cover[2], piece[1], piece[2], piece[3]))
+    low, high = max(piece[0], cover[0]), min(piece[2], cover[2])
+    if piece[1] < cover[1]:
+        rest.append((low, piece[1], high, cover[1]))
+    if cover[3] < piece[3]:
+        rest.append((low, cover[3], high, piece[3]))
+    return rest
+
+
 findings = {}
 
 
@@ -317,8 +334,22 @@ def complain(category, message):
 
 
 # pins
+# The abstract joins each pin's own wire in the pin strip to its port, so a
+# pin rectangle other than a block pin shape must lie wholly on the shapes
+# of the pin's own net.
 layout_pin_set = {(name, layer, box) for name, items in layout_pins.items() for layer, box in items}
+own_labels = {}
+for bterm in block.getBTerms():
+    labels = {f"pin {bterm.getName()}"}
+    if bterm.getNet() is not None:
+        labels |= {f"net {bterm.getNet().getName()}", f"special net {bterm.getNet().getName()}"}
+    own_labels[bterm.getName()] = labels
+own_shapes = {}
+for name in LAYERS:
+    for box, owner in shapes[name]:
+        own_shapes.setdefault((owner[0], name), []).append(box)
 lef_pin_set = set()
+joined = 0
 for name, layer, number, box in lef_pins:
     lef_pin_set.add((name, layer, box))
     if (name, layer, box) in layout_pin_set:
@@ -326,9 +357,23 @@ for name, layer, number, box in lef_pins:
     others = [item for item in layout_pins.get(name, []) if item[0] == layer]
     if name not in layout_pins:
         complain("abstract pins missing from the layout", f"pin {name}: {layer} {where(box)} (line {number}) has no block pin of that name")
-    else:
-        nearest = f", the layout has {where(others[0][1])}" if others else f", the layout has none on {layer}"
-        complain("abstract pin shapes not in the layout", f"pin {name}: {layer} {where(box)} (line {number}) is no shape of the pin{nearest}")
+        continue
+    pieces = [box]
+    for label in own_labels[name]:
+        for cover in own_shapes.get((label, layer), ()):
+            pieces = [part for piece in pieces for part in subtract(piece, cover)]
+            if not pieces:
+                break
+        if not pieces:
+            break
+    if not pieces:
+        joined += 1
+        continue
+    area = sum((p[2] - p[0]) * (p[3] - p[1]) for p in pieces) / dbu / dbu
+    nearest = f", the layout has {where(others[0][1])}" if others else f", the layout has none on {layer}"
+    complain("abstract pin shapes off the pin's own net", f"pin {name}: {layer} {where(box)} (line {number}) is no shape of the pin "
+             f"and leaves {area:.5f} um2 off its net, first at {where(pieces[0])}{nearest}")
+print(f"{joined} abstract pin rectangles lie on their pins' own wires")
 for name, layer, box in sorted(layout_pin_set - lef_pin_set):
     complain("layout pin shapes missing from the abstract", f"pin {name}: {layer} {where(box)} is not in the abstract")
 
@@ -347,22 +392,6 @@ def cells(box):
     for i in range(box[0] // CELL, (box[2] - 1) // CELL + 1):
         for j in range(box[1] // CELL, (box[3] - 1) // CELL + 1):
             yield i, j
-
-
-def subtract(piece, cover):
-    if cover[0] >= piece[2] or cover[2] <= piece[0] or cover[1] >= piece[3] or cover[3] <= piece[1]:
-        return [piece]
-    rest = []
-    if piece[0] < cover[0]:
-        rest.append((piece[0], piece[1], cover[0], piece[3]))
-    if cover[2] < piece[2]:
-        rest.append((cover[2], piece[1], piece[2], piece[3]))
-    low, high = max(piece[0], cover[0]), min(piece[2], cover[2])
-    if piece[1] < cover[1]:
-        rest.append((low, piece[1], high, cover[1]))
-    if cover[3] < piece[3]:
-        rest.append((low, cover[3], high, piece[3]))
-    return rest
 
 
 checked = 0

@@ -38,6 +38,8 @@ echo "abstract_check fault: the unchanged abstract has $base findings (exit $bas
 # fault and the line it must give
 expected=(
     "pin|^finding: pin .*: M[45] .* is no shape of the pin"
+    "foreign|^finding: pin .*: M[45] .* off its net"
+    "stray|^finding: pin .*: M[45] .* off its net"
     "obs|^finding: .*: M4 .* um2 uncovered"
     "reserved|^finding: line [0-9]*: M6 .* on the track at"
     "unparsed|cannot read line [0-9]* of .*POLYGON"

@@ -42,6 +42,34 @@ if fault == "pin":
     else:
         sys.exit("no signal pin shape on M4 or M5")
 
+# one signal pin given a second rectangle, on another pin's wire or
+# outside the outline, where the layout has nothing
+elif fault in ("foreign", "stray"):
+    found = [(index, section[1], layer) for index, section, layer in sections()
+             if section[0] == "pin" and section[1] not in ("VDD", "VSS") and layer in ("M4", "M5")]
+    if len(found) < 2:
+        sys.exit("fewer than two signal pin shapes on M4 or M5")
+    index, name, layer = found[0]
+    head, x0, y0, x1, y1, tail = RECT.match(lines[index]).groups()
+    box = [float(value) for value in (x0, y0, x1, y1)]
+    if fault == "foreign":
+        other = next(item for item in found[1:] if item[1] != name and item[2] == layer)
+        box = [float(value) for value in RECT.match(lines[other[0]]).groups()[1:5]]
+        where = f"on the shape of pin {other[1]}"
+    else:
+        reach = 0.1
+        if abs(box[3] - height) < 1e-6:
+            box = [box[0], height, box[2], height + reach]
+        elif abs(box[1]) < 1e-6:
+            box = [box[0], -reach, box[2], 0.0]
+        elif abs(box[2] - width) < 1e-6:
+            box = [width, box[1], width + reach, box[3]]
+        else:
+            box = [-reach, box[1], 0.0, box[3]]
+        where = "outside the outline"
+    lines.insert(index + 1, head + " ".join(f"{value:.4f}" for value in box) + tail)
+    print(f"pin {name}: {layer} rectangle added {where}, line {index + 2}")
+
 # the largest M4 obstruction removed
 elif fault == "obs":
     candidates = []
