@@ -37,6 +37,117 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 16 \
     -balance_levels -repair_clock_nets -apply_ndr none
 
+# clock buffers over their loads
+# The builder leaves some leaf buffers far from their registers: in top-r5
+# leaf buffers stood in the core's east edge channel, 55 um from the queue
+# registers they clocked, which then had 105 ps of clock slew. A leaf buffer
+# with a load more than 25 um away is moved to the centre of its loads.
+proc clock_loads {inst} {
+    set loads {}
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {double(abs($inst_x - $x) + abs($inst_y - $y)) / $::dbu}]
+}
+set tree_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $input eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$input getBTerms]] > 0} continue
+    dict set tree_buffers [$inst getName] $inst
+}
+set moved 0
+dict for {name inst} $tree_buffers {
+    set loads [clock_loads $inst]
+    if {[llength $loads] == 0} continue
+    set leaf 1
+    set furthest 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    lassign [$inst getLocation] x y
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[dict exists $tree_buffers [$load getName]]} {
+            set leaf 0
+        }
+        set furthest [expr {max($furthest, [distance $load $x $y])}]
+        set box [$load getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {!$leaf || $furthest < 25.0} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / [llength $loads] - [$master getWidth] / 2.0)}] \
+        [expr {round($sum_y / [llength $loads] - [$master getHeight] / 2.0)}]
+    incr moved
+}
+puts "cts: $moved leaf buffers moved to the centre of their registers"
+detailed_placement
+
+# far branches
+# A branch buffer can drive leaf buffers far from it: in tile-r12 one BUFx12
+# drove eight of them up to 88 um away, and once routed their inputs had
+# 406 ps of slew. On a branch net whose loads lie more than the level's
+# branch_star_limit from its driver in all, loads more than 40 um away get a
+# repeater at the centre of each group of them that lies within 30 um. At
+# the top such repeaters on the upper tree spread the registers' clock
+# arrivals from 21 to 34 ps (one sigma), so only the tile sets the limit.
+estimate_parasitics -placement
+set repeaters 0
+dict for {name inst} [expr {[info exists branch_star_limit] ? $tree_buffers : {}}] {
+    lassign [$inst getLocation] x y
+    set far {}
+    set star 0.0
+    foreach iterm [clock_loads $inst] {
+        set load [$iterm getInst]
+        set star [expr {$star + [distance $load $x $y]}]
+        if {[dict exists $tree_buffers [$load getName]] && [distance $load $x $y] > 40.0} {
+            lappend far [list [distance $load $x $y] $iterm]
+        }
+    }
+    if {$star <= $branch_star_limit} continue
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far] > 0} {
+        set seed [[lindex $far 0 1] getInst]
+        lassign [$seed getLocation] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $far {
+            if {[distance [[lindex $entry 1] getInst] $seed_x $seed_y] <= 30.0} {
+                lappend group [lindex $entry 1]
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            lappend pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+            -buffer_name branch_clkrep_$repeaters -net_name branch_clkrep_net_$repeaters
+        [[lindex $group 0] getNet] setSigType CLOCK
+        incr repeaters
+    }
+}
+puts "cts: $repeaters repeaters on far branches"
+
 # macro clock taps
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # ungated tree net whose arrival puts the pin its lead ahead of the mean
@@ -213,7 +324,8 @@ proc gate_excess {} {
 if {[llength $gates] > 0} {
     read_constraints $root/constraints/$block_name.func.sdc
     set_propagated_clock [all_clocks]
-    for {set pass 0} {$pass < 2} {incr pass} {
+    set best_feed [dict create]
+    for {set pass 0} {$pass < 5} {incr pass} {
         estimate_parasitics -placement
         report_worst_slack -max
         collect_taps
@@ -223,9 +335,12 @@ if {[llength $gates] > 0} {
             if {abs($excess) > abs($worst)} {
                 set worst $excess
             }
-            if {abs($excess) < 10.0} continue
             set gate [$block findInst $name]
             set clock_pin [$gate findITerm CLK]
+            if {![dict exists $best_feed $name] || abs($excess) < [lindex [dict get $best_feed $name] 0]} {
+                dict set best_feed $name [list [expr {abs($excess)}] [[$clock_pin getNet] getName]]
+            }
+            if {abs($excess) < 10.0} continue
             set feed [clock_driver [$clock_pin getNet]]
             if {$feed eq "NULL"} continue
             set feed_arrival [clock_arrival [get_pins [$feed getName]/Y]]
@@ -238,6 +353,20 @@ if {[llength $gates] > 0} {
             }
         }
         puts [format "cts: gate pass %d, worst branch offset %.1f ps, %d gates fed again" $pass $worst $moved]
+    }
+
+    # A gate's new tap moves its wire as well, and the passes can swing back
+    # and forth, so each gate ends on the tap that gave it the least offset.
+    estimate_parasitics -placement
+    report_worst_slack -max
+    dict for {name excess} [gate_excess] {
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        if {abs($excess) < [lindex [dict get $best_feed $name] 0]} continue
+        set tap_name [lindex [dict get $best_feed $name] 1]
+        if {$tap_name ne [[$clock_pin getNet] getName]} {
+            $clock_pin disconnect
+            $clock_pin connect [$block findNet $tap_name]
+        }
     }
     estimate_parasitics -placement
     report_worst_slack -max

@@ -150,17 +150,29 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     # placement of new and resized cells
-    # Every other cell stays where it is, so that its wires stay valid.
+    # Every other cell stays where it is, so that its wires stay valid. New
+    # cells keep one site free on either side: a hold buffer that abutted a
+    # report merge queue flop left its D pin without an access point in
+    # top-r5 (DRT-1231).
     set kept {}
+    set fresh {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
-            && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
+        } else {
+            lappend fresh $name
         }
     }
+    if {[llength $fresh] > 0} {
+        set_placement_padding -instances [get_cells $fresh] -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $fresh] > 0} {
+        set_placement_padding -instances [get_cells $fresh] -left 0 -right 0
+    }
     foreach inst $kept {
         $inst setPlacementStatus PLACED
     }

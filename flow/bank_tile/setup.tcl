@@ -39,6 +39,10 @@ set signal_layers M2-M6
 # the clutter filter's registers behind it were clocked up to 240 ps after
 # their neighbours (hold -166.8 ps at global route).
 set clock_layers M5-M6
+
+# A branch net of the tree whose loads lie more than this far from its
+# driver in all, in um, gets repeaters at its far loads (cts.tcl).
+set branch_star_limit 500.0
 set top_layer M6
 set m6_track_pitch 0.192
 set m6_track_offsets {0.080 0.144}
