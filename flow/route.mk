@@ -1,13 +1,11 @@
 ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
-# The ECO repairs hold and setup on the routed partitions and routes only the
-# nets it edits. At the top its detailed route stopped on a pin without an
-# access point (DRT-1231) in top-r5, so the top goes to GDS from its first
-# route.
+# The ECO repairs hold and setup on the routed database of every level and
+# routes only the nets it edits.
 ECO_bank_tile = timing
 ECO_range_xform = timing
-ECO_goldfinch = none
+ECO_goldfinch = timing
 # the partitions' hand-off views, the typical one for the top's power
 VIEW_CORNERS = SS FF TT
 
