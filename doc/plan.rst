@@ -163,14 +163,24 @@ its own.
    * - leaf clusters
      - at most 16 sinks and 16 um across, less than a macro column with its
        halos (18.72 um), so no leaf net crosses an SRAM. Gated and free
-       branches are balanced by level. One or two registers that the builder
-       leaves on a branch net more than 20 um from its buffer get a leaf
-       buffer of their own
+       branches are balanced by level. A leaf buffer with a register more
+       than 25 um away is moved to the centre of its registers, since the
+       builder leaves some of them in free space far from their cluster (at
+       the top, in the east edge channel). One or two registers that the
+       builder leaves on a branch net more than 20 um from its buffer get a
+       leaf buffer of their own
+   * - branch nets
+     - in the tile, a branch net whose loads lie more than 500 um from its
+       driver in all gets a repeater at each group of loads more than 40 um
+       away. At the top such repeaters on the upper tree widened the spread
+       of register clock arrivals from 21 to 34 ps (one sigma), so the top
+       has none
    * - clock gates
      - the RTL's ``ICGx1`` is sized to ``ICGx4`` once the tree is built, and
        each gate is then fed from the ungated tree net whose arrival puts the
-       mean of its registers on the mean of the ungated registers, in two
-       passes
+       mean of its registers on the mean of the ungated registers. Five passes
+       are run, and each gate ends on the tap that gave it the least offset,
+       because a new tap also changes the gate's input wire
    * - SRAM clock pins
      - taken off the tree before it is built and hung afterwards, each through
        its own buffer, on the ungated tree net whose arrival puts the pin
@@ -179,8 +189,13 @@ its own.
    * - partition clock pins
      - at the top, hung in the same way, ahead of the mean register arrival
        by the mean clock latency of the partition's port registers, which the
-       partition's view stage writes for each corner. A tap net longer than
-       100 um gets a BUFx12 repeater every 80 um
+       partition's view stage writes for each corner. Each pin has a BUFx24
+       beside it, and a tap net longer than 100 um gets a BUFx24 repeater every
+       130 um. The tap's distance counts as 0.45 ps/um of delay. The trunk
+       from the clock pin reaches the spine about 170 ps in, and the east
+       tiles' pins lie 150 um further, so the top's register tree gets two
+       BUFx12 ahead of its roots, behind the trunk, and the tiles' taps on the
+       trunk can lead the top's registers by their 281 ps
 
 Skew and insertion delay are measured per group (port registers, SRAM clock
 pins, partition clock pins, synchronizer stages, other registers) by the

@@ -37,6 +37,50 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 16 \
     -balance_levels -repair_clock_nets -apply_ndr none
 
+# root delay
+# At the top the trunk from the clock pin reaches the spine 170 ps in, and
+# the east tiles' clock pins, 150 um on, cannot be clocked early enough to
+# lead the top's registers by the tiles' own port register latency: in
+# top-r5 they led by 229 and 235 ps of 281. A level that sets
+# root_delay_stages gets that many buffers ahead of the builder's two tree
+# roots, behind the trunk, so that its registers are clocked later and the
+# partitions' taps on the trunk lead them by their latency (on top-r5's
+# placement: 277 and 284 ps, with the partitions' port registers 45 ps
+# apart where they were 80 ps).
+if {[info exists root_delay_stages]} {
+    set tree_roots {}
+    foreach name {clkbuf_0_core_clk clkbuf_regs_0_core_clk} {
+        set tree_root [$block findInst $name]
+        if {$tree_root eq "NULL"} {
+            fail "no tree root $name"
+        }
+        lappend tree_roots $tree_root
+    }
+    estimate_parasitics -placement
+    for {set stage 0} {$stage < $root_delay_stages} {incr stage} {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach tree_root $tree_roots {
+            lassign [$tree_root getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [get_full_name [get_pins [$tree_root getName]/A]]
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {double($sum_x) / [llength $tree_roots] / $dbu}] [expr {double($sum_y) / [llength $tree_roots] / $dbu}]] \
+            -buffer_name root_delay_$stage -net_name root_delay_net_$stage
+        set net [[[lindex $tree_roots 0] findITerm A] getNet]
+        $net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tree_roots [list [$iterm getInst]]
+            }
+        }
+    }
+    puts "cts: $root_delay_stages buffers ahead of the tree roots"
+}
+
 # clock buffers over their loads
 # The builder leaves some leaf buffers far from their registers: in top-r5
 # leaf buffers stood in the core's east edge channel, 55 um from the queue
@@ -173,6 +217,23 @@ proc macro_lead {iterm} {
 }
 set tap_delay 40.0
 set distance_cost 0.2
+# A partition's tap lies far from its pin, behind a BUFx24 every 130 um. Its
+# distance is costed lightly and counted as delay at 0.45 ps/um, about that
+# of such a chain: costed like an SRAM's, with BUFx12 every 80 um, the east
+# tiles' taps in top-r5 were chosen near their pins and led by 229 and 235 ps
+# of 281.
+proc tap_terms {iterm} {
+    if {[[[$iterm getInst] getMaster] getName] in $::partitions} {
+        return {0.45 0.02}
+    }
+    return [list 0.0 $::distance_cost]
+}
+proc tap_cell {iterm} {
+    if {[[[$iterm getInst] getMaster] getName] in $::partitions} {
+        return {BUFx24_ASAP7_75t_L 130.0}
+    }
+    return {BUFx12_ASAP7_75t_L 80.0}
+}
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -238,13 +299,17 @@ proc collect_taps {} {
         fail "the clock tree has no ungated buffer"
     }
 }
-proc best_tap {x y target delay} {
+proc best_tap {x y target delay {terms {}}} {
+    if {$terms eq {}} {
+        set terms [list 0.0 $::distance_cost]
+    }
+    lassign $terms rate distance_cost
     set best {}
     set best_cost 0
     foreach tap $::taps {
         lassign $tap net arrival tap_x tap_y
         set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-        set cost [expr {abs($arrival + $delay - $target) + $::distance_cost * $distance}]
+        set cost [expr {abs($arrival + $delay + $rate * $distance - $target) + $distance_cost * $distance}]
         if {$best eq {} || $cost < $best_cost} {
             set best [list $net $arrival]
             set best_cost $cost
@@ -428,14 +493,14 @@ collect_taps
 # nets changed behind its back since the last estimate
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
-    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $tap_delay] tap_name
+    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $tap_delay [tap_terms $iterm]] tap_name
     $iterm connect [$block findNet $tap_name]
 }
 estimate_parasitics -placement
 set index 0
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+    insert_buffer -buffer_cell [lindex [tap_cell $iterm] 0] \
         -load_pins [list [get_full_name [sram_pin $iterm]]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
@@ -451,7 +516,7 @@ foreach iterm $sram_clocks {
     set tap_arrival [clock_arrival [get_pins [$buffer getName]/A]]
     set delay [expr {[clock_arrival [sram_pin $iterm]] - $tap_arrival}]
     lassign [$iterm getAvgXY] found x y
-    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay] tap_name
+    lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay [tap_terms $iterm]] tap_name
     if {$tap_name ne [$tap getName]} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$block findNet $tap_name]
@@ -484,7 +549,7 @@ foreach iterm $sram_clocks {
     lassign [$tap getLocation] tx ty
     set length [expr {double(abs($tx - $bx) + abs($ty - $by)) / $dbu}]
     if {$length > 100.0} {
-        lappend long_taps [list $buffer $bx $by $tx $ty $length]
+        lappend long_taps [list $buffer $bx $by $tx $ty $length {*}[tap_cell $iterm]]
     }
 }
 # the taps were joined behind the resizer's back
@@ -493,14 +558,14 @@ if {[llength $long_taps] > 0} {
 }
 set repeaters 0
 foreach entry $long_taps {
-    lassign $entry buffer bx by tx ty length
-    set steps [expr {int(ceil($length / 80.0))}]
+    lassign $entry buffer bx by tx ty length cell spacing
+    set steps [expr {int(ceil($length / $spacing))}]
     set load [$buffer findITerm A]
     for {set step 1} {$step < $steps} {incr step} {
         set fraction [expr {double($step) / $steps}]
         set rx [expr {($bx + ($tx - $bx) * $fraction) / double($dbu)}]
         set ry [expr {($by + ($ty - $by) * $fraction) / double($dbu)}]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        insert_buffer -buffer_cell $cell \
             -load_pins [list [get_full_name [get_pins [[$load getInst] getName]/A]]] \
             -location [list $rx $ry] \
             -buffer_name sram_clkrep_$repeaters -net_name sram_clkrep_net_$repeaters
@@ -520,7 +585,7 @@ if {$repeaters > 0} {
         set tap [input_net $head]
         set delay [expr {[clock_arrival [sram_pin $iterm]] - [clock_arrival [get_pins [$head getName]/A]]}]
         lassign [$head getLocation] x y
-        lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay] tap_name
+        lassign [best_tap $x $y [expr {$mean_arrival - [macro_lead $iterm]}] $delay [tap_terms $iterm]] tap_name
         if {$tap_name ne [$tap getName]} {
             [$head findITerm A] disconnect
             [$head findITerm A] connect [$block findNet $tap_name]

@@ -25,6 +25,9 @@ set strap_offset 0.3
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# buffers at the root of the register tree, behind the partitions' taps on
+# the trunk (cts.tcl)
+set root_delay_stages 2
 set top_layer M7
 
 # placement
