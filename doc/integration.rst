@@ -938,47 +938,39 @@ routed database by the views stage. It keeps the partition's M6 wires as
 obstructions, closes the partition's own M6 tracks with strips and leaves
 the top's tracks open. On M1 to M5 it merges the obstructions into one
 rectangle a layer, except in a 0.3 um strip along each pin edge on the pin
-layers and their neighbours, where the original shapes are kept less the
-partition's wiring over its pins, so that the top's router can reach every
-pin (scripts/flow/clear_pin_obs.py, scripts/flow/coarse_obs.py).
+layers and their neighbours, where every shape of the layout is kept
+(scripts/flow/clear_pin_obs.py, scripts/flow/coarse_obs.py):
+
+* each pin's own wire inside the strip is added to the pin as extra
+  rectangles, so that the top's router can connect to it and never routes
+  another net over it
+* supply strap ends, macro shapes, other wires and the routing blockages
+  between edge pins on the pin layer stay obstructions
+* the routing blockages beside each pin on the layers next to its own,
+  which only steer the partition's router, are taken out before the
+  abstract is written, because written as obstructions they would cover the
+  pins from above and below
 
 ``make own-abstract-check`` compares each partition's abstract with its
 routed database (scripts/own/abstract_check.sh). It requires that every
-pin shape of the abstract is a shape of the same pin in the layout, and the
-reverse; that every layout shape on M3 to M6 within 2 um of the outline,
-wires, vias, supply wires, pins and macro and cell geometry included, is
-covered by the abstract's pin and obstruction shapes; and that no partition
-shape and no abstract obstruction lies on a reserved M6 track. An
-unreadable line of the abstract or a missing file fails the check.
-tests/own/abstract_check/fault.sh moves a pin shape, removes an obstruction,
+pin rectangle of the abstract is a shape of the same pin, or lies wholly on
+that pin's own net in the layout; that every pin shape of the layout is in
+the abstract; that every layout shape on M3 to M6 within 2 um of the
+outline, wires, vias, supply wires, pins and macro and cell geometry
+included, is covered by the abstract's pin and obstruction shapes; and that
+no partition shape and no abstract obstruction lies on a reserved M6 track.
+An unreadable line of the abstract or a missing file fails the check.
+tests/own/abstract_check/fault.sh moves a pin shape, adds a pin rectangle
+on another pin's shape and one outside the outline, removes an obstruction,
 adds an obstruction on a reserved track, adds a line that the check cannot
 read and names a missing file, and each of these must fail it.
 
-The check fails on both routed partitions of this pass, those named
-under Clocks. In the tile it finds 294 shapes, all on M5 in the 0.3 um strip
-along the north edge (y = 132.826 to 133.126 um), which the abstract leaves
-open on the pin layer:
-
-* 238 shapes of the 218 pin nets: each pin's own wire from the pin's inner
-  end (y = 133.042 um) down to the merged obstruction, and 20 via
-  enclosures there. scripts/flow/clear_pin_obs.py drops these as the
-  partition's wiring over its pins.
-* 56 supply straps (28 VDD, 28 VSS) within the pin span, whose last 0.3 um
-  the abstract writes merged with the corridor blockages between the pins.
-  The merged rectangles lie inside the pin strip, and
-  scripts/flow/clear_pin_obs.py drops them as such.
-
-In the transform it finds 325 shapes on M4:
-
-* 266 shapes of the 240 pin nets in the 0.3 um strips along the west and
-  east edges, each pin's own wire between the pin and the merged
-  obstruction, as in the tile.
-* 59 M4 supply bars of the two delay memories at the west edge, which start
-  at x = 0.096 um and are covered only from x = 0.100 um, where the
-  memories' own obstruction begins.
-
-The top sees none of these shapes, so a top wire of another net placed
-there would short to them.
+The abstracts of top-r5's partitions (tile-r12, xform-r10) left the pin
+wires and strap ends in the strip out, and the top's sign-off found a short
+of VSS to smp_data[3] and two M5 markers at the south tiles' spine edge,
+where top wires ran over a tile's strap end and beside a pin wire that the
+abstract did not show. The check's result on this pass's abstracts is in
+the runs record.
 
 An abstract leaves out:
 

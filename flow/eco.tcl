@@ -106,7 +106,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$setup >= 0 && $hold >= 0 && $port_buffers == 0} {
+    set slews [sta::max_slew_violation_count]
+    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $port_buffers == 0} {
         global_route -end_incremental
         puts "eco: round $round, no violation"
         break
@@ -281,9 +282,15 @@ for {set round 1} {$round <= 2} {incr round} {
     report_corners eco_after
     puts "eco: round $round, [expr {[clock seconds] - $start}] s"
 
+    # A repaired long net can come out of the router much longer than its
+    # global route: in tile-r13 a 47 um net took 281 um round the SRAMs, and
+    # the buffer it drove had 402 ps of input slew. Such a slew miss also
+    # calls for another round.
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$setup >= 0 && $hold >= 0} break
+    set slews [sta::max_slew_violation_count]
+    puts "eco: round $round, $slews slew violations"
+    if {$setup >= 0 && $hold >= 0 && $slews == 0} break
 }
 
 write_db $build/eco.odb
