@@ -242,6 +242,22 @@ for {set round 1} {$round <= 2} {incr round} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
+        # The router also stops on pins of nets that the ECO did not touch:
+        # in top-r6 on a queue flop's scan enable, in the router's third pass,
+        # with its new neighbours one site away. The nets of every instance
+        # that it names in the log lose their wires too.
+        set named {}
+        if {![catch {open $build/eco.log} handle]} {
+            foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {$inst ne "NULL"} {
+                    lappend moved $inst
+                    lappend named $pin
+                }
+            }
+            close $handle
+        }
+        puts "eco: [llength $named] pins named by the router, their instances' nets routed again"
         foreach inst $moved {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]

@@ -639,3 +639,86 @@ checks on the routed database pass: floorplan (the outline, 0.917 aspect,
 no M6 track on the top's third), scan shift through all 16 chains of 298 or
 299 flops, the SLVT share (0.4%) and the clock groups. The abstract check
 fails (signoff/pending).
+
+tile-r13
+--------
+
+tile-r13 is the tile from its tile-r12 placement (the placed database is
+unchanged) to GDS with flow commit 9e0a64f at eight threads, signed off with
+the command at 9b5ed93, whose later changes touch the top's tree and the
+ECO's exit test only. Two changes reach the tile:
+
+* the tree stage puts a BUFx12 repeater at each group of far loads on a
+  branch net whose loads lie more than 500 um from its driver in all. Three
+  repeaters went in, on the two nets that tile-r12 left with 20 leaf buffer
+  inputs over the slew limit. On the placement parasitics the port registers
+  kept their arrivals (337.5 to 366.9 ps), and the spread of all registers
+  grew from 10.6 to 12.7 ps (one sigma)
+* the views stage keeps every real shape in the 0.3 um pin strip of the
+  abstract (see the integration notes, Abstracts)
+
+The ECO ran one round (13 port buffers, 1,265 nets routed again with no
+marker) and left setup at +28.6 ps and hold at +8.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - tile-r12
+     - tile-r13
+     - Limit
+   * - setup, SS
+     - +1.3 ps
+     - +28.6 ps
+     - 0
+   * - hold, FF
+     - +10.0 ps
+     - +8.5 ps
+     - 0
+   * - port register skew, SS
+     - passes
+     - 21.8 ps
+     - 47.05 ps
+   * - clock-pin slew, TT
+     - passes
+     - 33.2 ps
+     - 60 ps
+   * - slew over 320 ps, SS
+     - 20 pins (leaf clock buffer inputs)
+     - 2 pins (repair buffer inputs)
+     - 0
+   * - IR drop, VDD
+     - 0.593%
+     - 0.419%
+     - 1%
+   * - cell area
+     - not recorded
+     - 5,189 um2
+     - reported only
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The verdict is SIGNOFF OPEN, 27 checks passed, with electrical the only open
+one::
+
+    fail slew/func/SS: 2 pins over; worst wire5446/A 0.4024 ns (at most 0.32), wire6112/A 0.3423 ns (at most 0.32)
+
+Both pins are inputs of repair buffers that split a long net. The net into
+``wire5446`` joins two points 47 um apart and was routed 281 um long round
+the SRAMs (142 um of it on M5), and the one into ``wire6112`` has the same
+shape. Global route had them shorter, and the ECO, which met setup and hold
+after its first round, did not look at slew. It now runs another round when a
+slew miss is left on the extracted wires (9b5ed93). A copy of this run's
+database before the ECO was given that ECO in a scratch folder: the second
+round ran (10 nets routed again, hold +10.0 ps at FF) and left the same 2
+slew misses, because repair_design on the extracted wires falls back on wire
+load models (EST-0027) and does not see them. The misses stay open, and the
+next step is to size or buffer each slew violator that the extracted timing
+reports.
+
+The own checks on the routed database pass: the abstract check (0 findings,
+218 pin rectangles in the strip on their own wires), floorplan, scan shift
+through every chain, SLVT share and chain lengths, and the clock groups.

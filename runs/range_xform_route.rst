@@ -344,3 +344,19 @@ utilization is 57.0% by sign-off's count. The own checks on the routed
 database pass: floorplan (aspect 0.500), scan shift through all 20 chains of
 338 or 339 flops, the SLVT share (1.6%) and the clock groups. The abstract
 check fails (signoff/pending).
+
+xform-r10, views of 13c33a2
+---------------------------
+
+The transform's routed database of xform-r10 was kept. Its tree stage at
+9e0a64f was run on the same placement in a scratch folder and changed
+nothing (no leaf buffer moved, no repeater, the same slack of -42.0 ps at
+CTS), so only the views stage was run again, with the abstract that keeps
+every real shape in the 0.3 um pin strip. The new abstract adds 240 pin
+rectangles (each pin's own wire in the strip), keeps 375 obstructions on M4
+in the strips (the corridors between pins, the 59 supply bar ends of the
+delay memories from x = 0.096 um, and other wires), and leaves out the 480
+neighbour-layer windows. A test write of the views from this database, before
+the rerun, gave timing views and latencies identical to xform-r10's.
+The sign-off command, run again on this database and these views, gave
+SIGNOFF PASS (28 checks), and the abstract check passes with 0 findings.
