@@ -80,12 +80,16 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
 
     # port buffers
-    # Every port that switches needs a buffer of its own between it and the
-    # logic. Scan stitching joined some scan ports straight to flops, and repair
-    # took the buffer off others. An output port that shares its net with loads
-    # inside the block gets a buffer that drives the port alone.
+    # Every port of a partition that switches needs a buffer of its own
+    # between it and the logic, so that its timing view sees one cell at
+    # each pin. Scan stitching joined some scan ports straight to flops, and
+    # repair took the buffer off others. An output port that shares its net
+    # with loads inside the block gets a buffer that drives the port alone.
+    # The top's ECO (ECO = repair) adds none: in top-r6 its 61 port buffers
+    # crowded the east edge beside the report ports and left 45 router
+    # violations there.
     set port_buffers 0
-    foreach port [get_ports *] {
+    foreach port [expr {$::env(ECO) eq "timing" ? [get_ports *] : {}}] {
         set name [get_full_name $port]
         if {$name eq "core_clk"} continue
         set bterm [$block findBTerm $name]

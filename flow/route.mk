@@ -2,10 +2,11 @@ ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
 # The ECO repairs hold and setup on the routed database of every level and
-# routes only the nets it edits.
+# routes only the nets it edits. In the partitions it also gives each port a
+# buffer of its own (timing), at the top it repairs only (repair).
 ECO_bank_tile = timing
 ECO_range_xform = timing
-ECO_goldfinch = timing
+ECO_goldfinch = repair
 # the partitions' hand-off views, the typical one for the top's power
 VIEW_CORNERS = SS FF TT
 

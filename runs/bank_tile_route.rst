@@ -715,9 +715,10 @@ slew miss is left on the extracted wires (9b5ed93). A copy of this run's
 database before the ECO was given that ECO in a scratch folder: the second
 round ran (10 nets routed again, hold +10.0 ps at FF) and left the same 2
 slew misses, because repair_design on the extracted wires falls back on wire
-load models (EST-0027) and does not see them. The misses stay open, and the
-next step is to size or buffer each slew violator that the extracted timing
-reports.
+load models (EST-0027) and does not see them. On that copy's extracted wires,
+sizing the two drivers from BUFx4f to BUFx16f cleared ``wire6112/A`` and left
+``wire5446/A`` at 354 ps, so the longer net needs a buffer along its route.
+The misses stay open.
 
 The own checks on the routed database pass: the abstract check (0 findings,
 218 pin rectangles in the strip on their own wires), floorplan, scan shift
