@@ -377,3 +377,156 @@ check finds the tiles' pin wires and strap ends missing from their
 abstracts, which is the likely cause. The combined IR check on the sign-off
 reports of top-r5, tile-r12 and xform-r10 passes: 2.037% on VDD
 (1.298% + 0.739%) and 2.224% on VSS against 3%.
+
+top-r6
+------
+
+top-r6 is the top placed again and routed on tile-r13's views and on the
+transform's new views (xform-r10's database), with flow commit 208504e for
+the tree and ten threads. Its ECO was tried with 9b5ed93 to 9960ac2 and the
+top then went to GDS from its first route at d111ae2.
+
+Clock tree. Reading top-r5's tree showed that the report merge queue's gates
+did have a tree below them (four leaf buffers each), but the builder had
+left many leaf buffers far from their registers, some in the core's east
+edge channel: 89 of the 288 gated leaf nets reached loads more than 25 um
+away, up to 85 um, which gave the 105 ps of clock slew. The tree stage now
+moves each such leaf buffer to the centre of its registers (111 moved in
+top-r6). The trunk from the clock pin reaches the spine about 170 ps in, and
+the east tiles' pins lie 150 um further, so their taps could not lead the
+top's registers by the tiles' 285.5 ps: two BUFx12 now sit ahead of the
+builder's two tree roots, behind the trunk, and each partition tap is a
+BUFx24 chain every 130 um, chosen with its distance counted at 0.45 ps/um.
+At CTS the partition leads were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Clock pin
+     - Lead, top-r5
+     - Lead, top-r6
+     - Target
+   * - u_tile0
+     - 295.1 ps
+     - 313.6 ps
+     - 285.5 ps (281.0 in top-r5)
+   * - u_tile1
+     - 235.4 ps
+     - 292.8 ps
+     - 285.5 ps
+   * - u_tile2
+     - 290.8 ps
+     - 317.0 ps
+     - 285.5 ps
+   * - u_tile3
+     - 228.7 ps
+     - 286.1 ps
+     - 285.5 ps
+   * - u_xform
+     - 205.5 ps
+     - 265.3 ps
+     - 213.4 ps
+
+The west tiles and the transform now lead by too much, since their pins lie
+near the trunk, whose taps are early, and the nearest later taps are at the
+roots. The gates' balancing swung between passes (worst offsets of 39 to
+101 ps), and each gate ended on its best tap, 38.7 ps early to 32.8 ps late
+against the ungated registers.
+
+ECO. Global route had no overflow, setup +22.1 ps and hold -44.5 ps after
+its repair. Detailed route ended with 0 markers. On the extracted wires
+before the ECO, setup was -6.5 ps at SS and hold -3.0 ps at FF. The ECO's
+route stopped on DRT-1231 in its third pass, at
+``u_report_merge.g_lane[3].u_queue.entry[646]_reg/SE``, a pin of a net that
+the ECO had not touched, first with the 61 port buffers that the ECO adds
+and then without them (repair only). The retry, which now also takes the
+wires off the nets of every instance that the router names, got past the
+pin with the port buffers but started at 5,924 violations and stayed at 45
+from its fifth pass, all at the east edge beside the report ports. Without
+the port buffers its first pass had 5,891 violations when it was stopped for
+time. The top went to GDS from its first route, as in top-r5.
+
+Results of top-r6, signed off with the command at d111ae2 (``--record``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - top-r5
+     - top-r6
+     - Limit
+   * - setup, SS
+     - passes
+     - passes (+21.0 ps flat)
+     - 0
+   * - hold, SS
+     - -34.4 ps on 3
+     - passes
+     - 0
+   * - hold, TT
+     - -15.8 ps on 7
+     - -0.1 ps on 1
+     - 0
+   * - hold, FF
+     - -7.8 ps on 21
+     - -14.5 ps on 22 (rpt_ready to the report FIFO's slots)
+     - 0
+   * - clock-pin slew, TT
+     - 105.2 ps on 384
+     - passes
+     - 60 ps
+   * - port register skew, SS
+     - 50.6 ps on 2 of 214
+     - 56.3 ps on 2 of 214 (u_report_merge.issue_history[11]_reg early)
+     - 47.05 ps
+   * - slew over 320 ps, SS
+     - 7 pins
+     - 70 pins: 56 scan_out and 9 ahb_hrdata ports, 3 u_xform/scan_in pins, 2 buffers
+     - 0
+   * - LVS
+     - 1 short (VSS to smp_data[3])
+     - no short, no open
+     - clean
+   * - DRC
+     - 2 M5.AUX.3 markers
+     - no marker (258 rules)
+     - clean
+   * - IR drop, VDD and VSS
+     - 1.298% and 1.508%
+     - 1.373% and 1.453% (summed with the transform 2.112% and 2.169%)
+     - 2%, summed 3%
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The LVS short of top-r5, a top wire on a south tile's strap end that the
+old abstract hid, is gone with the new abstracts. The verdict of the recorded run, SIGNOFF FAIL, counts drc and lvs as failed
+only because their pending rows had nothing under them. Both rows were
+removed, and lvs run again on its own (``--only lvs``) passed, 7 of 7 items.
+
+The slew misses are new in kind. The top now sets the library's 320 ps limit
+on the whole design, so that partition pins are held to it, and the limit
+covers the top's own ports as well, which no check read before: the scan
+and AHB read-data outputs reach their pins with up to 961 ps. Their port
+buffers stand at their drivers in the spine, far from the pins, and repair
+did not split those nets. The partition pins are almost clean: the
+486 um net into ``u_tile3/scan_in[11]`` of top-r5 is buffered, and three
+scan inputs of the transform are left.
+
+Own checks on top-r6:
+
+* flat timing fails only on hold inside the top, -16.0 ps at func FF. Every
+  port group of the four tiles and the transform meets setup and hold in
+  both modes (the scan input miss of top-r5 is gone), and setup is +21.0 ps
+  at func SS
+* clock groups fail: core port registers up to 56.2 ps from the mean at SS,
+  and partition port registers 65.5 ps apart (the transform and the west
+  tiles lead by too much, see above)
+* top routing fails on one net, ``smp_beam[6]``, with 44 um of M6 at
+  y = 136.832 um over u_tile1, inside the 0.3 um pin strip, where the
+  abstract leaves the partition's own M6 tracks open so that the top can
+  reach the M5 pins
+* scan shift, SLVT share and chain lengths, and the floorplan check pass

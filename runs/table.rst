@@ -375,6 +375,36 @@ models, so all of them are estimates.
      - 0
      - 3,636 (floorplan check)
      - 62372ce
+   * - tile-r13
+     - bank_tile
+     - routed, ECO, signed off (OPEN: 2 slew pins)
+     - +28.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 5,189
+     - 9e0a64f
+   * - xform-r10v
+     - range_xform
+     - xform-r10's database, views written again, signed off (PASS)
+     - +21.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - 13c33a2
+   * - top-r6
+     - goldfinch
+     - routed, ECO stopped (DRT-1231), signed off
+     - passes
+     - 0
+     - -14.5
+     - 0
+     - 0
+     - 3,634
+     - d111ae2
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.

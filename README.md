@@ -2,7 +2,7 @@
 
 Goldfinch-RDP is a range-Doppler echo processor in ASAP7 at 1.0625 GHz (941 ps). It takes one sensing beam-frame of 128 subcarriers by 32 OFDM symbols from the modem, multiplies each sample by the reciprocal of its transmitted symbol and runs a 128-point range IFFT in the transform partition (`range_xform`). Range bins go to four hardened bank tiles (`bank_tile`). Each tile removes static clutter, corner-turns its bins, runs a 32-point Doppler FFT, writes a magnitude map and runs one OS-CFAR lane that reads all four maps through the crossbar in the top (`goldfinch`). The top merges detections into a 64-bit report stream and holds a 32-bit AHB-Lite register port on the fabric clock.
 
-![goldfinch routed (top-r4), partitions as abstracts](runs/goldfinch_routed.png)
+![goldfinch routed (top-r6), partitions as abstracts](runs/goldfinch_routed.png)
 
 The specification is in doc/ (reStructuredText): doc/plan.rst (architecture, floorplan, sizing), doc/interface.rst (ports, registers, frame and report formats), doc/integration.rst and doc/design_review.rst (review findings and the test or run that covers each). The bit-accurate reference model is in model/ and writes the bench's cases into tests/cases/ (`python3 model/make_cases.py`).
 
@@ -48,43 +48,43 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Nothing is signed off at the top. This pass ran from an empty build folder on a new machine: the tile (tile-r12) and the transform (xform-r10) at flow commit 06d9c42, and the top (top-r5) on their views at 62372ce, each to GDS and through a full `signoff run` with `--record` in both modes at SS, TT and FF. The transform gives SIGNOFF PASS. The tile gives SIGNOFF OPEN: everything passes except slew on 20 inputs of leaf clock buffers. The top gives SIGNOFF FAIL: DRC (2 markers) and LVS (1 short) at the tiles' spine edges, hold, clock slew and port skew open at the report merge queue, and 7 pins over the slew limit. The top's ECO stopped on a pin without an access point, so the top went to GDS from its first route. The flow files changed after the partitions' runs only where the partitions do not reach (the tree stage's straggler limit and long taps, the ECO's retry, and the top's ECO setting), and the partitions' own results were not run again on them. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
+Nothing is signed off at the top. This pass routed the tile again (tile-r13, flow at 9e0a64f) from its tile-r12 placement, kept the transform's routed database of xform-r10 and wrote its views again with the new abstract (13c33a2), and placed and routed the top (top-r6, d111ae2) on those views. Each level then went through a full `signoff run` with `--record` in both modes at SS, TT and FF. The transform gives SIGNOFF PASS. The tile gives SIGNOFF OPEN: everything passes except slew on 2 repair buffer inputs. The top gives SIGNOFF FAIL: hold at TT and FF, port register skew and 70 pins over the slew limit (mostly its own scan and AHB output ports) are open, and its DRC and LVS are now clean: both checks failed in the recorded run only on pending rows with nothing under them, which are removed, and lvs passes when run again on its own. The top's ECO stopped on a pin without an access point again, so the top went to GDS from its first route. The build folder held the earlier results, and stages ran again where their inputs' content changed; the tile's placement, the transform's database and the tile's stages before the tree were kept on make's command line (`-o`), since their inputs changed only where those stages do not reach. A `make signoff` from an empty build folder has not been run on this commit. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at f48b1c0 in 30 minutes; the later commits change the top's ECO setting, records and docs. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +1.3 ps, hold +10.0 ps (FF): passes | tile-r12, 06d9c42 |
-| core clock, transform | 941 ps | setup +21.0 ps, hold +9.9 ps (FF): passes | xform-r10, 06d9c42 |
-| core clock, top | 941 ps | setup passes (+2.7 ps in the flow's report); hold -34.4 ps at SS on 3 endpoints and -7.8 ps at FF on 21, all at the report merge queue | top-r5, 62372ce |
-| routing | no router marker | none on any level | tile-r12, xform-r10, top-r5 |
-| DRC, LVS | clean | pass on the tile and the transform; top: 2 M5.AUX.3 markers and 1 LVS short (VSS to smp_data[3]) at the tiles' spine edges | tile-r12, xform-r10, top-r5 |
-| slew | 320 ps | tile 20 pins (leaf clock buffer inputs on two long branch nets); transform passes; top 7 pins at SS | tile-r12, xform-r10, top-r5 |
-| clock slew | 60 ps | tile and transform pass; top 105.2 ps on 384 report merge queue clock pins at TT | tile-r12, xform-r10, top-r5 |
-| port register skew | 47.05 ps (fabric 100 ps) | tile and transform pass; top 50.6 ps on 2 of 214 core port registers | tile-r12, xform-r10, top-r5 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.593%, transform 0.739%, top 1.298% VDD and 1.508% VSS; summed 2.037% VDD and 2.224% VSS: IR COMBINED PASS | tile-r12, xform-r10, top-r5, `make own-ir-combined` |
-| rtl check | RTL and netlist registers equivalent | passes on all three levels | tile-r12, xform-r10, top-r5 |
-| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | setup -212.7 ps at func SS on one scan input of u_tile3 behind a top hold buffer with 486 um of wire; every other port group meets setup and hold; hold -34.4 ps inside the top | `make own-flat-timing` on top-r5 |
-| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | two top nets with M6 wires at the tiles' spine edges | `make own-top-routing` on top-r5 |
-| abstracts | every shape that the top can touch | pin shapes and the M6 reservation match; pin wires and strap ends in the 0.3 um edge strip are left out | `make own-abstract-check` on tile-r12 and xform-r10 |
-| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on core port registers (50.6 ps) and partition port registers (67.6 ps apart) | `make own-clock-groups-NAME`, tile-r12, xform-r10, top-r5 |
+| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +28.6 ps, hold +8.5 ps (FF): passes | tile-r13, 9e0a64f |
+| core clock, transform | 941 ps | setup +21.0 ps, hold +9.9 ps (FF): passes | xform-r10 database, views at 13c33a2 |
+| core clock, top | 941 ps | setup passes (+21.0 ps flat); hold passes at SS, -0.1 ps at TT on 1 endpoint and -14.5 ps at FF on 22 (rpt_ready into the report FIFO) | top-r6, d111ae2 |
+| routing | no router marker | none on any level | tile-r13, xform-r10, top-r6 |
+| DRC, LVS | clean | pass on the tile and the transform; top: LVS clean (the short of top-r5 is gone, lvs run again on its own passes) and no DRC marker | tile-r13, xform-r10, top-r6 |
+| slew | 320 ps | tile 2 pins (repair buffer inputs on two detoured nets); transform passes; top 70 pins at SS, 56 scan_out and 9 ahb_hrdata output ports up to 961 ps | tile-r13, xform-r10, top-r6 |
+| clock slew | 60 ps | passes on all three levels (tile 33.2 ps) | tile-r13, xform-r10, top-r6 |
+| port register skew | 47.05 ps (fabric 100 ps) | tile 21.8 ps and transform pass; top 56.3 ps on 2 of 214 core port registers | tile-r13, xform-r10, top-r6 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.419%, transform 0.739%, top 1.373% VDD and 1.453% VSS; summed 2.112% VDD and 2.169% VSS: IR COMBINED PASS | tile-r13, xform-r10, top-r6, `make own-ir-combined` |
+| rtl check | RTL and netlist registers equivalent | passes on all three levels | tile-r13, xform-r10, top-r6 |
+| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | every port group meets setup and hold; setup +21.0 ps at func SS; fails on hold -16.0 ps at func FF inside the top | `make own-flat-timing` on top-r6 |
+| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | one top net (smp_beam[6]) with 44 um of M6 in u_tile1's pin strip | `make own-top-routing` on top-r6 |
+| abstracts | every shape that the top can touch | passes on both partitions (0 findings) | `make own-abstract-check` on tile-r13 and xform-r10 |
+| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top fails on core port registers (56.2 ps) and partition port registers (65.5 ps apart) | `make own-clock-groups-NAME`, tile-r13, xform-r10, top-r6 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, this pass |
-| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, top-r5 |
+| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, top-r6 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 | `make mutants`, 58d3214 |
 | coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top passes | sign-off coverage, tile-r12, xform-r10, top-r5 |
 | map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | `make own-map-latency`, this pass |
 | four-state reset | no control output unknown after reset | none unknown | `make own-fourstate`, this pass |
-| scan shift | every chain flushed | passes on all three routed levels | `make own-scan-shift-NAME`, tile-r12, xform-r10, top-r5 |
+| scan shift | every chain flushed | passes on all three routed levels | `make own-scan-shift-NAME`, tile-r13, xform-r10, top-r6 |
 | `CFAR_WINDOW` | 12 to 24, nearest 113,000 placed cells | 12 | first synthesis, afd5bb0 |
-| cells, tile | 20,000 planned (bar 60,000) | 35,177 | tile-r12 sign-off |
+| cells, tile | 20,000 planned (bar 60,000) | 35,177 | tile-r13 sign-off |
 | cells, transform | 23,000 planned (bar 69,000) | 63,888 | xform-r10 sign-off |
 | utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases of tile-r10 and xform-r8 |
-| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | top-r5 floorplan check |
+| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | top-r6 floorplan check |
 | channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | `make route-check-NAME`, this pass |
-| SLVT share | at most 28% of cells | tile 0.4%, transform 1.6%, top 0.7% | `make own-vt-scan-NAME` on the routed databases |
+| SLVT share | at most 28% of cells | tile 0.5%, transform 1.6%, top 0.5% | `make own-vt-scan-NAME` on the routed databases |
 | scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 12 of at most 376 | `make own-vt-scan-NAME` and the floorplan check on the routed databases |
 
 Open items, each with its figure in signoff/pending:
 
-- The tile: slew on the inputs of leaf clock buffers that one tree buffer drives up to 88 um away. The fix belongs in the tree stage, and changes the views that the top is routed on.
-- The top: the report merge queue entries' clock gates drive their registers straight over long nets, which gives the hold misses, the clock slew and part of the skew. The top's ECO stopped on DRT-1231; its retry has not yet run to its end.
-- Flat timing: one scan input of u_tile3 behind a top hold buffer with a long wire.
-- The abstracts leave out pin wires and strap ends in the edge strip. At the tiles' spine edges two top nets use M6 tracks, and the top has 2 DRC markers and 1 LVS short, which those gaps probably cause.
+- The tile: slew on 2 repair buffer inputs whose nets the router took round the SRAMs. Repair on the extracted wires does not see them, and sizing the drivers clears one of the two.
+- The top: hold at FF, port register skew, and the partition clock leads of the west tiles and the transform, which lie near the early trunk. Its ECO stops on a pin without an access point at a report merge queue flop, a net that it did not touch.
+- The top's output ports: the scan and AHB read-data outputs reach their pins with up to 961 ps, which the design-wide slew limit now checks.
+- One top net uses the partition's M6 tracks in u_tile1's pin strip.
