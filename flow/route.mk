@@ -68,7 +68,7 @@ $(R)/global_route.odb: $(R)/global_route.key
 	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/global_route.log flow/global_route.tcl
 
 $(call stage_key,route/$(1),detail_route,$(1),$(R)/global_route.odb $(ROUTE_COMMON_$(1)) flow/detail_route.tcl)
-$(R)/routed.odb: $(R)/detail_route.key
+$(R)/routed.odb $(R)/detail_route.drc.rpt &: $(R)/detail_route.key
 	$(ROUTE_$(1)) $(OPENROAD) -exit -no_init -log $(R)/detail_route.log flow/detail_route.tcl
 
 $(call stage_key,route/$(1),antenna,$(1),$(R)/routed.odb $(ROUTE_COMMON_$(1)) flow/antenna.tcl)
