@@ -593,6 +593,39 @@ if {$repeaters > 0} {
     }
 }
 
+# partition lead padding
+# A partition whose clock pin lies near the early trunk finds no tap late
+# enough: in top-r6 the tiles beside the trunk led the top's registers by 313.6
+# and 317.0 ps of 285.5, and the transform by 265.3 of 213.4, which put the
+# partitions' port registers 65.5 ps apart at the slow corner against the
+# 47.05 ps of the port budgets. Such a pin gets BUFx12 stages ahead of its own
+# buffer, beside it, until it leads by no more than 10 ps over its latency.
+set pad_limit 10.0
+set pads 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set mean [mean_register_arrival]
+    set padded 0
+    foreach iterm $sram_clocks {
+        if {[[[$iterm getInst] getMaster] getName] ni $partitions} continue
+        set excess [expr {$mean - [clock_arrival [sram_pin $iterm]] - [macro_lead $iterm]}]
+        if {$excess <= $pad_limit} continue
+        set buffer [clock_driver [$iterm getNet]]
+        lassign [$buffer getLocation] x y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+            -load_pins [list [get_full_name [get_pins [$buffer getName]/A]]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name partition_clkpad_$pads -net_name partition_clkpad_net_$pads
+        [[$buffer findITerm A] getNet] setSigType CLOCK
+        puts [format "cts: %s led %.1f ps over its latency, one more pad" [get_full_name [sram_pin $iterm]] $excess]
+        incr pads
+        incr padded
+    }
+    if {$padded == 0} break
+}
+puts "cts: $pads pad buffers ahead of partition clock pins"
+
 # legal placement
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build/cts_placement.rpt} message]} {

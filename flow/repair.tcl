@@ -28,6 +28,38 @@ foreach port [get_ports *] {
 }
 puts "repair: $port_buffers port buffers"
 
+# port buffers beside their pins
+# At the top the ports face the chip, and a port buffer left beside the logic
+# drove the wire to its pin: in top-r6, 56 scan_out and 9 ahb_hrdata outputs
+# had up to 961 ps of slew at the pins. A level that sets port_buffers_at_pins
+# has each port's one buffer moved beside its pin, inside the core, and
+# repair_design below then buffers the wire between the logic and the port
+# buffer.
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+    set core [$block getCoreArea]
+    set margin [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name eq "core_clk" || $name eq "fabric_clk"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - [$master getWidth] - $margin)}]
+        set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - [$master getHeight] - $margin)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "repair: $moved port buffers moved beside their pins"
+}
+
 # The functional SDC holds scan_en at 0, which keeps the shift paths out of
 # hold repair. The case is lifted here, so that scan chains and the scan
 # enable are repaired too (free_scan_en in corners.tcl).

@@ -29,6 +29,8 @@ set clock_layers M4-M7
 # the trunk (cts.tcl)
 set root_delay_stages 2
 set top_layer M7
+# port buffers beside the chip-facing pins (repair.tcl)
+set port_buffers_at_pins 1
 
 # placement
 set place_density 0.60

@@ -17,7 +17,8 @@ it, because the top's router otherwise took free partition tracks over the
 tiles (run top-r2, 18 wires and 22 vias). The strips stay out of the pin
 strip along an edge with M5 pins, where the top reaches them from M6: with
 the strips there, the tiles' clock pins had no access point at the top (run
-top-r3, DRT-0073).
+top-r3, DRT-0073). A track that crosses the strip's inner edge is closed, since
+only the tracks wholly inside the strip lie over the pins.
 
 Run after clear_pin_obs.py, on the same file. Usage: coarse_obs.py LEF
 """
@@ -127,7 +128,11 @@ def main(path):
             break
         for offset in M6_OWNED:
             y = base + offset
-            if y - M6_HALF < strip_bottom or y + M6_HALF > strip_top:
+            # A track that lies only partly in the pin strip is closed: no
+            # pin reaches it, and in run top-r6 the top ran a wire 44 um
+            # along one such track over a tile, 0.026 um inside the strip's
+            # inner edge.
+            if y + M6_HALF <= strip_bottom + 1e-6 or y - M6_HALF >= strip_top - 1e-6:
                 continue
             gaps = [(strip_left, strip_right)]
             for pin in m6_pins:
