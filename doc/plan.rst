@@ -195,7 +195,11 @@ its own.
        from the clock pin reaches the spine about 170 ps in, and the east
        tiles' pins lie 150 um further, so the top's register tree gets two
        BUFx12 ahead of its roots, behind the trunk, and the tiles' taps on the
-       trunk can lead the top's registers by their 281 ps
+       trunk can lead the top's registers by their 281 ps. A pin that still
+       leads by more than 10 ps over its latency, since no tap near it is late
+       enough, gets BUFx12 stages beside its own buffer until it does not
+       (in top-r7 five stages: the partitions' port registers 21.4 ps apart
+       at SS, against 77.4 ps without them in clean-r1)
 
 Skew and insertion delay are measured per group (port registers, SRAM clock
 pins, partition clock pins, synchronizer stages, other registers) by the

@@ -723,3 +723,25 @@ The misses stay open.
 The own checks on the routed database pass: the abstract check (0 findings,
 218 pin rectangles in the strip on their own wires), floorplan, scan shift
 through every chain, SLVT share and chain lengths, and the clock groups.
+
+clean-r1
+--------
+
+The tile of ``make signoff`` from an empty build folder at 8bccc19 (the
+top's record, runs/goldfinch_route.rst, describes the run). Every stage ran
+from synthesis with the committed flow at six threads. It gives SIGNOFF OPEN,
+26 checks passed, with the same two slew misses as tile-r13 (wire5446/A
+402 ps, wire6112/A 342 ps at SS), setup +28.6 ps and hold +10.0 ps (FF), cell
+area 5,189.7 um2, and no router marker or global route overflow. The own
+checks on it pass: floorplan, scan shift, SLVT share and chain lengths, and
+the clock groups.
+
+The two nets, read from the routed database: wire5447 (BUFx4f) at
+(72.6, 34.3) um drives wire5446 at (111.7, 42.1) um, 47 um away, over 279 um
+of wire (M5 141.8, M4 46.0, M6 42.2, M3 35.8, M2 12.9), spread from
+x = 42.7 to 111.8 um and y = 1.1 to 93.3 um; wire6113 at (71.0, 13.5) um
+drives wire6112 at (111.2, 36.5) um, 63 um away, over 271 um. Both routes
+spread far beyond the box of their two cells; why detailed routing took them
+there was not read in this pass. A buffer along
+each route, or a route kept near the line between the two cells, is the
+next step; neither was run in this pass.

@@ -530,3 +530,107 @@ Own checks on top-r6:
   abstract leaves the partition's own M6 tracks open so that the top can
   reach the M5 pins
 * scan shift, SLVT share and chain lengths, and the floorplan check pass
+
+clean-r1: make signoff from an empty build folder
+-------------------------------------------------
+
+``make -j2 signoff FLOW_THREADS=6`` ran on a clean clone at 8bccc19 with an
+empty build folder, from synthesis of every level to GDS and then
+scripts/signoff_all.sh: ``signoff run --record`` on each level and the own
+checks. It first stopped at once: the ECO stage's key named the detailed
+route's violation report, which no rule made (8bccc19 names it as a target of
+the detailed route). The second start ran from 10:28 to 15:05 on this
+machine, beside other runs, and make ended with status 2 because
+scripts/signoff_all.sh counted 5 failed items: the tile's and the top's
+verdicts, the top's clock groups, top routing and flat timing. The tile and the transform came out as tile-r13
+and xform-r10 within 1.5 ps; the top differs from top-r6 (a different
+history of its build folder) and is better on hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold (ps)
+     - Open
+   * - bank_tile
+     - SIGNOFF OPEN, 26 passed
+     - +28.6, +10.0
+     - electrical: wire5446/A 402 ps, wire6112/A 342 ps (as tile-r13)
+   * - range_xform
+     - SIGNOFF PASS, 27 passed
+     - +21.1, +9.9
+     -
+   * - goldfinch
+     - SIGNOFF OPEN, 24 passed
+     - +36.5, -1.3 (FF, 1 endpoint; -0.4 at TT)
+     - slack (hold), clocks (port register skew 53.5 ps on 3 of 214 at SS),
+       electrical (69 pins at SS, the scan_out and ahb_hrdata outputs up to
+       912 ps)
+
+The top's DRC (3 of 3), LVS (7 of 7), routing and IR pass. Own checks on the
+same databases: four-state, map latency, the floorplan check, scan shift,
+SLVT share and chain lengths pass on all three levels, and the clock groups
+of the tile and the transform pass. The top's clock groups fail (partition
+port registers 77.4 ps apart at SS, 60.8 ps at FF; 2 core port registers up
+to 49.7 ps from the mean), and top routing fails on two nets on the partition
+M6 track at y = 136.832 to 136.864 um, over u_tile0 (41 um) and u_tile1
+(9 um). That track crosses the inner edge of the tiles' 0.3 um pin strip,
+where the abstract left it open. Flat timing fails on hold at FF on
+u_tile1's inputs: frm_* -6.2 ps, lrs_* -8.1 ps and brq_* -7.8 ps (setup
++21.1 ps at func SS; hold inside every partition meets the partition's own
+figure). u_tile1's clock pin led by 8.8 ps less than its latency at the tree
+stage. Summed IR passes: 1.744% VDD and 2.085% VSS (top 1.006% and 1.369%,
+transform 0.739% and 0.716%).
+
+top-r7: partition pads, port buffers at the pins
+------------------------------------------------
+
+Flow 4fc9554 on the routed tile-r13 and xform-r10, whose views were written
+again with the new M6 strips; the top from its top-r6 placement (kept on
+make's command line), ECO off. Three changes, each from top-r6's paths:
+
+* cts.tcl pads a partition clock pin with BUFx12 stages beside its own
+  buffer while it leads the top's registers by more than 10 ps over its
+  latency. Five pads went in (the transform two, tiles 0, 1 and 2 one each).
+  Leads at the tree: transform 220.0 of 213.4 ps, tiles 289.4, 269.1, 292.6
+  and 285.0 of 285.5 ps (top-r6: 265.3, 313.6, 292.8, 317.0, 286.1).
+* repair.tcl moves each of the top's 366 port buffers beside its pin
+  (port_buffers_at_pins in the top's setup file), and repair_design then
+  buffers the wire from the logic.
+* coarse_obs.py closes the partition M6 track that crosses the pin strip's
+  inner edge.
+
+Results (flow timing, then ``signoff run --record`` on the top):
+
+* flow: setup +13.6 ps at SS (top-r6 +27.3), hold -9.0 ps at FF on 7
+  endpoints (top-r6 -14.5 on 22), no router marker
+* sign-off: SIGNOFF FAIL, 23 checks passed; setup +13.6 ps; slew over the limit on 15 pins at SS (69 in clean-r1), the worst
+  ahb_hrdata[21] at 574 ps; hold -9.0 ps at FF on 7 (rpt_ready into the
+  report FIFO's slot registers); port register skew 54.4 ps at SS on 1 of
+  214 (u_report_merge.issue_history[11]_reg early). Its macros check failed
+  on the tile's LEF: the tile's own sign-off record was made with the
+  abstract before the new M6 strips, and the tile was not signed off again
+  in this pass
+* own clock groups: partition port registers 21.4 ps apart at SS and
+  20.6 ps at FF (pass; clean-r1 77.4 and 60.8), and one core port register
+  54.4 ps from the mean (fail)
+* own flat timing: every port group of the four tiles and the transform
+  meets setup and hold in both modes (clean-r1 missed hold on u_tile1's
+  inputs by up to 8.1 ps); it fails only on hold inside the top, -9.0 ps at
+  func FF, and setup is +19.4 ps at func SS
+* own top routing: one net (net7817 to u_tile0/scan_in[15]) still runs
+  43 um on the track that the new strip closes: the top's router ran
+  through the obstruction there. The strip overlaps the M5 pins' span by
+  0.006 um; whether the router lets a net through an obstruction that
+  touches the pin of the instance it connects to was not settled in this
+  pass
+
+The late report FIFO slot registers explain the hold miss. In top-r6 at FF
+their leaf buffers (clkbuf_leaf_17 and clkbuf_leaf_23) stood 76 to 110 um
+from the branch buffers that feed them, after the tree step moved leaf
+buffers to the centre of their registers, and the slot registers were
+clocked 30 to 43 ps after the mean register (an own arrival script, not
+committed, on top-r6's extracted FF parasitics). The hold repair at global
+route inserted no buffer on these paths (RSZ-0064 with 131 cells resized),
+which is not yet understood.

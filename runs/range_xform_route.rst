@@ -360,3 +360,13 @@ neighbour-layer windows. A test write of the views from this database, before
 the rerun, gave timing views and latencies identical to xform-r10's.
 The sign-off command, run again on this database and these views, gave
 SIGNOFF PASS (28 checks), and the abstract check passes with 0 findings.
+
+clean-r1
+--------
+
+The transform of ``make signoff`` from an empty build folder at 8bccc19 (the
+top's record, runs/goldfinch_route.rst, describes the run), every stage from
+synthesis with the committed flow at six threads: SIGNOFF PASS, 27 checks
+passed, setup +21.1 ps and hold +9.9 ps (FF), cell area 8,819 um2, no router
+marker or global route overflow. The own checks on it pass: floorplan, scan
+shift, SLVT share and chain lengths, and the clock groups.

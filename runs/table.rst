@@ -405,6 +405,46 @@ models, so all of them are estimates.
      - 0
      - 3,634
      - d111ae2
+   * - clean-r1
+     - bank_tile
+     - make signoff from an empty build folder, signed off (OPEN: 2 slew pins)
+     - +28.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,190
+     - 8bccc19
+   * - clean-r1
+     - range_xform
+     - make signoff from an empty build folder, signed off (PASS)
+     - +21.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - 8bccc19
+   * - clean-r1
+     - goldfinch
+     - make signoff from an empty build folder, no ECO, signed off (OPEN)
+     - +36.5
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 3,508
+     - 8bccc19
+   * - top-r7
+     - goldfinch
+     - routed on tile-r13 and xform-r10 with new views, no ECO, signed off (OPEN)
+     - +13.6
+     - 0
+     - -9.0
+     - 0
+     - 0
+     - 3,636
+     - 4fc9554
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
