@@ -634,3 +634,16 @@ clocked 30 to 43 ps after the mean register (an own arrival script, not
 committed, on top-r6's extracted FF parasitics). The hold repair at global
 route inserted no buffer on these paths (RSZ-0064 with 131 cells resized),
 which is not yet understood.
+
+A test of the tree step on a copy of the flow (not committed), on top-r7's
+placement: each moved leaf buffer more than 30 um from its branch buffer was
+fed from the nearest branch buffer with the same root and depth (14 leaves).
+At the tree stage the registers' arrival spread rose from 30.9 to 33.9 ps
+(one sigma, SS, placement parasitics), so the change was not taken. The same
+reading showed the cause of the late report FIFO registers more plainly: at
+the tree stage their leaf buffers (clkbuf_leaf_17 and clkbuf_leaf_23, fed over
+110 and 77 um) read 14 to 18 ps early against the mean, and in top-r6's
+extracted FF parasitics 30 to 41 ps late. The tree step's wire estimate
+(M5, set_wire_rc -clock) misses the routed delay of such long leaf feeds by
+about 50 ps, so a repeater on each long leaf feed, or a nearer branch buffer
+placed by the builder, is the next thing to try.
