@@ -16,10 +16,13 @@ coverage:
 		signoff run signoff/$$level.toml --only coverage --out build/signoff-coverage/$$level || exit 1; \
 	done
 
-# every level to GDS, the sign-off command on each, and the own checks
-.PHONY: signoff
-signoff: $(foreach level,$(LEVELS),route-$(level))
-	bash scripts/signoff_all.sh
+# every level to GDS, the sign-off command on each, and the own checks;
+# the partitions are signed off while the top's flow runs
+.PHONY: signoff signoff-partitions
+signoff-partitions: route-bank_tile route-range_xform
+	bash scripts/signoff_all.sh partitions
+signoff: signoff-partitions $(foreach level,$(LEVELS),route-$(level))
+	bash scripts/signoff_all.sh top
 
 unit:
 	bash tests/unit/run.sh

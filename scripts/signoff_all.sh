@@ -1,32 +1,56 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff_all.sh, after make has routed every level
-# The sign-off command runs on every level with --record, which renews
-# runs/signoff.csv, and then the own checks run on the routed databases.
+# usage: scripts/signoff_all.sh partitions|top
+#   partitions: after make has routed the tile and the transform, the
+#     sign-off command runs on each with --record (which renews
+#     runs/signoff.csv); make runs this while the top's flow goes on.
+#   top: after make has routed the top, the sign-off command runs on it
+#     with --record while the own checks run on the routed databases beside
+#     it; the summed IR check then reads the three sign-off folders.
+# Each item gets one line in build/signoff-full/summary.txt, and the top
+# phase exits non-zero when any line of the summary says fail.
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
+phase="${1:-}"
 out=build/signoff-full
 mkdir -p "$out"
 summary="$out/summary.txt"
-: >"$summary"
-failed=0
 
 record() {
     local name="$1" status="$2" line="$3"
     printf '%-28s %-6s %s\n' "$name" "$status" "$line" | tee -a "$summary"
-    [ "$status" = pass ] || failed=$((failed + 1))
 }
 
-# sign-off command
-for level in bank_tile range_xform goldfinch; do
+# sign-off command; --record runs one level at a time, since each renews
+# the same runs/signoff.csv
+signoff_level() {
+    local level="$1"
     signoff run "signoff/$level.toml" --record --out "$out/$level" >"$out/$level.out" 2>&1
+    local verdict
     verdict="$(grep "^SIGNOFF " "$out/$level.out" | tail -n 1)"
     case "$verdict" in
         "SIGNOFF PASS"*) record "signoff $level" pass "$verdict" ;;
         "") record "signoff $level" fail "no verdict, see $out/$level.out" ;;
         *) record "signoff $level" fail "$verdict" ;;
     esac
+}
+
+case "$phase" in
+    partitions)
+        : >"$summary"
+        signoff_level bank_tile
+        signoff_level range_xform
+        exit 0
+        ;;
+    top) ;;
+    *) echo "usage: scripts/signoff_all.sh partitions|top" >&2; exit 2 ;;
+esac
+for level in bank_tile range_xform; do
+    grep -q "^signoff $level " "$summary" 2>/dev/null ||
+        record "signoff $level" fail "no verdict: the partitions phase has not run"
 done
+signoff_level goldfinch &
+top_job=$!
 
 # own checks
 # A check passes on exit status 0 with its pass line in the output.
@@ -57,7 +81,10 @@ for level in bank_tile range_xform goldfinch; do
 done
 run_check top_routing "^TOP ROUTING PASS" bash scripts/own/top_routing.sh
 run_check flat_timing "^FLAT TIMING PASS" bash scripts/own/flat_timing.sh
+wait "$top_job"
 run_check ir_combined "^IR COMBINED PASS" bash scripts/own/ir_combined.sh "$out"
 
+# the status is the column after the 28-character name
+failed="$(cut -c30-33 "$summary" | grep -c '^fail')"
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
