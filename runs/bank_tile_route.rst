@@ -745,3 +745,15 @@ spread far beyond the box of their two cells; why detailed routing took them
 there was not read in this pass. A buffer along
 each route, or a route kept near the line between the two cells, is the
 next step; neither was run in this pass.
+
+clean-r2
+--------
+
+The tile of the release run, ``make signoff`` from an empty build folder at
+2419917 (runs/goldfinch_route.rst describes the run). Its figures equal
+clean-r1's: SIGNOFF OPEN, 26 checks passed, the same two slew misses
+(wire5446/A 402 ps and wire6112/A 342 ps at SS), setup +28.6 ps, hold
++10.0 ps at FF, cell area 5,189.7 um2, no router marker. The ECO's second
+round rerouted 10 nets and left both slew misses as they were. The own
+checks on it pass: floorplan, scan shift, SLVT share (0.5%), chains (5 of
+298 and 11 of 299 flops) and the clock groups.

@@ -647,3 +647,107 @@ extracted FF parasitics 30 to 41 ps late. The tree step's wire estimate
 (M5, set_wire_rc -clock) misses the routed delay of such long leaf feeds by
 about 50 ps, so a repeater on each long leaf feed, or a nearer branch buffer
 placed by the builder, is the next thing to try.
+
+clean-r2: the release run
+-------------------------
+
+``make -j2 signoff FLOW_THREADS=6`` ran on a clean clone at 2419917 with an
+empty build folder, from 16:05 to 19:58 (3 h 58 min; clean-r1 took
+4 h 37 min). 2419917 signs the partitions off while the top's flow runs and
+runs the top's sign-off beside the own checks. The partitions came out
+equal to clean-r1's. The top was built from its own placement with the
+flow of 4fc9554 (partition pads, port buffers beside the pins, the closed M6
+strip track), with its ECO off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold (ps)
+     - Open
+   * - bank_tile
+     - SIGNOFF OPEN, 26 passed
+     - +28.6, +10.0
+     - electrical: wire5446/A 402 ps, wire6112/A 342 ps
+   * - range_xform
+     - SIGNOFF PASS, 27 passed
+     - +21.1, +9.9
+     -
+   * - goldfinch
+     - SIGNOFF FAIL, 24 passed (see below)
+     - +33.2, +0.5 (FF)
+     - clocks (port register skew 59.9 ps at SS on 1 of 214), electrical
+       (17 pins at SS, 568 ps the worst)
+
+The top's setup and hold pass at every corner in both modes, so the
+pending row on its slack had nothing under it, and the sign-off failed the
+slack check for that row alone (``nothing fails under the pending row
+goldfinch:slack: remove the row``). The row is removed, and the top's
+sign-off was run again on the same build folder with the new list of open
+items (``signoff run --record``); its verdict is the release's, given in the
+README. DRC (3 of 3), LVS (7 of 7), routing and IR pass, with no router
+marker and no global route overflow. Cell area 3,515.2 um2.
+
+The 17 slew pins at SS: nine constant ahb_hrdata outputs between [16] and
+[31] at 568 ps, which synthesis put on one tie cell and which share one port
+buffer (port_buffer_302323) beside one of their pins; port_buffer_3052598/A
+369 ps, wire1076/A 351 ps and wire1074/A 332 ps; u_xform/scan_in[2], [6],
+[9] and [15] up to 345 ps. The late port register is
+u_report_merge.u_fifo.slot[80]_reg.
+
+Own checks on the same databases: four-state, map latency, the floorplan
+check, scan shift, SLVT share (top 0.8%) and chain lengths (top 10 chains of
+375 and one of 376 on core_clk, 186 on fabric_clk) pass on all three levels.
+Top routing passes: no top net on a partition's own M6 tracks (224.7 um of
+top M6 wire over the partitions, all on reserved tracks). Flat timing
+passes: every port group of the four tiles and the transform meets setup
+and hold in both modes at SS and FF, with func setup +21.1 ps at SS and
+hold +0.5 ps at FF. Summed IR passes: 1.740% VDD and 2.085% VSS (top 1.001%
+and 1.369%, transform 0.739% and 0.716%). The top's clock groups fail on one
+core port register (u_core_counters.sof_errors[6]_reg) 49.5 ps from the mean
+at FF (46.3 ps at SS, pass); the partition port registers are 35.0 ps apart
+at SS and 36.4 ps at FF, and the SRAM leads and synchronizers pass.
+
+Top ECO test on a copy (topeco3)
+--------------------------------
+
+The ECO stage in repair mode ran on a copy of top-r7's routed database with
+the flow of 2419917 at three threads. Before it, with the ECO's extraction,
+setup read -24.6 ps at SS and hold -3.1 ps at FF. It resized 35 cells,
+inserted 3 slew and 104 hold buffers, and its route of the 255 edited nets
+ended with no violation (none of the DRT-1231 stops of top-r5 and top-r6).
+After it the ECO read setup +2.3 ps at SS and hold +11.9 ps at SS and
++10.0 ps at FF. The 12 remaining slew misses started a second round, whose
+setup repair stopped on a net whose global route reached 5 of its 6 pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_25285_/Y' and net '_13771_' at grid (347415, 155325): found route to 5 pins, expected 6
+
+In clean-r2 the tile's second round, started by its two slew misses only,
+rerouted 10 nets and left both misses, since repair reads wire load models
+on the extracted wires (EST-0027). A slew miss alone therefore no longer
+starts a second round (6088e8b).
+
+top-r8: port buffers per port and the top's ECO on
+--------------------------------------------------
+
+Flow 6088e8b on the tile-r13 and xform-r10 databases and top-r7's
+placement and tree, from the repair stage on. Two changes:
+
+* repair.tcl gives an output port that shares its net with other ports a
+  buffer of its own (8971a29). Synthesis had put nine constant ahb_hrdata
+  outputs on one tie cell and seven more on two nets; 320 port buffers went
+  in where top-r7 had 308.
+* The top's ECO runs in repair mode (``ECO_goldfinch = repair``), one round.
+
+The ECO inserted 107 hold buffers and routed the 262 edited nets with no
+violation (1,777 s), and read hold +10.0 ps at FF. The flow's timing stage
+on the final database then read hold -3.8 ps at FF on 9 endpoints
+(rpt_ready into u_report_merge.u_fifo.out_data), the same figure that the
+ECO had read before its repair, so the ECO and the timing stage do not see
+these input paths alike. The likely cause, not yet confirmed, is the port
+delays' reference: the ECO reads the constraints before the extracted
+parasitics, and the timing stage reads them after. Sign-off, slack,
+electrical and clock checks only (``--only``, SIGNOFF PARTIAL): slew 2 pins
+(port_buffer_3062598/A 403 ps, wire1071/A 340 ps), from 15 in top-r7;
+hold -3.8 ps at FF on 9; port register skew 55.0 ps at SS on 2 of 214.

@@ -370,3 +370,13 @@ synthesis with the committed flow at six threads: SIGNOFF PASS, 27 checks
 passed, setup +21.1 ps and hold +9.9 ps (FF), cell area 8,819 um2, no router
 marker or global route overflow. The own checks on it pass: floorplan, scan
 shift, SLVT share and chain lengths, and the clock groups.
+
+clean-r2
+--------
+
+The transform of the release run, ``make signoff`` from an empty build
+folder at 2419917 (runs/goldfinch_route.rst describes the run). Its figures
+equal clean-r1's: SIGNOFF PASS, 27 checks passed, setup +21.1 ps, hold
++9.9 ps at FF, cell area 8,819 um2, no router marker. The own checks on it
+pass: floorplan, scan shift, SLVT share (1.6%), chains (7 of 338 and 13 of
+339 flops) and the clock groups.

@@ -445,6 +445,46 @@ models, so all of them are estimates.
      - 0
      - 3,636
      - 4fc9554
+   * - clean-r2
+     - bank_tile
+     - make signoff from an empty build folder, the release run, signed off (OPEN: 2 slew pins)
+     - +28.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,190
+     - 2419917
+   * - clean-r2
+     - range_xform
+     - make signoff from an empty build folder, the release run, signed off (PASS)
+     - +21.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - 2419917
+   * - clean-r2
+     - goldfinch
+     - make signoff from an empty build folder, the release run, no ECO, signed off (OPEN on clocks and slew)
+     - +33.2
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 3,515
+     - 2419917
+   * - top-r8
+     - goldfinch
+     - port buffer per output port, ECO in repair mode, on tile-r13 and xform-r10, sign-off slack, clocks and electrical only
+     - passes
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - not read
+     - 6088e8b
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
