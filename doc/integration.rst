@@ -13,10 +13,11 @@ at the ports and the register map are specified in the Goldfinch-RDP
 interface, and the design, floorplan and power plan in the Goldfinch-RDP
 specification.
 
-Figures below name the run or database they were measured on. The runs
-tile-r12, xform-r10 and top-r5 are those of the run records. The pin
-tables are read from the databases by scripts/pin_plan.py, which prints
-them.
+Figures below come from run clean-r2, a ``make -j2 signoff
+FLOW_THREADS=6`` at commit 2419917 from an empty build folder, in which the
+three levels were routed and signed off together. Paths such as
+build/route/NAME are those of that run's build folder. The pin tables are
+read from the databases by scripts/pin_plan.py, which prints them.
 
 
 Pins of the block
@@ -87,17 +88,21 @@ edges).
      - 144.348 to 158.172
      - 73
 
-The table comes from the top's floorplan database of this pass
-(build/route/goldfinch/floorplan.odb), in which the pins are placed. The
-supply pins are the top's M9 straps (see Power), which the grid stage adds.
+The table comes from the top's floorplan database of clean-r2
+(build/route/goldfinch/floorplan.odb), in which the pins are placed, and
+the routed database of the same run gives the same signal rows. The supply
+pins are added by the grid stage. In clean-r2 they are the M9 straps over
+the die and the ends of the M1, M2, M6 and M8 supply wires at the east and
+west edges. The SoC connects the supplies on M9 at the bump sites listed
+under Power.
 
 
 Pins of the partitions
 ----------------------
 
 A partition's pins are placed once by its floorplan stage. The tables
-below come from the routed databases of this pass, those named under Clocks,
-and the placed databases of the same pass (build/bank_tile/placed.odb,
+below come from the routed databases of clean-r2, those named under Clocks,
+and the placed databases of the same run (build/bank_tile/placed.odb,
 build/range_xform/placed.odb) give the same tables. Spans are pin centres
 from the edge's west or south end. The supply pins are bands of 0.032 um M6 wires
 across the full width on the partition's own tracks, one pin shape a wire.
@@ -389,9 +394,9 @@ Measured slack of the port groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tables give the worst slack of the paths through each port group at
-each instance in the flat timing run of top-r5 with tile-r12 and xform-r10
-(make own-flat-timing), which reads both levels with each partition
-instance's own SPEF. Each cell holds the worst setup slack and
+each instance in the flat timing run of clean-r2 (make own-flat-timing,
+which make signoff runs beside the top's sign-off). It reads both levels
+with each partition instance's own SPEF. Each cell holds the worst setup slack and
 then the worst hold slack over the SS and FF corners, in ps. A constant
 group has no constrained path because every pin of it is held, ``tile_id``
 by the top's tie cells and ``scan_en`` by the case analysis of ``func``.
@@ -411,71 +416,71 @@ In ``func``:
      - ``u_tile3``
      - ``u_xform``
    * - ``smp_*``
-     - +385.1 / +54.6
-     - +378.1 / +31.6
-     - +387.9 / +46.1
-     - +383.3 / +27.4
+     - +458.3 / +44.5
+     - +314.0 / +22.8
+     - +452.7 / +37.6
+     - +313.0 / +36.2
      - no such ports
    * - ``frm_*``
-     - +323.4 / +54.1
-     - +415.1 / +23.0
-     - +331.2 / +47.0
-     - +420.3 / +34.6
-     - +413.9 / +71.9
+     - +384.3 / +45.0
+     - +417.8 / +11.3
+     - +380.2 / +45.2
+     - +428.8 / +14.4
+     - +456.1 / +66.6
    * - ``lrs_*``
-     - +641.2 / +52.2
-     - +568.0 / +5.3
-     - +633.1 / +46.4
-     - +517.7 / +17.1
+     - +650.5 / +39.7
+     - +559.6 / +9.8
+     - +628.1 / +33.4
+     - +528.5 / +8.5
      - no such ports
    * - ``brq_*``
-     - +574.2 / +85.4
-     - +657.1 / +13.5
-     - +596.4 / +52.3
-     - +601.2 / +22.1
+     - +600.1 / +39.3
+     - +625.0 / +10.6
+     - +622.2 / +38.6
+     - +554.2 / +27.4
      - no such ports
    * - ``lrq_*``
-     - +416.4 / +65.7
-     - +301.0 / +111.3
-     - +425.2 / +56.3
-     - +304.9 / +102.9
+     - +384.4 / +104.9
+     - +316.2 / +131.0
+     - +403.1 / +93.6
+     - +310.9 / +134.1
      - no such ports
    * - ``brs_*``
-     - +402.3 / +58.8
-     - +166.1 / +131.3
-     - +413.7 / +64.2
-     - +200.3 / +151.1
+     - +369.6 / +70.6
+     - +180.2 / +122.5
+     - +361.2 / +76.7
+     - +226.0 / +154.4
      - no such ports
    * - ``det_*``
-     - +570.9 / +34.2
-     - +493.6 / +17.1
-     - +583.6 / +44.2
-     - +508.4 / +28.3
+     - +566.9 / +39.6
+     - +524.6 / +30.1
+     - +582.0 / +37.3
+     - +516.9 / +44.8
      - no such ports
    * - ``sts_*``
-     - +553.9 / +48.9
-     - +448.1 / +58.2
-     - +542.2 / +42.6
-     - +441.5 / +67.3
-     - +325.7 / +51.5
+     - +585.4 / +46.1
+     - +477.6 / +41.3
+     - +601.8 / +47.3
+     - +474.4 / +43.9
+     - +308.8 / +57.5
    * - ``rng_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +333.1 / +40.0
+     - +216.9 / +30.2
    * - ``in_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +20.3 / +22.7
+     - +27.7 / +23.5
    * - ``rst_n``
-     - +497.3 / +158.8
-     - +482.3 / +136.5
-     - +503.1 / +153.2
-     - +490.5 / +130.0
-     - +576.0 / +105.4
+     - +529.2 / +112.3
+     - +416.4 / +141.9
+     - +580.6 / +94.5
+     - +428.1 / +129.9
+     - +600.9 / +77.3
    * - ``tile_id``
      - constant, not timed
      - constant, not timed
@@ -489,17 +494,17 @@ In ``func``:
      - constant, not timed
      - constant, not timed
    * - ``scan_in``
-     - +229.0 / +121.6
-     - +34.3 / +69.9
-     - +258.7 / +126.7
-     - -212.7 / +56.2
-     - +417.1 / +53.2
+     - +364.5 / +116.5
+     - +342.8 / +67.5
+     - +354.8 / +140.0
+     - +327.6 / +81.8
+     - +409.2 / +48.2
    * - ``scan_out``
-     - +387.2 / +200.8
-     - +248.5 / +216.9
-     - +343.7 / +190.0
-     - +308.1 / +203.0
-     - +465.6 / +100.1
+     - +376.3 / +159.8
+     - +320.5 / +164.5
+     - +375.6 / +158.4
+     - +342.9 / +200.8
+     - +430.0 / +112.8
 
 In ``shift``:
 
@@ -514,71 +519,71 @@ In ``shift``:
      - ``u_tile3``
      - ``u_xform``
    * - ``smp_*``
-     - +9172.4 / +54.6
-     - +9165.4 / +31.6
-     - +9175.2 / +46.1
-     - +9170.6 / +27.4
+     - +9245.6 / +44.5
+     - +9101.3 / +22.8
+     - +9240.0 / +37.6
+     - +9100.3 / +36.2
      - no such ports
    * - ``frm_*``
-     - +9110.7 / +54.1
-     - +9202.4 / +23.0
-     - +9118.5 / +47.0
-     - +9207.6 / +34.6
-     - +9201.2 / +71.9
+     - +9171.6 / +45.0
+     - +9205.1 / +11.3
+     - +9167.5 / +45.2
+     - +9216.1 / +14.4
+     - +9243.4 / +66.6
    * - ``lrs_*``
-     - +9428.5 / +52.2
-     - +9355.3 / +5.3
-     - +9420.4 / +46.4
-     - +9305.0 / +17.1
+     - +9437.8 / +39.7
+     - +9346.9 / +9.8
+     - +9415.4 / +33.4
+     - +9315.8 / +8.5
      - no such ports
    * - ``brq_*``
-     - +9361.5 / +85.4
-     - +9444.4 / +13.5
-     - +9383.7 / +52.3
-     - +9388.5 / +22.1
+     - +9387.4 / +39.3
+     - +9412.3 / +10.6
+     - +9409.5 / +38.6
+     - +9341.5 / +27.4
      - no such ports
    * - ``lrq_*``
-     - +9203.7 / +65.7
-     - +9088.3 / +111.3
-     - +9212.5 / +56.3
-     - +9092.2 / +102.9
+     - +9171.7 / +104.9
+     - +9103.5 / +131.0
+     - +9190.4 / +93.6
+     - +9098.2 / +134.1
      - no such ports
    * - ``brs_*``
-     - +9189.6 / +58.8
-     - +8953.4 / +131.3
-     - +9201.0 / +64.2
-     - +8987.6 / +151.1
+     - +9156.9 / +70.6
+     - +8967.5 / +122.5
+     - +9148.5 / +76.7
+     - +9013.3 / +154.4
      - no such ports
    * - ``det_*``
-     - +9358.2 / +34.2
-     - +9280.9 / +17.1
-     - +9370.9 / +44.2
-     - +9295.7 / +28.3
+     - +9354.2 / +39.6
+     - +9311.9 / +30.1
+     - +9369.3 / +37.3
+     - +9304.2 / +44.8
      - no such ports
    * - ``sts_*``
-     - +9341.2 / +48.9
-     - +9235.4 / +58.2
-     - +9329.5 / +42.6
-     - +9228.8 / +67.3
-     - +9113.0 / +51.5
+     - +9372.7 / +46.1
+     - +9264.9 / +41.3
+     - +9389.1 / +47.3
+     - +9261.7 / +43.9
+     - +9096.1 / +57.5
    * - ``rng_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +9120.4 / +40.0
+     - +9004.2 / +30.2
    * - ``in_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +8807.6 / +22.7
+     - +8815.0 / +23.5
    * - ``rst_n``
-     - +9284.6 / +158.8
-     - +9269.6 / +136.5
-     - +9290.4 / +153.2
-     - +9277.8 / +130.0
-     - +9363.3 / +105.4
+     - +9316.5 / +112.3
+     - +9203.7 / +141.9
+     - +9367.9 / +94.5
+     - +9215.4 / +129.9
+     - +9388.2 / +77.3
    * - ``tile_id``
      - constant, not timed
      - constant, not timed
@@ -586,38 +591,33 @@ In ``shift``:
      - constant, not timed
      - no such ports
    * - ``scan_en``
-     - +3585.4 / +292.6
-     - +2686.9 / +720.1
-     - +3435.8 / +362.6
-     - +2158.1 / +962.9
-     - +3884.7 / +137.6
+     - +3488.4 / +329.5
+     - +2347.5 / +868.8
+     - +3461.3 / +347.3
+     - +1971.4 / +1037.1
+     - +3942.9 / +125.9
    * - ``scan_in``
-     - +5116.4 / +121.6
-     - +4921.6 / +69.9
-     - +5146.0 / +126.7
-     - +4674.6 / +56.2
-     - +5304.4 / +53.2
+     - +5251.8 / +116.5
+     - +5230.1 / +67.5
+     - +5242.1 / +140.0
+     - +5214.9 / +81.8
+     - +5296.5 / +48.2
    * - ``scan_out``
-     - +5274.5 / +200.8
-     - +5135.8 / +216.9
-     - +5231.0 / +190.0
-     - +5195.4 / +203.0
-     - +5352.9 / +100.1
+     - +5263.6 / +159.8
+     - +5207.8 / +164.5
+     - +5262.9 / +158.4
+     - +5230.2 / +200.8
+     - +5317.3 / +112.8
 
-The one port group below 0 is ``scan_in`` at ``u_tile3``, on the path from
-``scan_in[75]`` to ``u_tile3/scan_in[11]`` and an SI pin of the Doppler
-stage (-212.7 ps at SS, -65.3 ps at FF). The top drives the tile pin from a
-hold buffer at the east edge of the die (``hold7965``, BUFx5 at x = 360.7 um)
-over 486 um of routed wire, whose Manhattan length is 126 um. The pin sees a
-slew of 1,671 ps at SS, and the tile's own hold buffer behind the pin takes
-194 ps at that slew. The data reach the tile pin about 790 ps after the tile's mean
-clock arrival against the 612 ps of the tile's budget, and the inside path
-takes 364 ps of its 329 ps. The top's timing with the tile's views reads
-+2.7 ps on the same pin, because the view's setup arc at the pin does not
-follow a slew that far outside the tile's own sign-off. ``u_tile1`` has the same pattern on ``scan_in[43]`` (439 um of wire,
-+34.3 ps), which was the failing path of top-r4 (-120.6 ps on
-``scan_in[33]``). The ingress paths meet setup by 20.3 ps at SS, where
-top-r4 had -30.5 ps from ``in_sof``.
+Every port group meets setup and hold at every instance in clean-r2. The
+least setup slack is +27.7 ps at SS, on the ingress path from ``in_valid``
+to ``u_xform/u_ingress.port_count[7]_reg``, on which the top's buffers
+between the two pins take 60.8 ps of the 94 ps of top wire in the budget.
+The least hold slack is +8.5 ps at FF, from the crossbar register
+``u_map_xbar.lrs_data[62]_reg`` to ``u_tile3/u_lane.lrs_data_q[14]_reg``.
+Over every path of the flat design the worst setup slack is +21.1 ps at SS
+and the worst hold slack +0.5 ps at FF, and neither path passes a partition
+port.
 
 Clocks
 ------
@@ -654,10 +654,10 @@ Each level builds its own clock tree. The top hangs each partition's
 by the partition's mean clock latency of the port registers, which the
 partition's views stage writes for each corner (NAME_CORNER.latency in
 build/route/NAME). Both ends of a port path then see the clock together.
-The leads below are those of the routed partitions of this pass, whose
+The leads below are those of the routed partitions of clean-r2, whose
 databases the hand-off manifests name (build/route/bank_tile/final.odb with
-sha256 4851fb24..., build/route/range_xform/final.odb with sha256
-ffe2ec19...).
+sha256 5e14e294..., build/route/range_xform/final.odb with sha256
+c07441cf...).
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +668,9 @@ ffe2ec19...).
      - TT
      - FF
    * - ``bank_tile``
-     - 281.0 ps
-     - 212.8 ps
-     - 173.9 ps
+     - 285.5 ps
+     - 216.5 ps
+     - 177.3 ps
    * - ``range_xform``
      - 213.4 ps
      - 162.2 ps
@@ -678,10 +678,17 @@ ffe2ec19...).
 
 The top must hold every port register, its own and the partitions' port
 registers seen through these leads, within 47.05 ps of the mean arrival on
-``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In top-r5
-the core port registers reached 50.6 ps on 2 of 214, and the project's clock
-group check put the partitions' port registers, seen through the leads that
-the tree gave them, 67.6 ps apart at SS. Both are open items of the top.
+``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In
+the sign-off of clean-r2 the core port registers reached 59.9 ps from the
+mean at SS and 58.0 ps at TT on 1 of 214, and 57.1 ps at FF on 2, with
+``u_report_merge.u_fifo.slot[80]_reg`` late in every corner. The project's
+clock group check put the partitions' port registers, seen through the
+leads that the tree gave them, 35.0 ps apart at SS and 36.4 ps at FF, which
+meets the limit. The same check measured the top's 87 core port registers
+up to 46.3 ps from the mean at SS and 49.5 ps at FF, where
+``u_core_counters.sof_errors[6]_reg`` is beyond the limit. The port register
+skew of ``core_clk`` is an open item of the top. On ``fabric_clk`` the 30
+port registers lie within 1.0 ps of the mean.
 
 
 Resets
@@ -749,19 +756,19 @@ block 96 scan inputs and 96 scan outputs.
    * - ``[15:0]`` and ``[95:92]``
      - ``u_xform``
      - 20
-     - 338 or 339 (xform-r10)
+     - 338 or 339 (clean-r2)
    * - ``[16t + 31 : 16t + 16]``
      - ``u_tile``\ t, t = 0 to 3
      - 16 each
-     - 298 or 299 (tile-r12)
+     - 298 or 299 (clean-r2)
    * - ``[90:80]``
      - top, ``core_clk``
      - 11
-     - at most 376 (top-r5)
+     - 375 or 376 (clean-r2)
    * - ``[91]``
      - top, ``fabric_clk``
      - 1
-     - 186 (top-r5)
+     - 186 (clean-r2)
 
 ``scan_en`` is held at 0 in ``func``, and the clock gates take their test
 enable from it. In ``shift`` both clocks run at 10 ns, ``scan_en`` arrives
@@ -800,8 +807,33 @@ The drops of the two levels add along any path from a bump to a partition
 cell, so the 3% limit on each rail is shared as 2% in the top and 1% in a
 partition, counted from the bump sites. The drop in the package and bumps is
 outside it. The project's own check (``make own-ir-combined``) adds the
-top's drop to each partition's. In top-r4 with tile-r11 and xform-r9 the sum
-was 2.744% on VDD and 2.758% on VSS.
+top's drop to each partition's. In clean-r2 the worst sum was 1.740% on
+VDD and 2.085% on VSS, both with the transform's drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Static drop in clean-r2
+     - VDD
+     - VSS
+     - Limit
+   * - ``bank_tile``
+     - 0.419% (2.64 mV)
+     - 0.394% (2.48 mV)
+     - 1%
+   * - ``range_xform``
+     - 0.739% (4.65 mV)
+     - 0.716% (4.51 mV)
+     - 1%
+   * - ``goldfinch``
+     - 1.001% (6.31 mV)
+     - 1.369% (8.63 mV)
+     - 2%
+   * - top and ``range_xform``
+     - 1.740%
+     - 2.085%
+     - 3%
 
 The SoC must feed each rail on M9 at one bump site every 50 um in x and y,
 at the sites that signoff/goldfinch.toml lists under [power]:
@@ -925,9 +957,11 @@ with its size and sha256. The script fails if that database changes while
 the views are collected, and a level's folder is replaced only when all its
 views are written.
 
-In this pass the partitions' hand-off folders have been written from the
-databases named under Clocks. The top has not been routed yet, so its
-folder and its timing views have not been written.
+In clean-r2 ``make handoff`` wrote the folders of all three levels. The
+partitions' manifests name the databases given under Clocks and list 13
+files each, and the top's manifest names build/route/goldfinch/final.odb
+(sha256 f3395c7c...) and lists 9 files, among them the three Liberty views
+that the script wrote.
 
 
 Abstracts
@@ -969,8 +1003,28 @@ The abstracts of top-r5's partitions (tile-r12, xform-r10) left the pin
 wires and strap ends in the strip out, and the top's sign-off found a short
 of VSS to smp_data[3] and two M5 markers at the south tiles' spine edge,
 where top wires ran over a tile's strap end and beside a pin wire that the
-abstract did not show. The check's result on this pass's abstracts is in
-the runs record.
+abstract did not show. In clean-r2 the check passed on both abstracts
+with no finding, as build/own/abstract_check/NAME.log records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Partition
+     - Pin shapes
+     - Obstructions
+     - Layout shapes checked
+     - Findings
+   * - ``bank_tile``
+     - 636
+     - 5,335
+     - 39,236
+     - 0
+   * - ``range_xform``
+     - 744
+     - 7,638
+     - 46,960
+     - 0
 
 An abstract leaves out:
 

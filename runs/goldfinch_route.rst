@@ -685,8 +685,8 @@ pending row on its slack had nothing under it, and the sign-off failed the
 slack check for that row alone (``nothing fails under the pending row
 goldfinch:slack: remove the row``). The row is removed, and the top's
 sign-off was run again on the same build folder with the new list of open
-items (``signoff run --record``); its verdict is the release's, given in the
-README. DRC (3 of 3), LVS (7 of 7), routing and IR pass, with no router
+items (``signoff run --record``): SIGNOFF OPEN, 25 checks passed, open on
+clocks and electrical. That is the release's verdict for the top. DRC (3 of 3), LVS (7 of 7), routing and IR pass, with no router
 marker and no global route overflow. Cell area 3,515.2 um2.
 
 The 17 slew pins at SS: nine constant ahb_hrdata outputs between [16] and

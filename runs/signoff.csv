@@ -13,19 +13,19 @@ bank_tile,synth_cells,35177
 bank_tile,timed_endpoints,25574
 bank_tile,wire_length_um,207365
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3508.17
+goldfinch,cell_area_um2,3515.19
 goldfinch,core_area_um2,109621
 goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9220
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,-0.001328
+goldfinch,hold_slack_ns,0.000451
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,11.6091
-goldfinch,setup_slack_ns,0.036492
+goldfinch,power_mw,11.6294
+goldfinch,setup_slack_ns,0.033166
 goldfinch,synth_cells,15956
 goldfinch,timed_endpoints,23512
-goldfinch,wire_length_um,201054
+goldfinch,wire_length_um,200410
 range_xform,bench_frame_interval_cycles,4096
 range_xform,cell_area_um2,8818.98
 range_xform,core_area_um2,16177.3
