@@ -7,13 +7,19 @@ set_wire_rc -clock -layer M5
 
 # port buffers
 # Every port that switches gets a buffer of its own between it and the
-# logic. Scan stitching joined some scan ports straight to flops.
+# logic. Scan stitching joined some scan ports straight to flops. An output
+# port that shares its net with other ports gets a buffer that drives it
+# alone: at the top synthesis put nine constant ahb_hrdata outputs on one tie
+# cell and seven more on two nets, and in top-r7 the one buffer of the nine,
+# beside one pin, drove the wire along the edge to the others with 574 ps of
+# slew at the pins.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name eq "core_clk" || $name eq "fabric_clk"} continue
-    set net [[$block findBTerm $name] getNet]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set direct 0
     foreach iterm [$net getITerms] {
@@ -21,9 +27,15 @@ foreach port [get_ports *] {
             set direct 1
         }
     }
-    if {!$direct && [llength [$net getITerms]] == 1} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-        -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
+    set shared [expr {[llength [$net getBTerms]] > 1}]
+    if {!$direct && !$shared && [llength [$net getITerms]] == 1} continue
+    if {$shared && [$bterm getIoType] eq "OUTPUT"} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $port] \
+            -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+            -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
+    }
     incr port_buffers
 }
 puts "repair: $port_buffers port buffers"
