@@ -302,15 +302,16 @@ for {set round 1} {$round <= 2} {incr round} {
     report_corners eco_after
     puts "eco: round $round, [expr {[clock seconds] - $start}] s"
 
-    # A repaired long net can come out of the router much longer than its
-    # global route: in tile-r13 a 47 um net took 281 um round the SRAMs, and
-    # the buffer it drove had 402 ps of input slew. Such a slew miss also
-    # calls for another round.
+    # A slew miss alone ends the rounds. Repair reads wire load models on the
+    # extracted wires (EST-0027), so a second round does not see it: in
+    # clean-r2 the tile's second round rerouted 10 nets and left the same 2
+    # slew misses, and the top's stopped on a net whose global route no
+    # longer reached its pins (RSZ-0074).
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
     puts "eco: round $round, $slews slew violations"
-    if {$setup >= 0 && $hold >= 0 && $slews == 0} break
+    if {$setup >= 0 && $hold >= 0} break
 }
 
 write_db $build/eco.odb

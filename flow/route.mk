@@ -2,14 +2,13 @@ ROUTE_BLOCKS = bank_tile range_xform goldfinch
 ROUTE_CORNERS = SS FF
 ROUTE_MODES = func shift
 # The ECO repairs hold and setup on the routed partitions, gives each port a
-# buffer of its own and routes only the nets it edits. At the top its route
-# stopped on a queue flop's scan enable without an access point (DRT-1231) in
-# top-r6, and the retry that routes that flop's nets again left 45 router
-# violations, so the top goes to GDS from its first route (none). Its other
-# mode, repair, leaves out the port buffers.
+# buffer of its own and routes only the nets it edits. The top's mode,
+# repair, leaves out the port buffers: in top-r6 they crowded the east edge
+# and its route stopped on DRT-1231. On top-r7's routed database it put in
+# 104 hold buffers and routed them with no violation.
 ECO_bank_tile = timing
 ECO_range_xform = timing
-ECO_goldfinch = none
+ECO_goldfinch = repair
 # the partitions' hand-off views, the typical one for the top's power
 VIEW_CORNERS = SS FF TT
 
