@@ -58,7 +58,7 @@ Only the transform is signed off. The tile and the top are not signed off, and b
 | bank_tile | SIGNOFF OPEN, 26 checks passed | slew on 2 repair buffer inputs (402 and 342 ps against 320 ps) |
 | goldfinch | SIGNOFF OPEN, 25 checks passed | port register skew 59.9 ps on 1 of 214 core port registers (against 47.05 ps), slew on 17 pins (568 ps the worst) |
 
-The top's first sign-off in clean-r2 failed its slack check on a stale pending row alone (setup and hold pass at every corner), so the row was removed and the top's sign-off run again on the same databases; the table gives that run's verdict. Every own check passes on the clean-r2 databases except the top's clock groups (one core port register 49.5 ps from the mean at FF). CI (.ci/run on a clean clone, CI=true, empty HOME) passed at a8cb7ef in 36 minutes. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command.
+The top's first sign-off in clean-r2 failed its slack check on a stale pending row alone (setup and hold pass at every corner), so the row was removed and the top's sign-off run again on the same databases; the table gives that run's verdict. Every own check passes on the clean-r2 databases except the top's clock groups (one core port register 49.5 ps from the mean at FF). CI (.ci/run on a clean clone, CI=true, empty HOME) passed at a8cb7ef in 36 minutes. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command. After v1.0 the flow gives each output port that shares its net a buffer of its own (8971a29) and turns the top's ECO on in repair mode (6088e8b). Both ran only in top-r8, on kept partition databases, and no clean `make signoff` has run on them yet, so every figure here is still clean-r2's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
