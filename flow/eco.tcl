@@ -6,9 +6,7 @@ if {$::env(ECO) eq "none"} {
     write_db $build/eco.odb
     exit
 }
-read_built_constraints $root/constraints/$block_name.func.sdc
 use_cells
-free_scan_en
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -50,6 +48,14 @@ proc report_corners {stage} {
 }
 
 extract_routed $build/eco_before.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so they are read on the
+# extracted wires, as the timing stage and sign-off read them. Read before
+# extraction, the ECO of top-r8 took another reference register and saw
+# hold met on nine rpt_ready paths that the timing stage read at -3.8 ps
+# at FF.
+read_built_constraints $root/constraints/$block_name.func.sdc
+free_scan_en
 report_stage eco_before
 report_corners eco_before
 
