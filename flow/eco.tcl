@@ -37,6 +37,353 @@ proc extract_routed {spef} {
     }
 }
 
+# segments of a net's routed wire, each {x0 y0 x1 y1} in database units
+proc wire_segments {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {} && $point ne $last} {
+                lappend segments [list {*}$last {*}$point]
+            }
+            set last $point
+        }
+    }
+    return $segments
+}
+
+# buffers on long wires
+# Detailed routing can take a net far round the SRAMs, where the tile's M4
+# is blocked and its M6 is left to the top: in clean-r2 the tile's
+# wire5446/A had 402 ps of slew at SS on a net routed over 279 um for 47 um
+# between its pins, and wire6112/A 342 ps over 271 um. At the top, in
+# top-r8, a tile output drove 229 um to a port buffer (403 ps), a BUFx24
+# 215 um (340 ps), and the transform's scan inputs were 335 to 340 ps at
+# the end of 125 um from their port buffers, on wires that read 10 to 15%
+# slower extracted than at global route. Repair sizes and buffers by the
+# straight line between the pins and reads wire load models on extracted
+# wires (EST-0027), so it does not see these. A load pin over 250 ps (70 ps
+# under the library's 320 ps) on a net whose wire is over 100 um gets a
+# buffer ahead of it, at the point of the wire farthest from both the
+# driver and the pin, outside the macros, so that each half takes about half
+# the route.
+proc long_wire_buffers {round} {
+    set block $::block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+                [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                fail "long wires: no timing pin $name"
+            }
+            if {[get_property $pin slew_max] > 250.0} {
+                lappend loads $iterm $pin
+            }
+        }
+        if {![llength $loads]} continue
+        set segments [wire_segments $net]
+        set length 0
+        foreach segment $segments {
+            lassign $segment x0 y0 x1 y1
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        if {$length <= 100 * $dbu} continue
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getAvgXY]
+            }
+        }
+        if {$driver eq {} || [lindex $driver 0] == 0} continue
+        lassign $driver - dx dy
+        foreach {iterm pin} $loads {
+            set name [get_full_name $pin]
+            lassign [$iterm getAvgXY] - lx ly
+            set best {}
+            set best_distance -1
+            foreach segment $segments {
+                lassign $segment x0 y0 x1 y1
+                set steps [expr {max(1, (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu)}]
+                for {set step 0} {$step <= $steps} {incr step} {
+                    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+                    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+                    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+                    set inside 0
+                    foreach macro $macros {
+                        lassign $macro mx0 my0 mx1 my1
+                        if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
+                            set inside 1
+                            break
+                        }
+                    }
+                    if {$inside} continue
+                    set distance [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+                    if {$distance > $best_distance} {
+                        set best_distance $distance
+                        set best [list $x $y]
+                    }
+                }
+            }
+            if {$best eq {}} {
+                puts "eco: no point outside the macros on the wire ahead of $name, left as it is"
+                continue
+            }
+            lassign $best x y
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_wire_${round}_$count -net_name eco_wire_${round}_$count
+            puts [format "eco: buffer ahead of %s at (%.1f, %.1f) um, wire %.1f um" $name \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($length) / $dbu}]]
+            incr count
+        }
+    }
+    return $count
+}
+
+# port registers far from their clock's mean arrival
+# Sign-off holds every register on a port path within 5% of the period of the
+# mean clock arrival of its clock's registers, at every corner. The tree
+# step balances on estimated wires, and at the top some leaf buffers fed
+# over long wires are clocked later once routed: in clean-r2 the report
+# FIFO's slot[80] register was 59.9 ps late at SS. A port register more than
+# 30 ps from the mean at either corner is hung on the clock net of a tap
+# within 100 um (a register, or a clock buffer's input) whose arrival lies
+# within 20 ps of the mean at both corners, the one with the least offset
+# plus 0.3 ps a micron of distance, where both nets come from the same
+# driver through buffers alone and no net takes more than four. Both nets
+# lose their wires and are routed again with the others. In a dry run on
+# top-r8's routed database it moved 23 registers, among them a counter
+# register 50.7 ps late behind a repeater chain, hung on the net ahead of
+# its leaf buffer.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|HB)\w*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]
+}
+
+# the first driver above a net that is not a buffer, or the input port
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [$inst getName]/[[$driver getMTerm] getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+proc from_input {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                return 0
+            }
+            set next [[$inst findITerm A] getNet]
+        }
+        set net $next
+    }
+    return 0
+}
+
+proc to_output {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    return 0
+}
+
+proc is_port_register {inst} {
+    foreach name {D SI} {
+        set data [$inst findITerm $name]
+        if {$data ne "NULL" && [from_input [$data getNet]]} {
+            return 1
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [to_output [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rehang_port_registers {} {
+    set block $::block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    foreach clock [all_clocks] {
+        # late arrival (the slow corner) and early arrival (the fast corner)
+        set registers {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set times {}
+            foreach side {max min} {
+                set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+                if {$path eq "NULL"} break
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
+            if {[llength $times] != 2} continue
+            lappend registers [list $inst $iterm $net {*}$times]
+        }
+        if {![llength $registers]} continue
+        set late_sum 0.0
+        set early_sum 0.0
+        foreach entry $registers {
+            set late_sum [expr {$late_sum + [lindex $entry 3]}]
+            set early_sum [expr {$early_sum + [lindex $entry 4]}]
+        }
+        set late_mean [expr {$late_sum / [llength $registers]}]
+        set early_mean [expr {$early_sum / [llength $registers]}]
+        # Taps: each register, and each buffer's input on a clock net from
+        # this clock, with the arrival there. A register hung on a tap's net
+        # beside it sees about the tap's arrival, so a port register in a
+        # corner whose leaves are all late can be hung ahead of its leaf
+        # buffer.
+        set taps {}
+        foreach entry $registers {
+            lassign $entry inst iterm net late early
+            lappend taps [list $inst $net $late $early]
+        }
+        set clock_name [get_name $clock]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            foreach tap_iterm [$net getITerms] {
+                if {![$tap_iterm isInputSignal]} continue
+                set tap_inst [$tap_iterm getInst]
+                if {![is_repeater $tap_inst]} continue
+                set pin [[sta::find_instance [$tap_inst getName]] find_pin [[$tap_iterm getMTerm] getName]]
+                set times {}
+                foreach side {max min} {
+                    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+                    if {$path eq "NULL" || ![string match "*$clock_name *" [$path tag]]} break
+                    lappend times [sta::time_sta_ui [$path arrival]]
+                }
+                if {[llength $times] != 2} continue
+                lappend taps [list $tap_inst $net {*}$times]
+            }
+        }
+        set sources {}
+        set added {}
+        foreach entry $registers {
+            lassign $entry inst iterm net late early
+            if {abs($late - $late_mean) <= 30.0 && abs($early - $early_mean) <= 30.0} continue
+            if {![is_port_register $inst]} continue
+            if {![dict exists $sources [$net getId]]} {
+                dict set sources [$net getId] [clock_source $net]
+            }
+            set source [dict get $sources [$net getId]]
+            if {$source eq {}} continue
+            lassign [$inst getLocation] x y
+            set best {}
+            set best_cost 1e9
+            foreach other $taps {
+                lassign $other other_inst other_net other_late other_early
+                if {$other_net eq $net} continue
+                set offset [expr {max(abs($other_late - $late_mean), abs($other_early - $early_mean))}]
+                if {$offset > 20.0} continue
+                if {[dict exists $added [$other_net getId]] && [dict get $added [$other_net getId]] >= 4} continue
+                lassign [$other_inst getLocation] ox oy
+                set distance [expr {double(abs($ox - $x) + abs($oy - $y)) / $dbu}]
+                if {$distance > 100.0} continue
+                # a farther net costs its wire: about 0.3 ps a micron
+                set cost [expr {$offset + 0.3 * $distance}]
+                if {$cost >= $best_cost} continue
+                if {![dict exists $sources [$other_net getId]]} {
+                    dict set sources [$other_net getId] [clock_source $other_net]
+                }
+                if {[dict get $sources [$other_net getId]] ne $source} continue
+                set best_cost $cost
+                set best_distance $distance
+                set best $other_net
+            }
+            if {$best eq {}} {
+                puts [format "eco: port register %s %+.1f ps from the mean at the slow corner, %+.1f ps at the fast, no net to hang it on" \
+                    [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}]]
+                continue
+            }
+            foreach edited [list $net $best] {
+                if {[$edited getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$edited getWire]
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "eco: port register %s %+.1f ps from the mean at the slow corner, %+.1f ps at the fast, from %s to %s (%.1f um)" \
+                [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}] \
+                [$net getName] [$best getName] $best_distance]
+            dict incr added [$best getId]
+            incr count
+        }
+    }
+    return $count
+}
+
 proc report_corners {stage} {
     foreach corner {SS FF} {
         foreach delay {max min} {
@@ -113,11 +460,15 @@ for {set round 1} {$round <= 2} {incr round} {
         incr port_buffers
     }
     puts "eco: $port_buffers port buffers"
+    set wire_buffers [long_wire_buffers $round]
+    puts "eco: $wire_buffers buffers on long wires"
+    set rehung [rehang_port_registers]
+    puts "eco: $rehung port registers on other clock nets"
 
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
-    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $port_buffers == 0} {
+    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $port_buffers == 0 && $wire_buffers == 0 && $rehung == 0} {
         global_route -end_incremental
         puts "eco: round $round, no violation"
         break
