@@ -169,15 +169,18 @@ proc long_wire_buffers {round} {
 # step balances on estimated wires, and at the top some leaf buffers fed
 # over long wires are clocked later once routed: in clean-r2 the report
 # FIFO's slot[80] register was 59.9 ps late at SS. A port register more than
-# 30 ps from the mean at either corner is hung on the clock net of a tap
-# within 100 um (a register, or a clock buffer's input) whose arrival lies
-# within 20 ps of the mean at both corners, the one with the least offset
-# plus 0.3 ps a micron of distance, where both nets come from the same
-# driver through buffers alone and no net takes more than four. Both nets
-# lose their wires and are routed again with the others. In a dry run on
-# top-r8's routed database it moved 23 registers, among them a counter
-# register 50.7 ps late behind a repeater chain, hung on the net ahead of
-# its leaf buffer.
+# 30 ps from the mean at either corner is hung on the clock net of a
+# register within 50 um whose arrival lies nearer the mean at both corners,
+# within 35 ps and by 10 ps or more than its own, the one with the least
+# offset plus 0.3 ps a micron of distance,
+# where both nets come from the same driver through buffers alone and no net
+# takes more than four. A register moves once. Both nets lose their wires
+# and are routed again with the others. On top-r8's routed database, taps on
+# trunk nets as well (a clock buffer's input) moved a counter register ahead
+# of its leaf buffer, which shifted the registers below that trunk and left
+# hold 3.5 ps short at FF after the second round, so only registers' own
+# nets serve.
+set ::rehung {}
 proc is_repeater {inst} {
     return [regexp {^(BUF|HB)\w*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]
 }
@@ -300,57 +303,36 @@ proc rehang_port_registers {} {
         }
         set late_mean [expr {$late_sum / [llength $registers]}]
         set early_mean [expr {$early_sum / [llength $registers]}]
-        # Taps: each register, and each buffer's input on a clock net from
-        # this clock, with the arrival there. A register hung on a tap's net
-        # beside it sees about the tap's arrival, so a port register in a
-        # corner whose leaves are all late can be hung ahead of its leaf
-        # buffer.
+        # Taps: the registers, with their nets and arrivals.
         set taps {}
         foreach entry $registers {
             lassign $entry inst iterm net late early
             lappend taps [list $inst $net $late $early]
-        }
-        set clock_name [get_name $clock]
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            foreach tap_iterm [$net getITerms] {
-                if {![$tap_iterm isInputSignal]} continue
-                set tap_inst [$tap_iterm getInst]
-                if {![is_repeater $tap_inst]} continue
-                set pin [[sta::find_instance [$tap_inst getName]] find_pin [[$tap_iterm getMTerm] getName]]
-                set times {}
-                foreach side {max min} {
-                    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
-                    if {$path eq "NULL" || ![string match "*$clock_name *" [$path tag]]} break
-                    lappend times [sta::time_sta_ui [$path arrival]]
-                }
-                if {[llength $times] != 2} continue
-                lappend taps [list $tap_inst $net {*}$times]
-            }
         }
         set sources {}
         set added {}
         foreach entry $registers {
             lassign $entry inst iterm net late early
             if {abs($late - $late_mean) <= 30.0 && abs($early - $early_mean) <= 30.0} continue
-            if {![is_port_register $inst]} continue
+            if {[dict exists $::rehung [$inst getName]] || ![is_port_register $inst]} continue
             if {![dict exists $sources [$net getId]]} {
                 dict set sources [$net getId] [clock_source $net]
             }
             set source [dict get $sources [$net getId]]
             if {$source eq {}} continue
             lassign [$inst getLocation] x y
+            set own [expr {max(abs($late - $late_mean), abs($early - $early_mean))}]
             set best {}
             set best_cost 1e9
             foreach other $taps {
                 lassign $other other_inst other_net other_late other_early
                 if {$other_net eq $net} continue
                 set offset [expr {max(abs($other_late - $late_mean), abs($other_early - $early_mean))}]
-                if {$offset > 20.0} continue
+                if {$offset > 35.0 || $offset > $own - 10.0} continue
                 if {[dict exists $added [$other_net getId]] && [dict get $added [$other_net getId]] >= 4} continue
                 lassign [$other_inst getLocation] ox oy
                 set distance [expr {double(abs($ox - $x) + abs($oy - $y)) / $dbu}]
-                if {$distance > 100.0} continue
+                if {$distance > 50.0} continue
                 # a farther net costs its wire: about 0.3 ps a micron
                 set cost [expr {$offset + 0.3 * $distance}]
                 if {$cost >= $best_cost} continue
@@ -378,6 +360,7 @@ proc rehang_port_registers {} {
                 [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}] \
                 [$net getName] [$best getName] $best_distance]
             dict incr added [$best getId]
+            dict set ::rehung [$inst getName] 1
             incr count
         }
     }
