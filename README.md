@@ -58,7 +58,11 @@ Only the transform is signed off. The tile and the top are not signed off, and b
 | bank_tile | SIGNOFF OPEN, 26 checks passed | slew on 2 repair buffer inputs (402 and 342 ps against 320 ps) |
 | goldfinch | SIGNOFF OPEN, 25 checks passed | port register skew 59.9 ps on 1 of 214 core port registers (against 47.05 ps), slew on 17 pins (568 ps the worst) |
 
-The top's first sign-off in clean-r2 failed its slack check on a stale pending row alone (setup and hold pass at every corner), so the row was removed and the top's sign-off run again on the same databases; the table gives that run's verdict. Every own check passes on the clean-r2 databases except the top's clock groups (one core port register 49.5 ps from the mean at FF). CI (.ci/run on a clean clone, CI=true, empty HOME) passed at a8cb7ef in 36 minutes. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command. After v1.0 the flow gives each output port that shares its net a buffer of its own (8971a29) and turns the top's ECO on in repair mode (6088e8b). Both ran only in top-r8, on kept partition databases, and no clean `make signoff` has run on them yet, so every figure here is still clean-r2's.
+The top's first sign-off in clean-r2 failed its slack check on a stale pending row alone (setup and hold pass at every corner), so the row was removed and the top's sign-off run again on the same databases; the table gives that run's verdict. Every own check passes on the clean-r2 databases except the top's clock groups (one core port register 49.5 ps from the mean at FF). CI (.ci/run on a clean clone, CI=true, empty HOME) passed at a8cb7ef in 36 minutes. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command. After v1.0 the flow changed in five steps, and no clean `make signoff` has finished on them yet, so every figure here is still clean-r2's:
+
+- each output port that shares its net gets a buffer of its own (8971a29) and the top's ECO runs in repair mode (6088e8b), both tried in top-r8 on kept partition databases;
+- the ECO reads the constraints after extracting the routed wires, as the timing stage does (dd4fa4e). Read before, the port budgets counted from another reference register, and the ECO of top-r8 read hold as met on nine rpt_ready paths that the timing stage read at -3.8 ps at FF;
+- the ECO puts a buffer on each long wire whose load is over 250 ps of slew (f1cd1b0), which took the tile's two slew misses to none in the ECO's own extraction (run tile-r13e: the ECO alone on tile-r13's routed database), and hangs each port register more than 30 ps from its clock's mean arrival on a nearby register's clock net nearer the mean (4af2c52). CI passed at 4af2c52 in 30 minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -100,4 +104,4 @@ Open items, each with its figure in signoff/pending:
 - The tile: slew on 2 repair buffer inputs whose nets the router took round the SRAMs. Repair on the extracted wires does not see them, and sizing the drivers clears one of the two.
 - The top's slew: nine constant ahb_hrdata outputs share one port buffer. Giving each output port its own buffer (8971a29, after the release) brought the top to 2 slew pins in top-r8.
 - The top's clocks: one report FIFO slot register 59.9 ps from the mean port register at SS, and one core counter register 49.5 ps from the mean at FF in the own clock groups check. The report FIFO's leaf buffers are fed over long wires.
-- The top's ECO is off in the release. On top-r7's database in repair mode it routed 104 hold buffers with no violation; in top-r8 the flow's timing stage read hold -3.8 ps at FF on 9 input paths that the ECO read as met, which is not yet explained.
+- The top's ECO is off in the release. On top-r7's database in repair mode it routed 104 hold buffers with no violation; in top-r8 the flow's timing stage read hold -3.8 ps at FF on 9 input paths that the ECO read as met. The cause was the order in which the ECO read constraints and parasitics (fixed in dd4fa4e, after the release).
