@@ -757,3 +757,22 @@ clean-r1's: SIGNOFF OPEN, 26 checks passed, the same two slew misses
 round rerouted 10 nets and left both slew misses as they were. The own
 checks on it pass: floorplan, scan shift, SLVT share (0.5%), chains (5 of
 298 and 11 of 299 flops) and the clock groups.
+
+tile-r13e and clean-r4
+----------------------
+
+tile-r13e: the ECO stage alone on tile-r13's routed database, three threads,
+with long-wire buffers (then on wires over 150 um and twice their pins'
+half perimeter). It put a buffer on each of 4 nets that detailed routing
+had taken round the SRAMs: the two with slew misses (279 and 271 um of
+wire for pins 47 and 63 um apart) and two more with loads over 250 ps. It
+routed 1,269 nets with no violation. In its own
+extraction, slew misses went from 2 to none; setup read +28.9 ps and hold
++7.9 ps at FF.
+
+clean-r4 (4af2c52, see goldfinch_route.rst): the tile's ECO put in the same
+4 buffers and 13 port buffers, moved no register, and read no slew miss.
+The first sign-off failed electrical only on the stale pending row
+bank_tile:electrical. The row was removed and the tile signed off again on
+the same databases: SIGNOFF PASS, 27 checks; setup +28.9 ps at SS, hold
++7.9 ps at FF, cell area 5,189.6 um2.

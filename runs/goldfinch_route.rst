@@ -751,3 +751,81 @@ parasitics, and the timing stage reads them after. Sign-off, slack,
 electrical and clock checks only (``--only``, SIGNOFF PARTIAL): slew 2 pins
 (port_buffer_3062598/A 403 ps, wire1071/A 340 ps), from 15 in top-r7;
 hold -3.8 ps at FF on 9; port register skew 55.0 ps at SS on 2 of 214.
+
+Top ECO tests after top-r8
+--------------------------
+
+Each ran the ECO stage alone on a copy of top-r8's routed database, with
+the partitions of tile-r13 and xform-r10, at three threads.
+
+* top-r9: the flow's make from the ECO stage on, with the ECO reading the
+  constraints after extraction (dd4fa4e). Before repair the ECO now read
+  hold -6.2 ps at FF, where it had read -3.8 ps, and after its route +10.0
+  ps. The run stopped at the end of the round because the ECO's script was
+  edited while it ran; its figures are the ECO's own.
+* top-r8e1: long-wire buffers (wires over 150 um and twice their pins' half
+  perimeter) and port registers hung on nearby clock nets, registers' nets
+  and trunk nets alike. 23 registers moved, among them the counter register
+  u_core_counters.sof_errors[5] (+50.7 ps at SS), hung on the trunk net ahead
+  of its leaf buffer. Its route was clean, but after two rounds hold read
+  -3.5 ps at FF, at counter registers below that trunk: the new branch had
+  moved their leaf. Trunk taps were dropped (4af2c52).
+* top-r8e2: long-wire buffers on every wire over 100 um with a load over
+  250 ps (18 in the first round); slew misses 2 to 1 in the ECO's own
+  extraction. The buffer for the 229 um wire from u_tile0's scan output,
+  which leaves the tile's north edge and runs down the channel beside the
+  tile to a port buffer at the die's south edge, sat at the wire's south
+  end, since points within 2 um of a partition were left out. Stopped after
+  the first round.
+* top-r8e3: flow of 7d6a204 (not on main): the buffer goes halfway along the
+  routed path and macros' edges no longer keep it off; that buffer went to
+  (104.2, 69.6) um in the channel. The ECO's route left one M6 spacing
+  violation between a report merge net and a VSS strap, and the stage
+  failed. Routing the named nets again (a test of a retry, not committed)
+  gave 2 violations, then the run was stopped.
+
+clean-r4
+--------
+
+``make -j2 signoff FLOW_THREADS=6`` on a clean clone at f1cd1b0 with an
+empty build folder, from 22:40 to 03:12 (4 h 32 min). At 23:42, while the
+partitions were in detailed routing and before any ECO stage had started,
+the clone's checkout moved to 4af2c52, which changes flow/eco.tcl alone.
+Only the ECO stage reads that file, and its key covers the file's content,
+so the run is the run of 4af2c52.
+
+The top's ECO (repair mode) read setup -15.6 ps at SS and hold -8.2 ps at FF
+before repair. It put 21 buffers on long wires and moved 5 port registers
+to nearby clock nets; two queue entry registers under clock gates had no
+net to move to. It inserted 165 hold buffers and routed 431 nets with no
+violation in one round (1,163 s). The flow's timing stage then read setup
++25.4 ps at SS and hold +8.0 ps at FF.
+
+The first sign-off: SIGNOFF FAIL, 25 passed. Clocks failed only on the
+stale pending row (``nothing fails under the pending row goldfinch:clocks:
+remove the row``): port register skew passes. Electrical is open on one pin,
+eco_wire_1_1810817/A at 397.5 ps at SS (392.2 ps at TT, 390.3 ps at FF). That
+pin is the input of the ECO's own buffer on the 232 um wire from a tile's
+north-edge output to a port buffer at the south edge (the top-r8e2 case).
+Setup +25.4 ps, hold +8.0 ps; DRC, LVS, routing, IR and the other checks
+pass. Cell area 3,544.2 um2.
+
+The clocks row was removed from signoff/pending, the electrical row renewed
+with this figure, and the top signed off again on the same databases
+(``signoff run --record``): SIGNOFF OPEN, 26 checks passed, open on
+electrical alone. That is clean-r4's verdict for the top.
+
+After clean-r4, test top-r8e3 ran again with the ECO route's passes raised
+from 10 to 30 (a copy of the flow only, not committed). The route ended with
+no violation. In the ECO's own extraction, round 1 left no slew miss and
+hold at -6.8 ps at FF, which a second round repairs (round 1 took 3,808 s).
+The run was stopped in its second round.
+
+Own checks on the same databases all pass: four-state, map latency, the
+floorplan check, scan shift, SLVT share (top 0.6%) and chains on all three
+levels. Top routing passes. Clock groups pass: core port registers 39.5 ps
+from the mean at SS and 33.2 ps at FF (u_report_merge.g_lane[0].u_queue.entry[595]_reg
+the farthest), partition port registers 17.5 ps apart at SS and 30.2 ps at
+FF. Flat timing passes, with func setup +21.1 ps at SS and hold +7.9 ps at
+FF. Summed IR passes: 2.253% VDD and 2.129% VSS (top 1.515% and 1.413%,
+transform 0.739% and 0.716%).

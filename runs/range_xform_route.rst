@@ -380,3 +380,13 @@ equal clean-r1's: SIGNOFF PASS, 27 checks passed, setup +21.1 ps, hold
 +9.9 ps at FF, cell area 8,819 um2, no router marker. The own checks on it
 pass: floorplan, scan shift, SLVT share (1.6%), chains (7 of 338 and 13 of
 339 flops) and the clock groups.
+
+clean-r4
+--------
+
+``make -j2 signoff`` from an empty build folder at 4af2c52
+(runs/goldfinch_route.rst describes the run). The transform's ECO put in 13
+port buffers, no long-wire buffer, and moved no register. SIGNOFF PASS, 27
+checks passed, setup +21.1 ps at SS, hold +9.9 ps at FF, cell area
+8,819 um2, no router marker. The own checks on it pass: floorplan, scan
+shift, SLVT share (1.6%), chains and the clock groups.

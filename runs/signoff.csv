@@ -1,41 +1,41 @@
 name,figure,value
 bank_tile,bench_frame_interval_cycles,4096
-bank_tile,cell_area_um2,5189.66
+bank_tile,cell_area_um2,5189.62
 bank_tile,core_area_um2,16211.8
 bank_tile,die_area_um2,16246.7
 bank_tile,excepted_endpoints,0
 bank_tile,exceptions,1
-bank_tile,hold_slack_ns,0.009981
+bank_tile,hold_slack_ns,0.007916
 bank_tile,period_ns,0.941
-bank_tile,power_mw,54.3726
-bank_tile,setup_slack_ns,0.028551
+bank_tile,power_mw,54.3715
+bank_tile,setup_slack_ns,0.02892
 bank_tile,synth_cells,35177
 bank_tile,timed_endpoints,25574
-bank_tile,wire_length_um,207365
+bank_tile,wire_length_um,207001
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3515.19
+goldfinch,cell_area_um2,3544.19
 goldfinch,core_area_um2,109621
 goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9220
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,0.000451
+goldfinch,hold_slack_ns,0.00796
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,11.6294
-goldfinch,setup_slack_ns,0.033166
+goldfinch,power_mw,11.6946
+goldfinch,setup_slack_ns,0.025395
 goldfinch,synth_cells,15956
 goldfinch,timed_endpoints,23512
-goldfinch,wire_length_um,200410
+goldfinch,wire_length_um,201728
 range_xform,bench_frame_interval_cycles,4096
-range_xform,cell_area_um2,8818.98
+range_xform,cell_area_um2,8818.83
 range_xform,core_area_um2,16177.3
 range_xform,die_area_um2,16203.1
 range_xform,excepted_endpoints,0
 range_xform,exceptions,1
 range_xform,hold_slack_ns,0.009874
 range_xform,period_ns,0.941
-range_xform,power_mw,47.0376
-range_xform,setup_slack_ns,0.021128
+range_xform,power_mw,47.0375
+range_xform,setup_slack_ns,0.02113
 range_xform,synth_cells,63888
 range_xform,timed_endpoints,34347
-range_xform,wire_length_um,270174
+range_xform,wire_length_um,270167

@@ -485,6 +485,86 @@ models, so all of them are estimates.
      - 0
      - not read
      - 6088e8b
+   * - top-r9
+     - goldfinch
+     - ECO alone on top-r8's routed database, constraints read after extraction; stopped at the round's end (script edited during the run), ECO's own figures
+     - +5.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not read
+     - dd4fa4e
+   * - top-r8e1
+     - goldfinch
+     - ECO alone on top-r8's database: long-wire buffers, port registers moved to registers' and trunk nets (23 moved), two rounds, ECO's own figures
+     - +18.3
+     - 0
+     - -3.5
+     - 0
+     - 0
+     - not read
+     - before 4af2c52
+   * - top-r8e2
+     - goldfinch
+     - ECO alone on top-r8's database: 18 long-wire buffers, slew misses 2 to 1, stopped after round 1, ECO's own figures
+     - +16.4
+     - 0
+     - -2.6
+     - 0
+     - 0
+     - not read
+     - before 4af2c52
+   * - top-r8e3
+     - goldfinch
+     - ECO alone on top-r8's database, buffer halfway along the routed path: the ECO's route left 1 M6 spacing violation, stage failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1
+     - not read
+     - 7d6a204 (branch dev)
+   * - tile-r13e
+     - bank_tile
+     - ECO alone on tile-r13's routed database: 4 long-wire buffers, slew misses 2 to 0, ECO's own figures
+     - +28.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - not read
+     - before f1cd1b0
+   * - clean-r4
+     - bank_tile
+     - make signoff from an empty build folder, ECO with long-wire buffers; signed again without the stale pending row: SIGNOFF PASS
+     - +28.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,190
+     - 4af2c52
+   * - clean-r4
+     - range_xform
+     - make signoff from an empty build folder: SIGNOFF PASS
+     - +21.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - 4af2c52
+   * - clean-r4
+     - goldfinch
+     - make signoff from an empty build folder, ECO in repair mode (165 hold and 21 long-wire buffers, 5 port registers moved); signed again without the stale clocks row: SIGNOFF OPEN on 1 slew pin
+     - +25.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,544
+     - 4af2c52
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.

@@ -2,7 +2,7 @@
 
 Goldfinch-RDP is a range-Doppler echo processor in ASAP7 at 1.0625 GHz (941 ps). It takes one sensing beam-frame of 128 subcarriers by 32 OFDM symbols from the modem, multiplies each sample by the reciprocal of its transmitted symbol and runs a 128-point range IFFT in the transform partition (`range_xform`). Range bins go to four hardened bank tiles (`bank_tile`). Each tile removes static clutter, corner-turns its bins, runs a 32-point Doppler FFT, writes a magnitude map and runs one OS-CFAR lane that reads all four maps through the crossbar in the top (`goldfinch`). The top merges detections into a 64-bit report stream and holds a 32-bit AHB-Lite register port on the fabric clock.
 
-![goldfinch routed (clean-r2), partitions as abstracts](runs/goldfinch_routed.png)
+![goldfinch routed (clean-r4), partitions as abstracts](runs/goldfinch_routed.png)
 
 The specification is in doc/ (reStructuredText): doc/plan.rst (architecture, floorplan, sizing), doc/interface.rst (ports, registers, frame and report formats), doc/integration.rst and doc/design_review.rst (review findings and the test or run that covers each). The bit-accurate reference model is in model/ and writes the bench's cases into tests/cases/ (`python3 model/make_cases.py`).
 
@@ -48,60 +48,60 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-Release 1.0 is tagged v1.0. Its flow is that of 2419917 (the commits from it to v1.0 hold records and documents only), and its figures come from run clean-r2: `make -j2 signoff FLOW_THREADS=6` on a clean clone at 2419917 with an empty build folder, every level from synthesis to GDS, then `signoff run --record` on each level and the own checks (scripts/signoff_all.sh), 3 h 58 min on this machine. `make handoff` and `make own-abstract-check` then ran on the same build folder: HANDOFF PASS and ABSTRACT CHECK PASS.
+The newest full run is clean-r4: `make -j2 signoff FLOW_THREADS=6` on a clean clone with an empty build folder, every level from synthesis to GDS, then `signoff run --record` on each level and the own checks (scripts/signoff_all.sh), 4 h 32 min on this machine. It started at f1cd1b0. During the partitions' detailed routing, before any ECO stage had run, its checkout moved to 4af2c52, which changes only flow/eco.tcl. Only the ECO stage reads that file, and the stage's key covers its content, so clean-r4 is the run of 4af2c52.
 
-Only the transform is signed off. The tile and the top are not signed off, and both are released from their clean-r2 databases as they stand:
+The transform and the tile are signed off in clean-r4. The top is not signed off:
 
-| Level | Verdict in clean-r2 | What is open |
+| Level | Verdict in clean-r4 | What is open |
 |---|---|---|
 | range_xform | SIGNOFF PASS, 27 checks | nothing |
-| bank_tile | SIGNOFF OPEN, 26 checks passed | slew on 2 repair buffer inputs (402 and 342 ps against 320 ps) |
-| goldfinch | SIGNOFF OPEN, 25 checks passed | port register skew 59.9 ps on 1 of 214 core port registers (against 47.05 ps), slew on 17 pins (568 ps the worst) |
+| bank_tile | SIGNOFF PASS, 27 checks (signed again after its stale pending row was removed) | nothing |
+| goldfinch | SIGNOFF OPEN, 26 checks passed (signed again after its stale clocks row was removed) | slew on 1 pin: 397.5 ps against 320 ps at the input of a buffer that the ECO put on a 232 um wire |
 
-The top's first sign-off in clean-r2 failed its slack check on a stale pending row alone (setup and hold pass at every corner), so the row was removed and the top's sign-off run again on the same databases; the table gives that run's verdict. Every own check passes on the clean-r2 databases except the top's clock groups (one core port register 49.5 ps from the mean at FF). CI (.ci/run on a clean clone, CI=true, empty HOME) passed at a8cb7ef in 36 minutes. The records are in runs/ (runs/table.rst, runs/NAME_route.rst). No item is listed as a fault of the sign-off command. After v1.0 the flow changed in five steps, and no clean `make signoff` has finished on them yet, so every figure here is still clean-r2's:
+The first sign-off of the tile failed only on its pending row, since nothing failed under it any more, so the row was removed and the tile signed off again on the same databases. The top's first sign-off failed the same way on its clocks row, with port register skew passing. That row was removed, and the top was signed off again with one open item, its slew pin. Every own check passes on the clean-r4 databases. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), and the pictures are clean-r4's. No item is listed as a fault of the sign-off command. `make handoff` and `make own-abstract-check` were not run on clean-r4; both passed on clean-r2, the release run. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at 4af2c52 in 30 minutes. doc/integration.rst still gives clean-r2's port group slack; clean-r4's flat timing passes every port group too.
 
-- each output port that shares its net gets a buffer of its own (8971a29) and the top's ECO runs in repair mode (6088e8b), both tried in top-r8 on kept partition databases;
+The flow changed in five steps after release 1.0 (tag v1.0, flow of 2419917, figures of run clean-r2, with the transform signed off and the tile and the top open). All five are in clean-r4:
+
+- each output port that shares its net gets a buffer of its own (8971a29), and the top's ECO runs in repair mode (6088e8b);
 - the ECO reads the constraints after extracting the routed wires, as the timing stage does (dd4fa4e). Read before, the port budgets counted from another reference register, and the ECO of top-r8 read hold as met on nine rpt_ready paths that the timing stage read at -3.8 ps at FF;
-- the ECO puts a buffer on each long wire whose load is over 250 ps of slew (f1cd1b0), which took the tile's two slew misses to none in the ECO's own extraction (run tile-r13e: the ECO alone on tile-r13's routed database), and hangs each port register more than 30 ps from its clock's mean arrival on a nearby register's clock net nearer the mean (4af2c52). CI passed at 4af2c52 in 30 minutes.
+- the ECO puts a buffer on each wire over 100 um whose load is over 250 ps of slew (f1cd1b0). It also moves each port register more than 30 ps from its clock's mean arrival to a nearby register's clock net nearer the mean (4af2c52).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +28.6 ps, hold +10.0 ps (FF): passes | clean-r2, 2419917 |
-| core clock, transform | 941 ps | setup +21.1 ps, hold +9.9 ps (FF): passes | clean-r2, 2419917 |
-| core clock, top | 941 ps | setup +33.2 ps, hold +0.5 ps (FF): passes in both modes at every corner | clean-r2, 2419917 |
-| fabric clock and scan shift | 2.0 ns; 10 ns in `shift` | pass on all three levels (sign-off slack in both modes) | clean-r2, 2419917 |
-| routing | no router marker | none on any level, no global route overflow | clean-r2, 2419917 |
-| DRC, LVS | clean | pass on all three levels | clean-r2, 2419917 |
-| slew | 320 ps | tile 2 pins (repair buffer inputs on two detoured nets, 402 and 342 ps); transform passes; top 17 pins at SS, nine constant ahb_hrdata outputs at 568 ps behind one shared port buffer, two repeater inputs, one port buffer input and four u_xform scan_in pins up to 369 ps | clean-r2, 2419917 |
-| clock slew | 60 ps | passes on all three levels | clean-r2, 2419917 |
-| port register skew | 47.05 ps (fabric 100 ps) | tile and transform pass; top 59.9 ps at SS on 1 of 214 core port registers (a report FIFO slot register, late) | clean-r2, 2419917 |
-| port budgets | one budget for all four tiles and the transform | every port group of every instance meets setup and hold in both modes at SS and FF (doc/integration.rst) | own flat timing in clean-r2 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | tile 0.419%, transform 0.739%, top 1.001% VDD and 1.369% VSS; summed with the transform 1.740% VDD and 2.085% VSS: IR COMBINED PASS | clean-r2, 2419917 |
-| rtl check | RTL and netlist registers equivalent | passes on all three levels | clean-r2, 2419917 |
-| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | FLAT TIMING PASS, setup +21.1 ps at func SS, hold +0.5 ps at FF | own flat timing in clean-r2 |
-| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS, no top wire on a partition's own M6 tracks | own top routing in clean-r2 |
-| abstracts | every shape that the top can touch | ABSTRACT CHECK PASS on both partitions | `make own-abstract-check` on clean-r2 |
-| clock groups | port registers, SRAM leads, partition pins, synchronizers | tile and transform pass; top: partition port registers 35.0 ps apart (pass), SRAM leads and synchronizers pass, one core port register 49.5 ps from the mean at FF (fail) | own clock groups in clean-r2 |
-| throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, clean-r2 |
-| bench | at most 12 runs, all BENCH PASS | 12 of 12 pass | top sign-off bench, clean-r2 |
+| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +28.9 ps, hold +7.9 ps (FF): passes | clean-r4, 4af2c52 |
+| core clock, transform | 941 ps | setup +21.1 ps, hold +9.9 ps (FF): passes | clean-r4, 4af2c52 |
+| core clock, top | 941 ps | setup +25.4 ps, hold +8.0 ps (FF): passes in both modes at every corner | clean-r4, 4af2c52 |
+| fabric clock and scan shift | 2.0 ns; 10 ns in `shift` | pass on all three levels (sign-off slack in both modes) | clean-r4, 4af2c52 |
+| routing | no router marker | none on any level, no global route overflow | clean-r4, 4af2c52 |
+| DRC, LVS | clean | pass on all three levels | clean-r4, 4af2c52 |
+| slew | 320 ps | tile and transform pass; top 1 pin, 397.5 ps at SS, the input of the ECO's buffer on a 232 um wire from a tile's north-edge output to a port buffer at the die's south edge | clean-r4, 4af2c52 |
+| clock slew | 60 ps | passes on all three levels | clean-r4, 4af2c52 |
+| port register skew | 47.05 ps (fabric 100 ps) | passes on all three levels | clean-r4, 4af2c52 |
+| port budgets | one budget for all four tiles and the transform | every port group of every instance meets setup and hold in both modes at SS and FF | own flat timing in clean-r4 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | transform 0.739% VDD and 0.716% VSS, top 1.515% VDD and 1.413% VSS; summed 2.253% VDD and 2.129% VSS: IR COMBINED PASS | clean-r4, 4af2c52 |
+| rtl check | RTL and netlist registers equivalent | passes on all three levels | clean-r4, 4af2c52 |
+| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | FLAT TIMING PASS, setup +21.1 ps at func SS, hold +7.9 ps at FF | own flat timing in clean-r4 |
+| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS | own top routing in clean-r4 |
+| abstracts | every shape that the top can touch | ABSTRACT CHECK PASS on both partitions | `make own-abstract-check` on clean-r2 (not run on clean-r4) |
+| clock groups | port registers, SRAM leads, partition pins, synchronizers | pass on all three levels; top core port registers at most 39.5 ps from the mean (SS), partition port registers 17.5 ps apart (SS) and 30.2 ps (FF) | own clock groups in clean-r4 |
+| throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, clean-r4 |
+| bench | at most 12 runs, all BENCH PASS | passes | top sign-off bench, clean-r4 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 | `make mutants`, 58d3214 |
 | coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top passes | sign-off coverage, tile-r12, xform-r10, top-r5 |
-| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r2 |
-| four-state reset | no control output unknown after reset | none unknown | own four-state in clean-r2 |
-| scan shift | every chain flushed | passes on all three routed levels | own scan shift in clean-r2 |
+| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r4 |
+| four-state reset | no control output unknown after reset | none unknown | own four-state in clean-r4 |
+| scan shift | every chain flushed | passes on all three routed levels | own scan shift in clean-r4 |
 | `CFAR_WINDOW` | 12 to 24, nearest 113,000 placed cells | 12 | first synthesis, afd5bb0 |
-| cells, tile | 20,000 planned (bar 60,000) | 35,177 | clean-r2 sign-off |
-| cells, transform | 23,000 planned (bar 69,000) | 63,888 | clean-r2 sign-off |
-| macros | 43 | the sign-off's macros check passes on every level | clean-r2, 2419917 |
+| cells, tile | 20,000 planned (bar 60,000) | 35,177 | clean-r4 sign-off |
+| cells, transform | 23,000 planned (bar 69,000) | 63,888 | clean-r4 sign-off |
+| macros | 43 | the sign-off's macros check passes on every level | clean-r4, 4af2c52 |
 | utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases of tile-r10 and xform-r8 |
-| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | floorplan check in clean-r2 |
-| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | floorplan check in clean-r2 |
-| SLVT share | at most 28% of cells | tile 0.5%, transform 1.6%, top 0.8% | own SLVT check in clean-r2 |
-| scan chains | at most 400 flops | tile 16 chains of 298 or 299, transform 20 of 338 or 339, top 11 of 375 or 376 on core_clk and 1 of 186 on fabric_clk | own chain check in clean-r2 |
+| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | floorplan check in clean-r4 |
+| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | floorplan check in clean-r4 |
+| SLVT share | at most 28% of cells | tile 0.5%, transform 1.6%, top 0.6% | own SLVT check in clean-r4 |
+| scan chains | at most 400 flops | pass on all three levels | own chain check in clean-r4 |
 
 Open items, each with its figure in signoff/pending:
 
-- The tile: slew on 2 repair buffer inputs whose nets the router took round the SRAMs. Repair on the extracted wires does not see them, and sizing the drivers clears one of the two.
-- The top's slew: nine constant ahb_hrdata outputs share one port buffer. Giving each output port its own buffer (8971a29, after the release) brought the top to 2 slew pins in top-r8.
-- The top's clocks: one report FIFO slot register 59.9 ps from the mean port register at SS, and one core counter register 49.5 ps from the mean at FF in the own clock groups check. The report FIFO's leaf buffers are fed over long wires.
-- The top's ECO is off in the release. On top-r7's database in repair mode it routed 104 hold buffers with no violation; in top-r8 the flow's timing stage read hold -3.8 ps at FF on 9 input paths that the ECO read as met. The cause was the order in which the ECO read constraints and parasitics (fixed in dd4fa4e, after the release).
+- The top's slew: one pin, the input of the ECO's buffer on a 232 um wire. The wire runs from u_tile0's scan output on the tile's north edge, down the channel beside the tile, to a port buffer at the die's south edge. The ECO left out points within 2 um of a partition, so the buffer sat at the wire's south end and its own wire stayed long. A change that puts the buffer halfway along the routed path (7d6a204, branch dev) placed it in the channel in test top-r8e3. That test's ECO route then left one M6 spacing violation after its 10 passes, and the stage failed. With 30 passes (a copy of the flow only) the route was clean and the ECO's own extraction read no slew miss. Neither change is on main yet.
+- The top's counter registers sit behind a repeater chain that the tree step's wire repair adds after balancing. In clean-r4 they pass the port skew check, but no register near them lies near the mean, and in top-r8's tree u_core_counters.sof_errors[5] was 50.7 ps late at SS.
