@@ -61,6 +61,133 @@ proc wire_segments {net} {
     return $segments
 }
 
+# the point halfway along the routed wire from the driver to a load, or the
+# nearest to it outside the macros and inside the core; {} if there is none
+proc route_midpoint {segments from to macros core dbu} {
+    # points, with each segment split where another one's end lies on it
+    set points {}
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        dict set points [list $x0 $y0] 1
+        dict set points [list $x1 $y1] 1
+    }
+    set edges {}
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set inner {}
+        dict for {point -} $points {
+            lassign $point x y
+            if {$x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)} {
+                lappend inner [list $x $y [expr {abs($y - $y0)}]]
+            } elseif {$y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1)} {
+                lappend inner [list $x $y [expr {abs($x - $x0)}]]
+            }
+        }
+        set chain [list [list $x0 $y0]]
+        foreach entry [lsort -integer -index 2 $inner] {
+            lappend chain [lrange $entry 0 1]
+        }
+        lappend chain [list $x1 $y1]
+        for {set index 1} {$index < [llength $chain]} {incr index} {
+            set a [lindex $chain [expr {$index - 1}]]
+            set b [lindex $chain $index]
+            set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+            dict lappend edges $a [list $b $length]
+            dict lappend edges $b [list $a $length]
+        }
+    }
+    # the points nearest the driver and the load
+    set start {}
+    set end {}
+    set start_gap -1
+    set end_gap -1
+    dict for {point -} $points {
+        lassign $point x y
+        set gap [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+        if {$start_gap < 0 || $gap < $start_gap} {
+            set start_gap $gap
+            set start $point
+        }
+        set gap [expr {abs($x - [lindex $to 0]) + abs($y - [lindex $to 1])}]
+        if {$end_gap < 0 || $gap < $end_gap} {
+            set end_gap $gap
+            set end $point
+        }
+    }
+    if {$start eq {} || $start eq $end} {
+        return {}
+    }
+    # shortest path along the wire
+    set distance [dict create $start 0]
+    set previous {}
+    set open [list $start]
+    set done {}
+    while {[llength $open]} {
+        set current {}
+        foreach point $open {
+            if {$current eq {} || [dict get $distance $point] < [dict get $distance $current]} {
+                set current $point
+            }
+        }
+        set open [lsearch -all -inline -exact -not $open $current]
+        dict set done $current 1
+        if {$current eq $end} break
+        if {![dict exists $edges $current]} continue
+        foreach edge [dict get $edges $current] {
+            lassign $edge next length
+            if {[dict exists $done $next]} continue
+            set through [expr {[dict get $distance $current] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                if {![dict exists $distance $next]} {
+                    lappend open $next
+                }
+                dict set distance $next $through
+                dict set previous $next $current
+            }
+        }
+    }
+    if {![dict exists $previous $end]} {
+        return {}
+    }
+    set path [list $end]
+    while {[lindex $path 0] ne $start} {
+        set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+    }
+    set half [expr {[dict get $distance $end] / 2.0}]
+    # each micron along the path, the point outside the macros nearest the half
+    set best {}
+    set best_gap -1
+    set walked 0
+    for {set index 1} {$index < [llength $path]} {incr index} {
+        lassign [lindex $path [expr {$index - 1}]] x0 y0
+        lassign [lindex $path $index] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set steps [expr {max(1, $length / $dbu)}]
+        for {set step 0} {$step <= $steps} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+            set along [expr {$walked + double($length) * $step / $steps}]
+            if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+            set inside 0
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1
+                if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} continue
+            set gap [expr {abs($along - $half)}]
+            if {$best_gap < 0 || $gap < $best_gap} {
+                set best_gap $gap
+                set best [list $x $y]
+            }
+        }
+        incr walked $length
+    }
+    return $best
+}
+
 # buffers on long wires
 # Detailed routing can take a net far round the SRAMs, where the tile's M4
 # is blocked and its M6 is left to the top: in clean-r2 the tile's
@@ -73,9 +200,13 @@ proc wire_segments {net} {
 # straight line between the pins and reads wire load models on extracted
 # wires (EST-0027), so it does not see these. A load pin over 250 ps (70 ps
 # under the library's 320 ps) on a net whose wire is over 100 um gets a
-# buffer ahead of it, at the point of the wire farthest from both the
-# driver and the pin, outside the macros, so that each half takes about half
-# the route.
+# buffer ahead of it, halfway along the wire from the driver to the pin
+# (or at the nearest point outside the macros), so that each half takes
+# half the route. Points within 2 um of a macro were left out at first, and
+# at the top that left only the last 46 um of a 229 um wire that ran down
+# the channel beside a tile, from the tile's north edge to a port buffer
+# below it: the buffer sat there and its own wire kept 182 um. The
+# legalizer moves a buffer on a macro's edge into the nearest row.
 proc long_wire_buffers {round} {
     set block $::block
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -83,8 +214,7 @@ proc long_wire_buffers {round} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend macros [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
-                [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     set core [$block getCoreArea]
@@ -122,31 +252,7 @@ proc long_wire_buffers {round} {
         foreach {iterm pin} $loads {
             set name [get_full_name $pin]
             lassign [$iterm getAvgXY] - lx ly
-            set best {}
-            set best_distance -1
-            foreach segment $segments {
-                lassign $segment x0 y0 x1 y1
-                set steps [expr {max(1, (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu)}]
-                for {set step 0} {$step <= $steps} {incr step} {
-                    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-                    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-                    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
-                    set inside 0
-                    foreach macro $macros {
-                        lassign $macro mx0 my0 mx1 my1
-                        if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
-                            set inside 1
-                            break
-                        }
-                    }
-                    if {$inside} continue
-                    set distance [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
-                    if {$distance > $best_distance} {
-                        set best_distance $distance
-                        set best [list $x $y]
-                    }
-                }
-            }
+            set best [route_midpoint $segments [list $dx $dy] [list $lx $ly] $macros $core $dbu]
             if {$best eq {}} {
                 puts "eco: no point outside the macros on the wire ahead of $name, left as it is"
                 continue
