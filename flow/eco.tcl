@@ -661,13 +661,17 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # detailed route of the edited nets
     # The router keeps every wire that it reads and routes the nets without one
-    # in its first three passes; later passes work on the violations.
+    # in its first three passes; later passes work on the violations. It may
+    # take up to 30 passes: on top-r8's routed database (test top-r8e3) 10
+    # passes left one M6 spacing violation between a report merge net and a
+    # VSS strap, and 30 passes routed it clean. The router stops early once
+    # no violation is left.
     # A pin that a new cell leaves without an access point stops the router
     # (DRT-1231, at the top's report merge queue in top-r5). The new and
     # resized cells are then placed again one site apart from their
     # neighbours, the nets on them lose their wires, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -droute_end_iter 10 -output_drc $build/eco.drc.rpt -verbose 1} message]} break
+        if {![catch {detailed_route -droute_end_iter 30 -output_drc $build/eco.drc.rpt -verbose 1} message]} break
         if {$attempt > 2 || ![string match *DRT-1231* $message]} {
             fail "detailed_route: $message"
         }
