@@ -829,3 +829,19 @@ the farthest), partition port registers 17.5 ps apart at SS and 30.2 ps at
 FF. Flat timing passes, with func setup +21.1 ps at SS and hold +7.9 ps at
 FF. Summed IR passes: 2.253% VDD and 2.129% VSS (top 1.515% and 1.413%,
 transform 0.739% and 0.716%).
+
+clean-r4e
+---------
+
+The ECO stage of df9df61 alone on clean-r4's routed top database
+(antenna.odb, with clean-r4's partitions), three threads: the long-wire
+buffer halfway along the routed path, and up to 30 router passes. Before
+repair it read the same figures as clean-r4's ECO, setup -15.6 ps at SS and
+hold -8.2 ps at FF. It put 21 buffers on long wires, the one on the 232 um
+wire at (104.1, 68.9) um in the channel beside the tile where clean-r4's
+went to the wire's south end, moved the same 5 port registers and inserted
+165 hold buffers. The route of 431 nets read 857, 16 and 13 violations in
+its first three passes and none after the fourth. In the ECO's own
+extraction, round 1 left no slew miss, setup +26.8 ps at SS and hold
++8.7 ps at FF, so no second round ran (2,523 s). Sign-off was not run on
+this database.

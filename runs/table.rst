@@ -565,6 +565,16 @@ models, so all of them are estimates.
      - 0
      - 3,544
      - 4af2c52
+   * - clean-r4e
+     - goldfinch
+     - ECO alone on clean-r4's routed database, buffer halfway along the routed path, up to 30 router passes: one round, no slew miss, ECO's own figures
+     - +26.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not read
+     - df9df61
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
