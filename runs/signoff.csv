@@ -5,27 +5,27 @@ bank_tile,core_area_um2,16211.8
 bank_tile,die_area_um2,16246.7
 bank_tile,excepted_endpoints,0
 bank_tile,exceptions,1
-bank_tile,hold_slack_ns,0.007916
+bank_tile,hold_slack_ns,0.007808
 bank_tile,period_ns,0.941
-bank_tile,power_mw,54.3715
-bank_tile,setup_slack_ns,0.02892
+bank_tile,power_mw,54.3739
+bank_tile,setup_slack_ns,0.028474
 bank_tile,synth_cells,35177
 bank_tile,timed_endpoints,25574
-bank_tile,wire_length_um,207001
+bank_tile,wire_length_um,207140
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3544.19
+goldfinch,cell_area_um2,3613.54
 goldfinch,core_area_um2,109621
 goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9220
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,0.00796
+goldfinch,hold_slack_ns,0.001999
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,11.6946
-goldfinch,setup_slack_ns,0.025395
+goldfinch,power_mw,11.7597
+goldfinch,setup_slack_ns,0.02899
 goldfinch,synth_cells,15956
 goldfinch,timed_endpoints,23512
-goldfinch,wire_length_um,201728
+goldfinch,wire_length_um,201937
 range_xform,bench_frame_interval_cycles,4096
 range_xform,cell_area_um2,8818.83
 range_xform,core_area_um2,16177.3
