@@ -13,8 +13,8 @@ at the ports and the register map are specified in the Goldfinch-RDP
 interface, and the design, floorplan and power plan in the Goldfinch-RDP
 specification.
 
-Figures below come from run clean-r2, a ``make -j2 signoff
-FLOW_THREADS=6`` at commit 2419917 from an empty build folder, in which the
+Figures below come from run clean-r5, a ``make -j2 signoff
+FLOW_THREADS=6`` at commit b2cb488 from an empty build folder, in which the
 three levels were routed and signed off together. Paths such as
 build/route/NAME are those of that run's build folder. The pin tables are
 read from the databases by scripts/pin_plan.py, which prints them.
@@ -88,10 +88,10 @@ edges).
      - 144.348 to 158.172
      - 73
 
-The table comes from the top's floorplan database of clean-r2
+The table comes from the top's floorplan database of clean-r5
 (build/route/goldfinch/floorplan.odb), in which the pins are placed, and
 the routed database of the same run gives the same signal rows. The supply
-pins are added by the grid stage. In clean-r2 they are the M9 straps over
+pins are added by the grid stage. In clean-r5 they are the M9 straps over
 the die and the ends of the M1, M2, M6 and M8 supply wires at the east and
 west edges. The SoC connects the supplies on M9 at the bump sites listed
 under Power.
@@ -101,7 +101,7 @@ Pins of the partitions
 ----------------------
 
 A partition's pins are placed once by its floorplan stage. The tables
-below come from the routed databases of clean-r2, those named under Clocks,
+below come from the routed databases of clean-r5, those named under Clocks,
 and the placed databases of the same run (build/bank_tile/placed.odb,
 build/range_xform/placed.odb) give the same tables. Spans are pin centres
 from the edge's west or south end. The supply pins are bands of 0.032 um M6 wires
@@ -394,7 +394,7 @@ Measured slack of the port groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tables give the worst slack of the paths through each port group at
-each instance in the flat timing run of clean-r2 (make own-flat-timing,
+each instance in the flat timing run of clean-r5 (make own-flat-timing,
 which make signoff runs beside the top's sign-off). It reads both levels
 with each partition instance's own SPEF. Each cell holds the worst setup slack and
 then the worst hold slack over the SS and FF corners, in ps. A constant
@@ -416,71 +416,71 @@ In ``func``:
      - ``u_tile3``
      - ``u_xform``
    * - ``smp_*``
-     - +458.3 / +44.5
-     - +314.0 / +22.8
-     - +452.7 / +37.6
-     - +313.0 / +36.2
+     - +435.9 / +46.8
+     - +328.1 / +5.5
+     - +429.9 / +44.3
+     - +301.3 / +9.9
      - no such ports
    * - ``frm_*``
-     - +384.3 / +45.0
-     - +417.8 / +11.3
-     - +380.2 / +45.2
-     - +428.8 / +14.4
-     - +456.1 / +66.6
+     - +387.7 / +40.2
+     - +474.6 / +6.2
+     - +400.2 / +38.2
+     - +455.2 / +3.6
+     - +444.2 / +62.2
    * - ``lrs_*``
-     - +650.5 / +39.7
-     - +559.6 / +9.8
-     - +628.1 / +33.4
-     - +528.5 / +8.5
+     - +624.3 / +43.9
+     - +567.1 / +2.4
+     - +613.9 / +40.0
+     - +574.2 / +14.1
      - no such ports
    * - ``brq_*``
-     - +600.1 / +39.3
-     - +625.0 / +10.6
-     - +622.2 / +38.6
-     - +554.2 / +27.4
+     - +589.6 / +56.4
+     - +648.4 / +3.0
+     - +602.6 / +36.2
+     - +567.4 / +26.2
      - no such ports
    * - ``lrq_*``
-     - +384.4 / +104.9
-     - +316.2 / +131.0
-     - +403.1 / +93.6
-     - +310.9 / +134.1
+     - +395.7 / +85.7
+     - +311.0 / +128.1
+     - +413.0 / +71.3
+     - +325.1 / +110.5
      - no such ports
    * - ``brs_*``
-     - +369.6 / +70.6
-     - +180.2 / +122.5
-     - +361.2 / +76.7
-     - +226.0 / +154.4
+     - +377.8 / +66.4
+     - +166.0 / +134.4
+     - +384.5 / +73.8
+     - +220.8 / +121.4
      - no such ports
    * - ``det_*``
-     - +566.9 / +39.6
-     - +524.6 / +30.1
-     - +582.0 / +37.3
-     - +516.9 / +44.8
+     - +576.8 / +41.6
+     - +503.8 / +53.5
+     - +574.3 / +41.4
+     - +558.8 / +10.4
      - no such ports
    * - ``sts_*``
-     - +585.4 / +46.1
-     - +477.6 / +41.3
-     - +601.8 / +47.3
-     - +474.4 / +43.9
-     - +308.8 / +57.5
+     - +606.7 / +47.7
+     - +455.1 / +57.1
+     - +621.8 / +48.8
+     - +480.2 / +28.1
+     - +274.3 / +64.8
    * - ``rng_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +216.9 / +30.2
+     - +241.3 / +52.0
    * - ``in_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +27.7 / +23.5
+     - +50.9 / +9.7
    * - ``rst_n``
-     - +529.2 / +112.3
-     - +416.4 / +141.9
-     - +580.6 / +94.5
-     - +428.1 / +129.9
-     - +600.9 / +77.3
+     - +508.2 / +125.8
+     - +431.4 / +130.8
+     - +565.8 / +103.8
+     - +412.5 / +142.7
+     - +595.1 / +78.5
    * - ``tile_id``
      - constant, not timed
      - constant, not timed
@@ -494,17 +494,17 @@ In ``func``:
      - constant, not timed
      - constant, not timed
    * - ``scan_in``
-     - +364.5 / +116.5
-     - +342.8 / +67.5
-     - +354.8 / +140.0
-     - +327.6 / +81.8
-     - +409.2 / +48.2
+     - +369.1 / +119.5
+     - +359.0 / +72.4
+     - +329.5 / +123.0
+     - +315.5 / +76.2
+     - +446.6 / +48.5
    * - ``scan_out``
-     - +376.3 / +159.8
-     - +320.5 / +164.5
-     - +375.6 / +158.4
-     - +342.9 / +200.8
-     - +430.0 / +112.8
+     - +392.4 / +151.2
+     - +295.4 / +209.0
+     - +358.0 / +154.6
+     - +347.8 / +181.0
+     - +432.2 / +108.5
 
 In ``shift``:
 
@@ -519,71 +519,71 @@ In ``shift``:
      - ``u_tile3``
      - ``u_xform``
    * - ``smp_*``
-     - +9245.6 / +44.5
-     - +9101.3 / +22.8
-     - +9240.0 / +37.6
-     - +9100.3 / +36.2
+     - +9223.2 / +46.8
+     - +9115.4 / +5.5
+     - +9217.2 / +44.3
+     - +9088.6 / +9.9
      - no such ports
    * - ``frm_*``
-     - +9171.6 / +45.0
-     - +9205.1 / +11.3
-     - +9167.5 / +45.2
-     - +9216.1 / +14.4
-     - +9243.4 / +66.6
+     - +9175.0 / +40.2
+     - +9261.9 / +6.2
+     - +9187.5 / +38.2
+     - +9242.5 / +3.6
+     - +9231.5 / +62.2
    * - ``lrs_*``
-     - +9437.8 / +39.7
-     - +9346.9 / +9.8
-     - +9415.4 / +33.4
-     - +9315.8 / +8.5
+     - +9411.6 / +43.9
+     - +9354.4 / +2.4
+     - +9401.2 / +40.0
+     - +9361.5 / +14.1
      - no such ports
    * - ``brq_*``
-     - +9387.4 / +39.3
-     - +9412.3 / +10.6
-     - +9409.5 / +38.6
-     - +9341.5 / +27.4
+     - +9377.0 / +56.4
+     - +9435.7 / +3.0
+     - +9389.9 / +36.2
+     - +9354.7 / +26.2
      - no such ports
    * - ``lrq_*``
-     - +9171.7 / +104.9
-     - +9103.5 / +131.0
-     - +9190.4 / +93.6
-     - +9098.2 / +134.1
+     - +9183.0 / +85.7
+     - +9098.3 / +128.1
+     - +9200.2 / +71.3
+     - +9112.4 / +110.5
      - no such ports
    * - ``brs_*``
-     - +9156.9 / +70.6
-     - +8967.5 / +122.5
-     - +9148.5 / +76.7
-     - +9013.3 / +154.4
+     - +9165.1 / +66.4
+     - +8953.3 / +134.4
+     - +9171.8 / +73.8
+     - +9008.1 / +121.4
      - no such ports
    * - ``det_*``
-     - +9354.2 / +39.6
-     - +9311.9 / +30.1
-     - +9369.3 / +37.3
-     - +9304.2 / +44.8
+     - +9364.2 / +41.6
+     - +9291.1 / +53.5
+     - +9361.6 / +41.4
+     - +9346.1 / +10.4
      - no such ports
    * - ``sts_*``
-     - +9372.7 / +46.1
-     - +9264.9 / +41.3
-     - +9389.1 / +47.3
-     - +9261.7 / +43.9
-     - +9096.1 / +57.5
+     - +9394.0 / +47.7
+     - +9242.4 / +57.1
+     - +9409.1 / +48.8
+     - +9267.5 / +28.1
+     - +9061.6 / +64.8
    * - ``rng_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +9004.2 / +30.2
+     - +9028.6 / +52.0
    * - ``in_*``
      - no such ports
      - no such ports
      - no such ports
      - no such ports
-     - +8815.0 / +23.5
+     - +8838.2 / +9.7
    * - ``rst_n``
-     - +9316.5 / +112.3
-     - +9203.7 / +141.9
-     - +9367.9 / +94.5
-     - +9215.4 / +129.9
-     - +9388.2 / +77.3
+     - +9295.5 / +125.8
+     - +9218.7 / +130.8
+     - +9353.1 / +103.8
+     - +9199.8 / +142.7
+     - +9382.4 / +78.5
    * - ``tile_id``
      - constant, not timed
      - constant, not timed
@@ -591,32 +591,32 @@ In ``shift``:
      - constant, not timed
      - no such ports
    * - ``scan_en``
-     - +3488.4 / +329.5
-     - +2347.5 / +868.8
-     - +3461.3 / +347.3
-     - +1971.4 / +1037.1
-     - +3942.9 / +125.9
+     - +3579.9 / +286.1
+     - +2226.1 / +914.2
+     - +3374.5 / +387.8
+     - +2258.4 / +906.3
+     - +3982.7 / +100.6
    * - ``scan_in``
-     - +5251.8 / +116.5
-     - +5230.1 / +67.5
-     - +5242.1 / +140.0
-     - +5214.9 / +81.8
-     - +5296.5 / +48.2
+     - +5256.4 / +119.5
+     - +5246.3 / +72.4
+     - +5216.8 / +123.0
+     - +5202.8 / +76.2
+     - +5333.9 / +48.5
    * - ``scan_out``
-     - +5263.6 / +159.8
-     - +5207.8 / +164.5
-     - +5262.9 / +158.4
-     - +5230.2 / +200.8
-     - +5317.3 / +112.8
+     - +5279.7 / +151.2
+     - +5182.6 / +209.0
+     - +5245.3 / +154.6
+     - +5235.1 / +181.0
+     - +5319.5 / +108.5
 
-Every port group meets setup and hold at every instance in clean-r2. The
-least setup slack is +27.7 ps at SS, on the ingress path from ``in_valid``
+Every port group meets setup and hold at every instance in clean-r5. The
+least setup slack is +50.9 ps at SS, on the ingress path from ``in_valid``
 to ``u_xform/u_ingress.port_count[7]_reg``, on which the top's buffers
-between the two pins take 60.8 ps of the 94 ps of top wire in the budget.
-The least hold slack is +8.5 ps at FF, from the crossbar register
-``u_map_xbar.lrs_data[62]_reg`` to ``u_tile3/u_lane.lrs_data_q[14]_reg``.
+between the two pins take 40.8 ps of the 94 ps of top wire in the budget.
+The least hold slack is +2.4 ps at FF, from the crossbar register
+``u_map_xbar.lrs_data[25]_reg`` to ``u_tile1/u_lane.lrs_data_q[9]_reg``.
 Over every path of the flat design the worst setup slack is +21.1 ps at SS
-and the worst hold slack +0.5 ps at FF, and neither path passes a partition
+and the worst hold slack +2.0 ps at FF, and neither path passes a partition
 port.
 
 Clocks
@@ -654,10 +654,10 @@ Each level builds its own clock tree. The top hangs each partition's
 by the partition's mean clock latency of the port registers, which the
 partition's views stage writes for each corner (NAME_CORNER.latency in
 build/route/NAME). Both ends of a port path then see the clock together.
-The leads below are those of the routed partitions of clean-r2, whose
+The leads below are those of the routed partitions of clean-r5, whose
 databases the hand-off manifests name (build/route/bank_tile/final.odb with
-sha256 5e14e294..., build/route/range_xform/final.odb with sha256
-c07441cf...).
+sha256 76d5604f..., build/route/range_xform/final.odb with sha256
+58e2918e...).
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +669,7 @@ c07441cf...).
      - FF
    * - ``bank_tile``
      - 285.5 ps
-     - 216.5 ps
+     - 216.6 ps
      - 177.3 ps
    * - ``range_xform``
      - 213.4 ps
@@ -679,16 +679,16 @@ c07441cf...).
 The top must hold every port register, its own and the partitions' port
 registers seen through these leads, within 47.05 ps of the mean arrival on
 ``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In
-the sign-off of clean-r2 the core port registers reached 59.9 ps from the
-mean at SS and 58.0 ps at TT on 1 of 214, and 57.1 ps at FF on 2, with
-``u_report_merge.u_fifo.slot[80]_reg`` late in every corner. The project's
-clock group check put the partitions' port registers, seen through the
-leads that the tree gave them, 35.0 ps apart at SS and 36.4 ps at FF, which
-meets the limit. The same check measured the top's 87 core port registers
-up to 46.3 ps from the mean at SS and 49.5 ps at FF, where
-``u_core_counters.sof_errors[6]_reg`` is beyond the limit. The port register
-skew of ``core_clk`` is an open item of the top. On ``fabric_clk`` the 30
-port registers lie within 1.0 ps of the mean.
+the sign-off of clean-r5 the 214 core port registers lie within 23.4 ps of
+the mean at SS, 27.2 ps at TT and 32.0 ps at FF, and none of them is over
+the limit. The farthest is ``u_report_merge.in_data[6]_reg`` at SS, which
+is early, and ``u_core_counters.sof_errors[6]_reg`` at TT and FF, which is
+late. The project's clock group check put the partitions' port registers,
+seen through the leads that the tree gave them, 41.1 ps apart at SS and
+42.8 ps at FF, which meets the limit. The same check measured the top's 88
+core port registers up to 23.7 ps from the mean at SS and 32.0 ps at FF,
+also within the limit, and the check passes. On ``fabric_clk`` the 30 port
+registers lie within 1.1 ps of the mean.
 
 
 Resets
@@ -756,19 +756,19 @@ block 96 scan inputs and 96 scan outputs.
    * - ``[15:0]`` and ``[95:92]``
      - ``u_xform``
      - 20
-     - 338 or 339 (clean-r2)
+     - 338 or 339 (clean-r5)
    * - ``[16t + 31 : 16t + 16]``
      - ``u_tile``\ t, t = 0 to 3
      - 16 each
-     - 298 or 299 (clean-r2)
+     - 298 or 299 (clean-r5)
    * - ``[90:80]``
      - top, ``core_clk``
      - 11
-     - 375 or 376 (clean-r2)
+     - 375 or 376 (clean-r5)
    * - ``[91]``
      - top, ``fabric_clk``
      - 1
-     - 186 (clean-r2)
+     - 186 (clean-r5)
 
 ``scan_en`` is held at 0 in ``func``, and the clock gates take their test
 enable from it. In ``shift`` both clocks run at 10 ns, ``scan_en`` arrives
@@ -807,32 +807,32 @@ The drops of the two levels add along any path from a bump to a partition
 cell, so the 3% limit on each rail is shared as 2% in the top and 1% in a
 partition, counted from the bump sites. The drop in the package and bumps is
 outside it. The project's own check (``make own-ir-combined``) adds the
-top's drop to each partition's. In clean-r2 the worst sum was 1.740% on
-VDD and 2.085% on VSS, both with the transform's drop.
+top's drop to each partition's. In clean-r5 the worst sum was 2.176% on
+VDD and 2.189% on VSS, both with the transform's drop.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Static drop in clean-r2
+   * - Static drop in clean-r5
      - VDD
      - VSS
      - Limit
    * - ``bank_tile``
      - 0.419% (2.64 mV)
-     - 0.394% (2.48 mV)
+     - 0.393% (2.48 mV)
      - 1%
    * - ``range_xform``
      - 0.739% (4.65 mV)
      - 0.716% (4.51 mV)
      - 1%
    * - ``goldfinch``
-     - 1.001% (6.31 mV)
-     - 1.369% (8.63 mV)
+     - 1.437% (9.05 mV)
+     - 1.473% (9.28 mV)
      - 2%
    * - top and ``range_xform``
-     - 1.740%
-     - 2.085%
+     - 2.176%
+     - 2.189%
      - 3%
 
 The SoC must feed each rail on M9 at one bump site every 50 um in x and y,
@@ -957,10 +957,10 @@ with its size and sha256. The script fails if that database changes while
 the views are collected, and a level's folder is replaced only when all its
 views are written.
 
-In clean-r2 ``make handoff`` wrote the folders of all three levels. The
+In clean-r5 scripts/handoff.sh wrote the folders of all three levels. The
 partitions' manifests name the databases given under Clocks and list 13
 files each, and the top's manifest names build/route/goldfinch/final.odb
-(sha256 f3395c7c...) and lists 9 files, among them the three Liberty views
+(sha256 3ab7c73e...) and lists 9 files, among them the three Liberty views
 that the script wrote.
 
 
@@ -1003,7 +1003,7 @@ The abstracts of top-r5's partitions (tile-r12, xform-r10) left the pin
 wires and strap ends in the strip out, and the top's sign-off found a short
 of VSS to smp_data[3] and two M5 markers at the south tiles' spine edge,
 where top wires ran over a tile's strap end and beside a pin wire that the
-abstract did not show. In clean-r2 the check passed on both abstracts
+abstract did not show. In clean-r5 the check passed on both abstracts
 with no finding, as build/own/abstract_check/NAME.log records.
 
 .. list-table::
@@ -1017,13 +1017,13 @@ with no finding, as build/own/abstract_check/NAME.log records.
      - Findings
    * - ``bank_tile``
      - 636
-     - 5,335
-     - 39,236
+     - 5,313
+     - 39,166
      - 0
    * - ``range_xform``
      - 744
      - 7,638
-     - 46,960
+     - 46,965
      - 0
 
 An abstract leaves out:

@@ -776,3 +776,14 @@ The first sign-off failed electrical only on the stale pending row
 bank_tile:electrical. The row was removed and the tile signed off again on
 the same databases: SIGNOFF PASS, 27 checks; setup +28.9 ps at SS, hold
 +7.9 ps at FF, cell area 5,189.6 um2.
+
+clean-r5
+--------
+
+``make -j2 signoff`` from an empty build folder at b2cb488
+(runs/goldfinch_route.rst describes the run). The tile's ECO put in 13 port
+buffers and the same 4 long-wire buffers as clean-r4, now halfway along
+each routed path (at x = 33.6 to 52.0 um, where clean-r4's lay at 42.7 to
+85.5 um), moved no register and routed 1,269 nets with no violation in one
+round (1,109 s). Its own extraction read no slew miss. SIGNOFF PASS, 27
+checks; setup +28.5 ps at SS, hold +7.8 ps at FF, cell area 5,189.6 um2.

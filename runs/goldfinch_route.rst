@@ -845,3 +845,47 @@ its first three passes and none after the fourth. In the ECO's own
 extraction, round 1 left no slew miss, setup +26.8 ps at SS and hold
 +8.7 ps at FF, so no second round ran (2,523 s). Sign-off was not run on
 this database.
+
+clean-r5
+--------
+
+``make -j2 signoff FLOW_THREADS=6`` on a clean clone at b2cb488 with an
+empty build folder, from 05:27 to 09:54 (4 h 27 min), make exit 0 with no
+failed step. The flow is that of df9df61; the commit after it empties
+signoff/pending. Every level is signed off in this run.
+
+The partitions' ECOs ran as in clean-r4, the tile's four long-wire buffers
+now halfway along their routes (runs/bank_tile_route.rst,
+runs/range_xform_route.rst). Their new views changed the top's placement
+and tree, so the top's ECO started from another database than clean-r4's.
+It read setup +5.7 ps at SS and hold -16.7 ps at SS and -13.3 ps at FF
+before repair. It put 23 buffers on long wires, the two on the 227 and
+232 um wires from u_tile0's north edge at (104.1, 70.0) and (104.1, 69.6) um
+in the channel beside the tile, moved 4 port registers to nearer clock
+nets (u_core_counters.sof_errors[6], u_report_merge.in_data[159] and
+u_report_merge.u_order.write_ptr[0] and [3]), and inserted 381 hold
+buffers. The route of 793 nets read 1,070, 50 and 38 violations in its
+first three passes and none after the fourth. Round 1 took 1,081 s and its
+own extraction read no slew miss, setup +31.5 ps and hold +2.0 ps at FF,
+so no second round ran. The timing stage read setup +29.0 ps at func SS and
+hold +2.0 ps at FF.
+
+Sign-off (``signoff run --record``): SIGNOFF PASS, 27 checks. Setup
++29.0 ps at SS, hold +2.0 ps at FF on the scan hop from
+u_report_merge.u_order.write_ptr[2] to write_ptr[3] (the ECO moved
+write_ptr[3] to a later clock net). Electrical passes with no pin over the
+slew limit. Port register skew passes: the 214 core port registers lie
+within 23.4 ps of the mean at SS and 32.0 ps at FF. DRC, LVS, routing and
+IR pass (top 1.437% VDD, 1.473% VSS). Cell area 3,613.5 um2.
+
+Own checks on the same databases all pass: four-state, map latency, the
+floorplan check (outline 362.826 x 302.416 um, aspect 1.200), scan shift,
+SLVT share (top 0.6%) and chains on all three levels, and top routing.
+Clock groups pass: core port registers 23.7 ps from the mean at SS and
+32.0 ps at FF, partition port registers 41.1 ps apart at SS and 42.8 ps at
+FF. Flat timing passes, with func setup +21.1 ps at SS and hold +2.0 ps at
+FF. Summed IR passes: 2.176% VDD and 2.189% VSS, with the transform's drop.
+On the same build folder scripts/handoff.sh gave HANDOFF PASS (13 files per
+partition, 9 for the top) and scripts/own/abstract_check.sh gave ABSTRACT
+CHECK PASS with no finding.
+

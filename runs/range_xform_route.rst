@@ -390,3 +390,12 @@ port buffers, no long-wire buffer, and moved no register. SIGNOFF PASS, 27
 checks passed, setup +21.1 ps at SS, hold +9.9 ps at FF, cell area
 8,819 um2, no router marker. The own checks on it pass: floorplan, scan
 shift, SLVT share (1.6%), chains and the clock groups.
+
+clean-r5
+--------
+
+``make -j2 signoff`` from an empty build folder at b2cb488
+(runs/goldfinch_route.rst describes the run). The transform's ECO put in 13
+port buffers, no long-wire buffer, moved no register and routed 142 nets
+with no violation in one round. SIGNOFF PASS, 27 checks; setup +21.1 ps at
+SS, hold +9.9 ps at FF, cell area 8,819 um2, the same figures as clean-r4.

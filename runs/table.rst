@@ -575,6 +575,36 @@ models, so all of them are estimates.
      - 0
      - not read
      - df9df61
+   * - clean-r5
+     - bank_tile
+     - make signoff from an empty build folder, long-wire buffers halfway along the route: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,190
+     - b2cb488
+   * - clean-r5
+     - range_xform
+     - make signoff from an empty build folder: SIGNOFF PASS
+     - +21.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - b2cb488
+   * - clean-r5
+     - goldfinch
+     - make signoff from an empty build folder, ECO in repair mode (381 hold and 23 long-wire buffers, 4 port registers moved, 793 nets routed clean): SIGNOFF PASS
+     - +29.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,614
+     - b2cb488
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.

@@ -2,7 +2,7 @@
 
 Goldfinch-RDP is a range-Doppler echo processor in ASAP7 at 1.0625 GHz (941 ps). It takes one sensing beam-frame of 128 subcarriers by 32 OFDM symbols from the modem, multiplies each sample by the reciprocal of its transmitted symbol and runs a 128-point range IFFT in the transform partition (`range_xform`). Range bins go to four hardened bank tiles (`bank_tile`). Each tile removes static clutter, corner-turns its bins, runs a 32-point Doppler FFT, writes a magnitude map and runs one OS-CFAR lane that reads all four maps through the crossbar in the top (`goldfinch`). The top merges detections into a 64-bit report stream and holds a 32-bit AHB-Lite register port on the fabric clock.
 
-![goldfinch routed (clean-r4), partitions as abstracts](runs/goldfinch_routed.png)
+![goldfinch routed (clean-r5), partitions as abstracts](runs/goldfinch_routed.png)
 
 The specification is in doc/ (reStructuredText): doc/plan.rst (architecture, floorplan, sizing), doc/interface.rst (ports, registers, frame and report formats), doc/integration.rst and doc/design_review.rst (review findings and the test or run that covers each). The bit-accurate reference model is in model/ and writes the bench's cases into tests/cases/ (`python3 model/make_cases.py`).
 
@@ -48,60 +48,61 @@ Two RTL changes followed the freeze. In 34fc4be, for the failing gate-level runs
 
 ## Status
 
-The newest full run is clean-r4: `make -j2 signoff FLOW_THREADS=6` on a clean clone with an empty build folder, every level from synthesis to GDS, then `signoff run --record` on each level and the own checks (scripts/signoff_all.sh), 4 h 32 min on this machine. It started at f1cd1b0. During the partitions' detailed routing, before any ECO stage had run, its checkout moved to 4af2c52, which changes only flow/eco.tcl. Only the ECO stage reads that file, and the stage's key covers its content, so clean-r4 is the run of 4af2c52.
+The newest full run is clean-r5: `make -j2 signoff FLOW_THREADS=6` on a clean clone at b2cb488 with an empty build folder, every level from synthesis to GDS, then `signoff run --record` on each level and the own checks (scripts/signoff_all.sh), 4 h 27 min on this machine. Every level is signed off in it:
 
-The transform and the tile are signed off in clean-r4. The top is not signed off:
-
-| Level | Verdict in clean-r4 | What is open |
+| Level | Verdict in clean-r5 | Setup (SS), hold (FF) |
 |---|---|---|
-| range_xform | SIGNOFF PASS, 27 checks | nothing |
-| bank_tile | SIGNOFF PASS, 27 checks (signed again after its stale pending row was removed) | nothing |
-| goldfinch | SIGNOFF OPEN, 26 checks passed (signed again after its stale clocks row was removed) | slew on 1 pin: 397.5 ps against 320 ps at the input of a buffer that the ECO put on a 232 um wire |
+| range_xform | SIGNOFF PASS, 27 checks | +21.1 ps, +9.9 ps |
+| bank_tile | SIGNOFF PASS, 27 checks | +28.5 ps, +7.8 ps |
+| goldfinch | SIGNOFF PASS, 27 checks | +29.0 ps, +2.0 ps |
 
-The first sign-off of the tile failed only on its pending row, since nothing failed under it any more, so the row was removed and the tile signed off again on the same databases. The top's first sign-off failed the same way on its clocks row, with port register skew passing. That row was removed, and the top was signed off again with one open item, its slew pin. Every own check passes on the clean-r4 databases. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), and the pictures are clean-r4's. No item is listed as a fault of the sign-off command. `make handoff` and `make own-abstract-check` were not run on clean-r4; both passed on clean-r2, the release run. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at 4af2c52 in 30 minutes. doc/integration.rst still gives clean-r2's port group slack; clean-r4's flat timing passes every port group too.
+Every own check passes on the clean-r5 databases, and signoff/pending is empty. On the same build folder scripts/handoff.sh (the command of `make handoff`) gave HANDOFF PASS and scripts/own/abstract_check.sh (`make own-abstract-check`) gave ABSTRACT CHECK PASS. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), the pictures are clean-r5's, and doc/integration.rst gives clean-r5's figures. No item is listed as a fault of the sign-off command. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at b2cb488 in 32 minutes.
 
-The flow changed in five steps after release 1.0 (tag v1.0, flow of 2419917, figures of run clean-r2, with the transform signed off and the tile and the top open). All five are in clean-r4:
+The flow changed in seven steps after release 1.0 (tag v1.0, flow of 2419917, figures of run clean-r2, with the transform signed off and the tile and the top open). All seven are in clean-r5:
 
 - each output port that shares its net gets a buffer of its own (8971a29), and the top's ECO runs in repair mode (6088e8b);
 - the ECO reads the constraints after extracting the routed wires, as the timing stage does (dd4fa4e). Read before, the port budgets counted from another reference register, and the ECO of top-r8 read hold as met on nine rpt_ready paths that the timing stage read at -3.8 ps at FF;
-- the ECO puts a buffer on each wire over 100 um whose load is over 250 ps of slew (f1cd1b0). It also moves each port register more than 30 ps from its clock's mean arrival to a nearby register's clock net nearer the mean (4af2c52).
+- the ECO puts a buffer on each wire over 100 um whose load is over 250 ps of slew (f1cd1b0). It also moves each port register more than 30 ps from its clock's mean arrival to a nearby register's clock net nearer the mean (4af2c52);
+- that buffer goes halfway along the routed path from the driver to the load, and macro edges no longer keep it 2 um off (7d6a204). In clean-r4 the top's buffer on a 232 um wire sat at the wire's south end and its input read 397.5 ps of slew; in clean-r5 the buffers on the two such wires sit in the channel beside the tile and no pin misses the slew limit;
+- the ECO's detailed route may take up to 30 passes (df9df61). With 10, test top-r8e3 left one M6 spacing violation; in clean-r5 the top's ECO route of 793 nets ended clean after four passes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +28.9 ps, hold +7.9 ps (FF): passes | clean-r4, 4af2c52 |
-| core clock, transform | 941 ps | setup +21.1 ps, hold +9.9 ps (FF): passes | clean-r4, 4af2c52 |
-| core clock, top | 941 ps | setup +25.4 ps, hold +8.0 ps (FF): passes in both modes at every corner | clean-r4, 4af2c52 |
-| fabric clock and scan shift | 2.0 ns; 10 ns in `shift` | pass on all three levels (sign-off slack in both modes) | clean-r4, 4af2c52 |
-| routing | no router marker | none on any level, no global route overflow | clean-r4, 4af2c52 |
-| DRC, LVS | clean | pass on all three levels | clean-r4, 4af2c52 |
-| slew | 320 ps | tile and transform pass; top 1 pin, 397.5 ps at SS, the input of the ECO's buffer on a 232 um wire from a tile's north-edge output to a port buffer at the die's south edge | clean-r4, 4af2c52 |
-| clock slew | 60 ps | passes on all three levels | clean-r4, 4af2c52 |
-| port register skew | 47.05 ps (fabric 100 ps) | passes on all three levels | clean-r4, 4af2c52 |
-| port budgets | one budget for all four tiles and the transform | every port group of every instance meets setup and hold in both modes at SS and FF | own flat timing in clean-r4 |
-| IR drop | 1% per partition, 2% at the top, 3% summed per rail | transform 0.739% VDD and 0.716% VSS, top 1.515% VDD and 1.413% VSS; summed 2.253% VDD and 2.129% VSS: IR COMBINED PASS | clean-r4, 4af2c52 |
-| rtl check | RTL and netlist registers equivalent | passes on all three levels | clean-r4, 4af2c52 |
-| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | FLAT TIMING PASS, setup +21.1 ps at func SS, hold +7.9 ps at FF | own flat timing in clean-r4 |
-| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS | own top routing in clean-r4 |
-| abstracts | every shape that the top can touch | ABSTRACT CHECK PASS on both partitions | `make own-abstract-check` on clean-r2 (not run on clean-r4) |
-| clock groups | port registers, SRAM leads, partition pins, synchronizers | pass on all three levels; top core port registers at most 39.5 ps from the mean (SS), partition port registers 17.5 ps apart (SS) and 30.2 ps (FF) | own clock groups in clean-r4 |
-| throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, clean-r4 |
-| bench | at most 12 runs, all BENCH PASS | passes | top sign-off bench, clean-r4 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 | `make mutants`, 58d3214 |
-| coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top passes | sign-off coverage, tile-r12, xform-r10, top-r5 |
-| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r4 |
-| four-state reset | no control output unknown after reset | none unknown | own four-state in clean-r4 |
-| scan shift | every chain flushed | passes on all three routed levels | own scan shift in clean-r4 |
+| core clock, tile | 941 ps, setup and hold at SS, TT and FF | setup +28.5 ps, hold +7.8 ps (FF): passes | clean-r5, b2cb488 |
+| core clock, transform | 941 ps | setup +21.1 ps, hold +9.9 ps (FF): passes | clean-r5, b2cb488 |
+| core clock, top | 941 ps | setup +29.0 ps, hold +2.0 ps (FF): passes in both modes at every corner | clean-r5, b2cb488 |
+| fabric clock and scan shift | 2.0 ns; 10 ns in `shift` | pass on all three levels (sign-off slack in both modes) | clean-r5, b2cb488 |
+| routing | no router marker | none on any level, no global route overflow | clean-r5, b2cb488 |
+| DRC, LVS | clean | pass on all three levels | clean-r5, b2cb488 |
+| slew | 320 ps | passes on all three levels | clean-r5, b2cb488 |
+| clock slew | 60 ps | passes on all three levels | clean-r5, b2cb488 |
+| port register skew | 47.05 ps (fabric 100 ps) | passes on all three levels; top core port registers within 23.4 ps of the mean at SS and 32.0 ps at FF | clean-r5, b2cb488 |
+| port budgets | one budget for all four tiles and the transform | every port group of every instance meets setup and hold in both modes at SS and FF | own flat timing in clean-r5 |
+| IR drop | 1% per partition, 2% at the top, 3% summed per rail | transform 0.739% VDD and 0.716% VSS, top 1.437% VDD and 1.473% VSS; summed 2.176% VDD and 2.189% VSS: IR COMBINED PASS | clean-r5, b2cb488 |
+| rtl check | RTL and netlist registers equivalent | passes on all three levels | clean-r5, b2cb488 |
+| flat timing | both levels, extracted parasitics, both modes, SS and FF, every port group of every partition instance | FLAT TIMING PASS, setup +21.1 ps at func SS, hold +2.0 ps at FF | own flat timing in clean-r5 |
+| reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS | own top routing in clean-r5 |
+| abstracts | every shape that the top can touch | ABSTRACT CHECK PASS on both partitions | scripts/own/abstract_check.sh on clean-r5 |
+| clock groups | port registers, SRAM leads, partition pins, synchronizers | pass on all three levels; top core port registers at most 23.7 ps from the mean (SS) and 32.0 ps (FF), partition port registers 41.1 ps apart (SS) and 42.8 ps (FF) | own clock groups in clean-r5 |
+| throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, clean-r5 |
+| bench | at most 12 runs, all BENCH PASS | passes | top sign-off bench, clean-r5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 17 of 20, tile 29 of 30 and 19 of 20, transform 28 of 30 and 17 of 20 | sign-off mutants, clean-r5 |
+| coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top 99.1% / 98.3% | sign-off coverage, clean-r5 |
+| map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r5 |
+| four-state reset | no control output unknown after reset | none unknown | own four-state in clean-r5 |
+| scan shift | every chain flushed | passes on all three routed levels | own scan shift in clean-r5 |
 | `CFAR_WINDOW` | 12 to 24, nearest 113,000 placed cells | 12 | first synthesis, afd5bb0 |
-| cells, tile | 20,000 planned (bar 60,000) | 35,177 | clean-r4 sign-off |
-| cells, transform | 23,000 planned (bar 69,000) | 63,888 | clean-r4 sign-off |
-| macros | 43 | the sign-off's macros check passes on every level | clean-r4, 4af2c52 |
+| cells, tile | 20,000 planned (bar 60,000) | 35,177 | clean-r5 sign-off |
+| cells, transform | 23,000 planned (bar 69,000) | 63,888 | clean-r5 sign-off |
+| macros | 43 | the sign-off's macros check passes on every level | clean-r5, b2cb488 |
 | utilization at freeze | tile 52%, transform 55% | tile 53.0%, transform 55.3% on the fixed outlines | floorplan check on the placed databases of tile-r10 and xform-r8 |
-| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | floorplan check in clean-r4 |
-| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | floorplan check in clean-r4 |
-| SLVT share | at most 28% of cells | tile 0.5%, transform 1.6%, top 0.6% | own SLVT check in clean-r4 |
-| scan chains | at most 400 flops | pass on all three levels | own chain check in clean-r4 |
+| top outline | about 1.2:1, at most 110,000 um2 | 362.826 x 302.416 um (1.200:1), 109,724 um2 | floorplan check in clean-r5 |
+| channels, pin edges, M6 reservation | plain channels at most 12 um, ports on their edges | pass on the routed databases of all three levels | floorplan check in clean-r5 |
+| SLVT share | at most 28% of cells | tile 0.5%, transform 1.6%, top 0.6% | own SLVT check in clean-r5 |
+| scan chains | at most 400 flops | pass on all three levels | own chain check in clean-r5 |
 
-Open items, each with its figure in signoff/pending:
+Margins that are thin in clean-r5, though every limit is met:
 
-- The top's slew: one pin, the input of the ECO's buffer on a 232 um wire. The wire runs from u_tile0's scan output on the tile's north edge, down the channel beside the tile, to a port buffer at the die's south edge. The ECO left out points within 2 um of a partition, so the buffer sat at the wire's south end and its own wire stayed long. A change that puts the buffer halfway along the routed path (7d6a204, branch dev) placed it in the channel in test top-r8e3. That test's ECO route then left one M6 spacing violation after its 10 passes, and the stage failed. With 30 passes (a copy of the flow only) the route was clean and the ECO's own extraction read no slew miss. Neither change is on main yet.
-- The top's counter registers sit behind a repeater chain that the tree step's wire repair adds after balancing. In clean-r4 they pass the port skew check, but no register near them lies near the mean, and in top-r8's tree u_core_counters.sof_errors[5] was 50.7 ps late at SS.
+- The top's hold slack is +2.0 ps at FF, in the sign-off and in flat timing, on the scan hop from u_report_merge.u_order.write_ptr[2] to write_ptr[3]. The ECO moved write_ptr[3], which was 54.7 ps early at SS, to a later clock net, and its hold repair aims at 10 ps of margin but reads wire load models on the edited nets until they are extracted again.
+- The partitions' port registers, seen through the clock pin leads that the top's tree gave them, lie 42.8 ps apart at FF against the 47.05 ps limit (41.1 ps at SS).
+- The top's counter registers sit behind a repeater chain that the tree step's wire repair adds after balancing. In clean-r5 the ECO moved u_core_counters.sof_errors[6] to a nearer clock net, and it is the farthest core port register at TT and FF, 32.0 ps late at FF.
