@@ -889,3 +889,11 @@ On the same build folder scripts/handoff.sh gave HANDOFF PASS (13 files per
 partition, 9 for the top) and scripts/own/abstract_check.sh gave ABSTRACT
 CHECK PASS with no finding.
 
+Release run on clean-r5's databases: ``signoff run signoff/NAME.toml
+--release`` on each level, from a checkout at 8762bd9 (clean-r5's sign-off
+record) whose build folder is clean-r5's, the three levels side by side.
+SIGNOFF PASS on bank_tile, range_xform and goldfinch, 29 checks each, with
+the lock check (not applicable in clean-r5's own runs, whose clone had no
+locked limits beside it) and the record check, which compares the figures
+with runs/signoff.csv.
+
