@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
 import os
 import sys
@@ -8,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from goldfinch import cfar, top, xform
+from goldfinch import cfar, numerics, top, xform
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SYMBOLS = 32
@@ -58,6 +59,111 @@ def frame_inputs(scatterers, noise, frame_index, seed):
     return inputs
 
 
+# range transform of a batch of symbols, one a row, bit for bit as numerics.range_ifft
+def range_products(inputs):
+    sample_i, sample_q, recip_i, recip_q = (inputs[..., k] for k in range(4))
+    re = np.clip(sample_i * recip_i - sample_q * recip_q, -2**31, 2**31 - 1)
+    im = np.clip(sample_i * recip_q + sample_q * recip_i, -2**31, 2**31 - 1)
+    return re, im
+
+
+def range_stage(re, im, stage, shift):
+    position = np.arange(SUBCARRIERS)
+    half = SUBCARRIERS >> stage
+    low = position[position % (2 * half) < half]
+    high = low + half
+    re[:, low], re[:, high] = re[:, low] + re[:, high], re[:, low] - re[:, high]
+    im[:, low], im[:, high] = im[:, low] + im[:, high], im[:, low] - im[:, high]
+    if stage % 2 == 1 and stage < 7:
+        turn = position[position % (2 * half) >= half + half // 2]
+        re[:, turn], im[:, turn] = -im[:, turn], re[:, turn]
+    if shift > 0:
+        re = (re + (1 << (shift - 1))) >> shift
+        im = (im + (1 << (shift - 1))) >> shift
+    re = np.clip(re, -2**22, 2**22 - 1)
+    im = np.clip(im, -2**22, 2**22 - 1)
+    if stage % 2 == 1:
+        return re, im, None
+    part = position % (4 * half)
+    exponent = (part % half) * np.array([0, 2, 1, 3])[part // half]
+    return re, im, np.array([numerics.twiddle(int(e), 4 * half, True) for e in exponent]).T
+
+
+def twiddle_sums(re, im, twiddle, error=0):
+    cosine, sine = twiddle
+    return re * cosine - im * sine + 8192 + error, re * sine + im * cosine + 8192 + error
+
+
+# slip(data_sum, cosine) is an error added to both twiddle sums of the fourth stage
+def range_stages(re, im, shifts, stages, slip=None):
+    for stage in stages:
+        re, im, twiddle = range_stage(re, im, stage, shifts[stage - 1])
+        if twiddle is not None:
+            error = slip(re + im, twiddle[0]) if slip and stage == 4 else 0
+            sum_re, sum_im = twiddle_sums(re, im, twiddle, error)
+            re = np.clip(sum_re >> 14, -2**22, 2**22 - 1)
+            im = np.clip(sum_im >> 14, -2**22, 2**22 - 1)
+    return re, im
+
+
+def range_batch(inputs, ifft_scale, slip=None):
+    re, im = range_stages(*range_products(inputs), numerics.ifft_shifts(ifft_scale), range(1, 8), slip)
+    return np.clip((re + 64) >> 7, -2**15, 2**15 - 1), np.clip((im + 64) >> 7, -2**15, 2**15 - 1)
+
+
+# The fourth range stage forms its twiddle products from partial products of
+# the cosine's nibbles. A bit of the lowest one held at 1 or inverted shows only
+# when a product lies just below a rounding step, which noise alone seldom gives.
+LOW_SLICE_SLIPS = (
+    lambda data_sum, cosine: np.where(((data_sum * (cosine & 15)) & 2) == 0, 2, 0),
+    lambda data_sum, cosine: np.where(((data_sum * (cosine & 15)) & 16) == 0, 16, -16),
+)
+
+
+def edge_rows(batch, ifft_scale):
+    shifts = numerics.ifft_shifts(ifft_scale)
+    re, im = range_stages(*range_products(batch), shifts, range(1, 4))
+    re, im, twiddle = range_stage(re, im, 4, shifts[3])
+    sum_re, sum_im = twiddle_sums(re, im, twiddle)
+
+    # rows where every slip moves a twiddle sum across a step, then rows where that reaches the output
+    rows = np.ones(len(batch), dtype=bool)
+    for slip in LOW_SLICE_SLIPS:
+        error = slip(re + im, twiddle[0])
+        rows &= np.any(((sum_re + error) >> 14 != sum_re >> 14) | ((sum_im + error) >> 14 != sum_im >> 14), axis=1)
+    rows = np.nonzero(rows)[0]
+    if len(rows) == 0:
+        return rows
+    candidates = batch[rows]
+    clean = range_batch(candidates, ifft_scale)
+    keep = np.ones(len(rows), dtype=bool)
+    for slip in LOW_SLICE_SLIPS:
+        slipped = range_batch(candidates, ifft_scale, slip)
+        keep &= np.any((clean[0] != slipped[0]) | (clean[1] != slipped[1]), axis=1)
+    return rows[keep]
+
+
+def nudge_to_edge(inputs, symbol, ifft_scale, reach=100):
+    first = symbol * SUBCARRIERS
+    block = np.array(inputs[first:first + SUBCARRIERS], dtype=np.int64)
+    steps = sorted(itertools.product(range(-reach, reach + 1), repeat=2), key=lambda step: (abs(step[0]) + abs(step[1]), step))
+    steps = np.array(steps)
+    for n in range(SUBCARRIERS):
+        for start in range(0, len(steps), 4096):
+            batch = np.repeat(block[None], len(steps[start:start + 4096]), axis=0)
+            batch[:, n, :2] = np.clip(batch[:, n, :2] + steps[start:start + 4096], -32768, 32767)
+            rows = edge_rows(batch, ifft_scale)
+            if len(rows):
+                nudged = list(inputs)
+                nudged[first + n] = tuple(int(value) for value in batch[rows[0], n])
+                model = numerics.range_ifft([numerics.recip_mult(*item) for item in nudged[first:first + SUBCARRIERS]], ifft_scale)
+                if model != list(zip(*(part[0].tolist() for part in range_batch(batch[rows[:1]], ifft_scale)))):
+                    raise ValueError("the batch range transform disagrees with the model")
+                print(f"  symbol {symbol} subcarrier {n} moved by {tuple(int(value) for value in steps[start + rows[0]])}")
+                return nudged
+    raise ValueError(f"no step within {reach} puts symbol {symbol} on a rounding edge")
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write("".join(f"{value:0{digits}x}\n" for value in values))
@@ -69,8 +175,10 @@ def run_case(name, frames, out_dir, window=WINDOW):
     samples = []
     records = []
     print(f"{name}:")
-    for f, (config, scatterers, noise, targets) in enumerate(frames):
+    for f, (config, scatterers, noise, targets, *edge) in enumerate(frames):
         inputs = frame_inputs(scatterers + targets, noise, f, seed=frame_seed(name, f))
+        if edge:
+            inputs = nudge_to_edge(inputs, edge[0], config.ifft_scale)
         frame_records, _, found = core.run_frame(inputs, config)
         words.append(config.word())
         samples.extend(xform.pack_input(*item) for item in inputs)
@@ -134,12 +242,16 @@ def case_edge_rank():
     ]
 
 
+# frame 3 lies in the fourth clutter bank and reports every cell of a map whose
+# first symbol is nudged onto a rounding edge. alpha 7 carries the background
+# of that symbol through the frame, so one unit at the edge moves the zero-Doppler cell
 def case_storm():
     points = targets_at([(30, 4, 1200, 0.5), (70, 19, 1200, 1.5)])
     return [
         (top.FrameConfig(beam=33, scale=0, limit=3839), clutter_scene(33), NOISE, points),
         (top.FrameConfig(beam=34, scale=0, limit=100), clutter_scene(34), NOISE, points),
         (top.FrameConfig(beam=33, scale=0, limit=0), clutter_scene(33), NOISE, points),
+        (top.FrameConfig(beam=50, scale=0, alpha=7, ifft_scale=0x0F, limit=3839), clutter_scene(50), NOISE, points, 0),
     ]
 
 

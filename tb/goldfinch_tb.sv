@@ -837,8 +837,14 @@ module goldfinch_tb;
     endtask
 
     // core reset in mid-traffic
+    // The last reset falls in the Doppler phase, in the cycle in which the third Doppler stage of each tile takes
+    // the sample that carries a vector's first-output flag, so the stage holds the flag through the reset. Ingress
+    // has no gaps in this test, so that cycle lies a fixed distance after the frame's last sample.
+    localparam longint DOPPLER_RESET_DELAY = 479;
+
     task automatic core_reset_run();
         int writes;
+        longint last_sample;
 
         if (frame_words[0] == frame_words[1] || frame_words[0] == frame_words[2]) begin
             fail("core_reset needs a case whose frame 0 configuration differs from frames 1 and 2");
@@ -875,6 +881,23 @@ module goldfinch_tb;
 
         // release on a rising edge, so the first stage takes the pin at this edge or at the next
         @(posedge core_clk);
+        core_reset_end();
+        finish_stream();
+
+        // the same frame again, with a reset in its Doppler phase
+        core_reset_begin();
+        repeat (300) @(negedge core_clk);
+        core_reset_end();
+        last_sample = frame_last_cycle[0];
+        while (frame_last_cycle[0] == last_sample) begin
+            @(negedge core_clk);
+        end
+        while (core_cycle < frame_last_cycle[0] + DOPPLER_RESET_DELAY) begin
+            @(negedge core_clk);
+        end
+        $display("core reset %0d cycles after the last sample of frame 0, in its Doppler phase", DOPPLER_RESET_DELAY);
+        core_reset_begin();
+        repeat (300) @(negedge core_clk);
         core_reset_end();
         finish_stream();
     endtask
