@@ -17,12 +17,17 @@ coverage:
 	done
 
 # every level to GDS, the sign-off command on each, and the own checks;
-# the partitions are signed off while the top's flow runs
-.PHONY: signoff signoff-partitions
+# the partitions are signed off while the top's flow runs, and the top with
+# the counter clear ECO beside the base top
+.PHONY: signoff signoff-partitions signoff-top signoff-eco
 signoff-partitions: route-bank_tile route-range_xform
 	bash scripts/signoff_all.sh partitions
-signoff: signoff-partitions $(foreach level,$(LEVELS),route-$(level))
+signoff-top: signoff-partitions $(foreach level,$(LEVELS),route-$(level))
 	bash scripts/signoff_all.sh top
+signoff-eco: signoff-partitions route-goldfinch_eco
+	bash scripts/signoff_all.sh eco
+signoff: signoff-top signoff-eco
+	bash scripts/signoff_all.sh summary
 
 unit:
 	bash tests/unit/run.sh
@@ -53,3 +58,4 @@ own-top-routing: ; bash scripts/own/top_routing.sh
 
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk

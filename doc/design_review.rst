@@ -7,8 +7,10 @@ failing case. Rows 1 to 12 come from the review of the plan and rows 13 to 17
 from a second review of the architecture as changed by those fixes. Rows 18
 to 24 come from a review of the floorplan as redrawn for an outline of about
 1.2:1 (tile 122.04 x 133.126 um, top 362.826 x 302.416 um), given only the
-requirements and the changed plan. Each fix is part of the Goldfinch-RDP
-specification.
+requirements and the changed plan. Rows 25 to 30 come from a review of the
+counter clear ECO (doc/eco_counter_clear.rst), given the requirements, the
+interface and the ECO plan with its RTL patch. Each fix is part of the
+Goldfinch-RDP specification.
 
 The last column names the bench runs (``test=``) and unit tests that exercise
 each case on the RTL and gives their result. Bench runs are those of the
@@ -277,3 +279,53 @@ sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11,
      - Text corrected. The row pitch of 42.288 um keeps the upper row's pins
        on the M4 tracks.
      - the floorplan stage's macro track check on the tile
+   * - 25
+     - The interface gave the outcome of a counter clear and an event in the
+       same core cycle at the ports. An ``in_sof`` accepted in the clear cycle
+       reaches ``FRAMES`` two cycles later and is counted, and a dropped
+       sample three cycles later, so the stated outcomes did not hold at the
+       ports and no bench at the ports could check them.
+     - medium
+     - The clear cycle is defined at the counters, and the interface gives
+       the delay from each port to its counter.
+     - eco/unit/run.sh, an event in the clear cycle and in the cycle after
+       for each counter, at the counters' inputs; the patched bench checks
+       the counts at the ports against bounds from the port events
+   * - 26
+     - The ECO's repair round used a hold margin of 10 ps. The released top
+       holds at +2.0 ps at FF, so any round would also buffer base endpoints
+       that sign-off already passes, beyond the planned cell count.
+     - medium
+     - The hold margin is 2 ps. A round runs only where the first extraction
+       misses setup or hold.
+     - the ECO record (cells added, repair rounds)
+   * - 27
+     - A ``CTRL`` write whose data phase is held by a fabric reset completes
+       with OKAY and has no effect, and ``STATUS[0]`` then reads 1 after the
+       next transfer, while the interface said that ``STATUS[0]`` reading 1
+       after a clear means the counters were cleared.
+     - low
+     - The interface says that such a write has no effect and is repeated by
+       software after the reset.
+     - the base bench's write held through a fabric reset (``test=ahb``);
+       no test writes ``CTRL[1]`` in that window
+   * - 28
+     - ``ID`` read 0x4746_0100 with and without the counter clear, so
+       software could not tell whether a write to ``CTRL[1]`` acts.
+     - low
+     - ``ID`` reads 0x4746_0102 in the top with the ECO.
+     - the patched bench's register reads (``test=ahb``, ``test=fabric_reset``)
+   * - 29
+     - The ECO takes fill off and places it again. If sign-off counted fill,
+       ``cells_removed`` and ``cells_added`` would fail on fill alone.
+     - low
+     - None needed. Sign-off's frozen check of the released top's database
+       before fill against the filled one counted no cell added or removed.
+     - the frozen check of the ECO's own sign-off
+   * - 30
+     - Base cells whose every load moves to a new net stay without a load,
+       against the rule that every cell serves the function.
+     - low
+     - Kept, because the ECO removes no start cell. The ECO record lists
+       them.
+     - the structure check of the ECO's sign-off

@@ -8,3 +8,4 @@ Goldfinch-RDP
    interface
    integration
    design_review
+   eco_counter_clear

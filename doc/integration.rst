@@ -963,6 +963,14 @@ files each, and the top's manifest names build/route/goldfinch/final.odb
 (sha256 3ab7c73e...) and lists 9 files, among them the three Liberty views
 that the script wrote.
 
+The top with the counter clear ECO is collected as a fourth folder,
+build/handoff/goldfinch_eco, with the same nine files under the top's names,
+from build/route/goldfinch_eco (``make handoff`` builds it with
+``make route-goldfinch_eco``). Its pins, outline and port budgets are the
+release 1.1 top's, which the ECO's frozen check holds. In run eco-r1 the
+script wrote its views with worst setup slack 37.5 ps at SS, 173.3 ps at TT
+and 228.4 ps at FF in the views' sessions.
+
 
 Abstracts
 ---------

@@ -385,13 +385,13 @@ bits wide at word addresses. Bits not listed read as 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4746_0100
-     - block identifier
+     - 0x4746_0102
+     - block identifier, 0x4746_0100 in release 1.1
    * - 0x004
      - ``CTRL``
      - W
      - 0x0000_0000
-     - [0] clutter clear, reads as 0
+     - [0] clutter clear, [1] counter clear, both read as 0
    * - 0x008
      - ``CFAR``
      - RW
@@ -441,12 +441,19 @@ bits wide at word addresses. Bits not listed read as 0 and ignore writes.
 The defaults are rank 12, scale 0x30 (3.0), alpha 3, S = 0x7F and a limit of
 3,839. A write to ``DET_LIMIT`` above 3,839 stores 3,839. The value written
 is the 12-bit field after the written byte lanes have been merged into it. A
-write of 1 to ``CTRL[0]`` requests a clutter clear, and a write of 0 has no
-effect.
+write of 1 to ``CTRL[0]`` requests a clutter clear, and a write of 1 to
+``CTRL[1]`` requests a counter clear. A write of 0 to either bit has no
+effect, and a write of 0x3 requests both.
+
+``CTRL[1]`` exists in the top with the counter clear ECO (release 1.2), whose
+``ID`` reads 0x4746_0102. The release 1.1 top reads 0x4746_0100 and ignores a
+write to ``CTRL[1]``, as to any bit not listed. There the write still takes
+``STATUS[0]`` to 0 until the next transfer, as any write to ``CTRL`` does, but
+the counters keep counting.
 
 The four counters are 16 bits wide, saturate at 0xFFFF and are cleared by a
-core reset. They count in the core domain and are read from a snapshot (see
-Configuration and status).
+core reset and by a counter clear. They count in the core domain and are read
+from a snapshot (see Configuration and status).
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high. Byte and halfword writes change only their own byte lanes, and
@@ -467,8 +474,8 @@ Configuration and status
 ------------------------
 
 Every frame is processed under exactly one configuration. The core latches
-rank, scale, alpha, S, the detection limit and the clear request when it
-accepts the frame's ``in_sof``, and that copy stays with the frame through
+rank, scale, alpha, S, the detection limit and the clutter clear request when
+it accepts the frame's ``in_sof``, and that copy stays with the frame through
 all stages. A later write does not affect frames in flight.
 
 The register file sends its whole content to the core by transfers that
@@ -496,10 +503,33 @@ written without ``STATUS[0]`` reading 1 between them can cancel each other.
 Software therefore waits for ``STATUS[0]`` to read 1 after a clear before it
 writes the next one.
 
+A counter clear travels as a second toggle bit, beside the clutter clear
+toggle in the configuration word, through the same held-word crossing. It is
+not tied to a frame. The core's copy of the word changes at one ``core_clk``
+edge, and if the counter toggle has changed, all four counters read 0 from
+the next edge. An event that reaches its counter in the core cycle between
+these two edges, the clear cycle, is not counted. Events reach the counters
+some cycles after the ports: an accepted ``in_sof`` 2 core cycles later, a
+dropped sample or an ``in_sof`` inside a frame 3 cycles later while the
+ingress queue is empty and later while it holds samples. At the ports the
+clear therefore divides the events at an edge that software cannot see, and
+an event near the clear may fall on either side. Counting then starts again
+from 0, so a frame
+accepted before the clear can still add detections beyond its limit to
+``DET_DROPS`` although ``FRAMES`` does not count it. When ``STATUS[0]`` reads
+1 after the write, the counters have been cleared, because the core clears
+them before its acknowledge of the transfer can reach the fabric domain. Two
+counter clears written without ``STATUS[0]`` reading 1 between them can
+cancel each other, as two clutter clears can.
+
 The counters cross to the fabric domain as a snapshot of all four, taken in
 one core cycle. A read returns the latest snapshot, which lags the counters by
 the crossing time. After the last change of a counter the snapshot shows the
-final value within 100 ``fabric_clk`` cycles.
+final value within 100 ``fabric_clk`` cycles. After a counter clear, a
+status transfer that was under way at the clear still carries the old
+counts. A snapshot taken after the clear arrives within 100 ``fabric_clk``
+cycles of ``STATUS[0]`` turning to 1, and every later read returns counts
+from after the clear.
 
 
 Resets
@@ -537,6 +567,9 @@ together or alone, in any order. SRAM contents are never reset.
    * - counters
      - cleared
      - counted on, snapshots read 0 until the next status transfer
+   * - counter clear in flight
+     - no effect beyond the reset's own clear of the counters
+     - acts at most once
    * - clutter backgrounds
      - all beam positions unseen
      - unchanged
@@ -556,10 +589,28 @@ together or alone, in any order. SRAM contents are never reset.
        then completed on the reset values
 
 After a core reset ``in_ready`` waits for a transfer. When both domains are
-reset, it therefore rises only after both have left reset. A fabric reset
-returns the clear toggle to 0. If an odd number of clears has
-been written since the last fabric reset, the toggle was 1, and the core sees
-the change as a clear request for its next frame.
+reset, it therefore rises only after both have left reset.
+
+The first configuration word that the core takes after a core reset only
+sets its references for both toggles, because the reset has already marked
+every beam position unseen and cleared the counters. A counter clear in
+flight at a core reset is therefore ignored, or acts while the counts are
+still 0, since no counter counts before ``in_ready`` rises.
+
+A fabric reset returns both toggles to 0 and marks the first configuration
+word after it as a resync word. The core takes a toggle of a resync word as
+a request only if it is 1, that is, if the clear was written after the
+reset, and otherwise only as its new reference. A clear written before the
+reset is lost if no transfer had started after the write. If one had, the
+core can still take that word, and the clear then acts once. A clear in
+flight at a fabric reset thus acts at most once, and software writes it again
+after the reset if it is still needed.
+
+A write whose data phase is held by a fabric reset completes with OKAY and
+has no effect, because the register file is reset under it. This holds for a
+write to ``CTRL`` too, and ``STATUS[0]`` then reads 1 after the first transfer
+that follows the reset, so software that is unsure whether a clear was taken
+writes it again after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is served normally. An AHB transfer in the first
@@ -587,10 +638,38 @@ Where requests meet
    * - AHB read of a counter while it counts
      - All four counters are read from one core cycle. The snapshot lags by
        the crossing time.
-   * - ``CTRL`` clear while a frame runs
+   * - clutter clear while a frame runs
      - The running frame is not affected. The next frame accepted after the
        toggle has crossed clears all seen marks at its start. Two clears
        without ``STATUS[0]`` reading 1 between them can cancel.
+   * - counter clear and an ``in_sof`` that opens a frame, reaching
+       ``FRAMES`` in the clear cycle
+     - The clear wins, and the frame is not counted in ``FRAMES``. The
+       frame itself is processed as usual.
+   * - counter clear and a sample dropped with no frame open, reaching
+       ``IN_DROPS`` in the clear cycle
+     - The clear wins, and the sample is not counted in ``IN_DROPS``.
+   * - counter clear and an ``in_sof`` inside a frame, reaching
+       ``SOF_ERRORS`` in the clear cycle
+     - The clear wins, and the ``in_sof`` is not counted in ``SOF_ERRORS``.
+   * - counter clear and detections beyond the limit, reaching
+       ``DET_DROPS`` in the clear cycle
+     - The clear wins, and the detections are not counted in
+       ``DET_DROPS``. The frame-end record's ``dropped`` field still counts
+       them.
+   * - counter clear and clutter clear in one write (0x3 to ``CTRL``)
+     - Both travel in one word. The counters clear when the core takes the
+       word, and the clutter clear goes with the next frame whose ``in_sof``
+       is accepted.
+   * - two counter clears in a row
+     - A clear written after ``STATUS[0]`` has read 1 for the first one
+       clears the counters again. Two clears without ``STATUS[0]`` reading 1
+       between them can cancel, and then neither acts.
+   * - counter clear and a core reset
+     - The reset clears the counters. The clear in flight is ignored or acts
+       on counts that are still 0 (see Resets).
+   * - counter clear and a fabric reset
+     - The clear acts at most once (see Resets).
    * - two lanes and one map bank
      - Never in one cycle, because lane k lags lane 0 by k cells. There is
        no arbitration.

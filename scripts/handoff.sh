@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/handoff.sh [LEVEL ...], every level by default, BUILD for another build folder
+# usage: scripts/handoff.sh [LEVEL ...], every level and the ECO'd top by default, BUILD for another build folder
+# The top with the counter clear ECO is the level goldfinch_eco: its views
+# come from build/route/goldfinch_eco and keep the top's file names.
 # Nothing is built here. A missing input stops the script before any folder
 # is changed, and a level's folder is replaced only once all its views are
 # written.
@@ -21,7 +23,7 @@ flow_value() {
 }
 levels=("$@")
 if [ "${#levels[@]}" -eq 0 ]; then
-    read -r -a levels <<<"$(flow_value LEVELS)"
+    read -r -a levels <<<"$(flow_value LEVELS) goldfinch_eco"
 fi
 read -r -a partitions <<<"$(flow_value PARTITIONS_goldfinch)"
 [ "${#levels[@]}" -gt 0 ] && [ "${#partitions[@]}" -gt 0 ] || fail "make gives no levels or partitions"
@@ -42,13 +44,14 @@ is_partition() {
 declare -A copies
 missing=()
 for level in "${levels[@]}"; do
-    case " bank_tile range_xform goldfinch " in
+    case " bank_tile range_xform goldfinch goldfinch_eco " in
         *" $level "*) ;;
         *) fail "unknown level $level" ;;
     esac
+    design="${level%_eco}"
     route="$build/route/$level"
-    files=("$route/final.odb" "$route/$level.gds" "$route/$level.v" "$route/${level}_SS.spef" "$route/${level}_FF.spef"
-        "constraints/$level.func.sdc" "constraints/$level.shift.sdc")
+    files=("$route/final.odb" "$route/$design.gds" "$route/$design.v" "$route/${design}_SS.spef" "$route/${design}_FF.spef"
+        "constraints/$design.func.sdc" "constraints/$design.shift.sdc")
     if is_partition "$level"; then
         files+=("$route/$level.lef")
         for corner in "${corners[@]}"; do
@@ -77,6 +80,7 @@ logs=$build/handoff/logs
 mkdir -p "$logs"
 
 for level in "${levels[@]}"; do
+    design="${level%_eco}"
     route="$build/route/$level"
     final="$build/handoff/$level"
     out="$final.new"
@@ -101,7 +105,7 @@ for level in "${levels[@]}"; do
     # before the constraints, whose port delays count from the mean clock
     # arrival at the registers.
     if ! is_partition "$level"; then
-        grep -v '^set_driving_cell' "constraints/$level.func.sdc" >"$logs/$level.views.sdc"
+        grep -v '^set_driving_cell' "constraints/$design.func.sdc" >"$logs/$level.views.sdc"
         cat >"$logs/$level.views.tcl" <<'EOF'
 source $::env(HANDOFF_ROOT)/flow/common.tcl
 read_verilog $build/$block_name.v
@@ -114,18 +118,18 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 write_timing_model -library_name ${block_name}_$corner $::env(HANDOFF_OUT)/${block_name}_$corner.lib
 EOF
-        read -r -a macros <<<"$(flow_value "MACROS_$level")"
+        read -r -a macros <<<"$(flow_value "MACROS_$design")"
         for corner in "${corners[@]}"; do
             env HANDOFF_ROOT="$root" HANDOFF_SDC="$(realpath "$logs/$level.views.sdc")" HANDOFF_OUT="$(realpath "$out")" \
-                DESIGN="$level" OUT_DIR="$route" CORNER="$corner" MACROS="${macros[*]}" PARTITIONS="${partitions[*]}" \
+                DESIGN="$design" OUT_DIR="$route" CORNER="$corner" MACROS="${macros[*]}" PARTITIONS="${partitions[*]}" \
                 FLOW_HOME="$(flow_value FLOW_HOME)" FLOW_THREADS=2 FLOW_VTS="$(flow_value FLOW_VTS)" \
                 REPAIR_VTS="$(flow_value REPAIR_VTS)" "LIBS_$corner=$(flow_value "LIBS_$corner")" \
                 "REPAIR_LIBS_$corner=$(flow_value "REPAIR_LIBS_$corner")" \
                 timeout 3600 openroad -exit -no_init -threads 2 -log "$logs/${level}_views_$corner.log" "$logs/$level.views.tcl" \
                 >/dev/null 2>&1
             status=$?
-            lib="$out/${level}_$corner.lib"
-            if [ "$status" -ne 0 ] || ! grep -q "library *(${level}_$corner)" "$lib" 2>/dev/null; then
+            lib="$out/${design}_$corner.lib"
+            if [ "$status" -ne 0 ] || ! grep -q "library *(${design}_$corner)" "$lib" 2>/dev/null; then
                 tail -5 "$logs/${level}_views_$corner.log"
                 fail "$level: no timing view at $corner (exit $status), see $logs/${level}_views_$corner.log"
             fi
