@@ -368,20 +368,20 @@ its violations, which the plan leaves out.
    * - ``cells_added``
      - at most 206
      - twice the planned 103
-     - see the ECO record
+     - 87 in eco-r1
    * - ``cells_moved``
      - 0
      - start cells locked at every legalization
-     - see the ECO record
+     - 0 in eco-r1
    * - ``cells_removed``
      - 0
      - cells left without a load stay
-     - see the ECO record
+     - 0 in eco-r1
    * - ``cells_resized``
      - 0
      - start cells do-not-touch in repair
-     - see the ECO record
+     - 0 in eco-r1
    * - ``nets_rerouted``
      - at most 416
      - twice the planned 208
-     - see the ECO record
+     - 192 in eco-r1

@@ -26,6 +26,20 @@ goldfinch,setup_slack_ns,0.02899
 goldfinch,synth_cells,15956
 goldfinch,timed_endpoints,23512
 goldfinch,wire_length_um,201937
+goldfinch_eco,bench_frame_interval_cycles,4096
+goldfinch_eco,cell_area_um2,3623.39
+goldfinch_eco,core_area_um2,109621
+goldfinch_eco,die_area_um2,109724
+goldfinch_eco,excepted_endpoints,9232
+goldfinch_eco,exceptions,17
+goldfinch_eco,hold_slack_ns,0.001999
+goldfinch_eco,max_delays_ns,12.941
+goldfinch_eco,period_ns,0.941
+goldfinch_eco,power_mw,11.7629
+goldfinch_eco,setup_slack_ns,0.028968
+goldfinch_eco,synth_cells,15777
+goldfinch_eco,timed_endpoints,23532
+goldfinch_eco,wire_length_um,202672
 range_xform,bench_frame_interval_cycles,4096
 range_xform,cell_area_um2,8818.83
 range_xform,core_area_um2,16177.3

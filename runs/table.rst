@@ -605,6 +605,16 @@ models, so all of them are estimates.
      - 0
      - 3,614
      - b2cb488
+   * - eco-r1
+     - goldfinch_eco
+     - counter clear ECO on clean-r5's routed top (87 cells added, 73 pins moved, 176 nets routed clean, no repair round): SIGNOFF PASS, frozen passes
+     - +29.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,623
+     - 1cb84e4
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.

@@ -89,7 +89,7 @@ The flow changed in seven steps after release 1.0 (tag v1.0, flow of 2419917, fi
 | clock groups | port registers, SRAM leads, partition pins, synchronizers | pass on all three levels; top core port registers at most 23.7 ps from the mean (SS) and 32.0 ps (FF), partition port registers 41.1 ps apart (SS) and 42.8 ps (FF) | own clock groups in clean-r5 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench of all three levels, clean-r5 |
 | bench | at most 12 runs, all BENCH PASS | passes | top sign-off bench, clean-r5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 17 of 20, tile 29 of 30 and 19 of 20, transform 28 of 30 and 17 of 20 | sign-off mutants, clean-r5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 17 of 20, tile 29 of 30 and 19 of 20, transform 28 of 30 and 17 of 20; with the bench of 963a0e6, 30 of 30 on every level and 18, 19 and 17 of 20, the survivors named in runs/mutants.rst | sign-off mutants, clean-r5; `--only mutants` at 963a0e6 |
 | coverage | 90% lines and branches, in CI from freeze | tile 100% / 99.7%, transform 97.6% / 96.8%, top 99.1% / 98.3% | sign-off coverage, clean-r5 |
 | map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r5 |
 | four-state reset | no control output unknown after reset | none unknown | own four-state in clean-r5 |
@@ -109,3 +109,23 @@ Margins that are thin in clean-r5, though every limit is met:
 - The top's hold slack is +2.0 ps at FF, in the sign-off and in flat timing, on the scan hop from u_report_merge.u_order.write_ptr[2] to write_ptr[3]. The ECO moved write_ptr[3], which was 54.7 ps early at SS, to a later clock net, and its hold repair aims at 10 ps of margin but reads wire load models on the edited nets until they are extracted again.
 - The partitions' port registers, seen through the clock pin leads that the top's tree gave them, lie 42.8 ps apart at FF against the 47.05 ps limit (41.1 ps at SS).
 - The top's counter registers sit behind a repeater chain that the tree step's wire repair adds after balancing. In clean-r5 the ECO moved u_core_counters.sof_errors[6] to a nearer clock net, and it is the farthest core port register at TT and FF, 32.0 ps late at FF.
+
+## Counter clear ECO
+
+The first change after release 1.1 is a counter clear in `CTRL[1]`, made as an ECO on the release 1.1 top (doc/eco_counter_clear.rst; the interface in doc/interface.rst). A write of 1 to `CTRL[1]` clears `FRAMES`, `IN_DROPS`, `SOF_ERRORS` and `DET_DROPS` without a core reset, and `ID` reads 0x4746_0102. The base RTL and scripts are unchanged: `make route-goldfinch_eco` applies eco/rtl.patch, eco/tb.patch and eco/model.patch to copies under build/eco/src, synthesizes the patched RTL with the base script, lists the cells and nets that its netlist adds to the base's (proved end point by end point with ABC) and edits the base top's routed database with eco/counter_clear.tcl. The partitions are not touched.
+
+Run eco-r1 made the ECO on clean-r5's routed top with the flow of 1cb84e4, and `signoff run signoff/goldfinch_eco.toml --record` (the released top's limits file, [frozen] from its final.odb keeping ports, pins, pin order, outline and placement) gave SIGNOFF PASS, 29 checks, lock included. Every own check passes on the ECO'd top (runs/goldfinch_eco.rst).
+
+| ECO target | Target | eco-r1 (1cb84e4) |
+|---|---|---|
+| frozen: ports, pins, pin order, outline, placement | unchanged | unchanged: passes |
+| cells added | at most 206, twice the planned 103 | 87 (83 logic cells, 4 scan flops) |
+| start cells moved, removed, resized | 0 | 0, 0, 0 |
+| nets rerouted | at most 416, twice the planned 208 | 192 (176 routed by the ECO) |
+| equivalence with the patched synthesis, RTL check with the patched RTL | pass | pass |
+| setup (SS), hold (FF) | at least 0 in both modes | +29.0 ps, +2.0 ps, as in the released top |
+| scan chains | at most 400 flops | chains 90 and 91 grow to 378 and 188 |
+| IR drop, top and summed | 2% and 3% per rail | top 1.437% VDD, 1.473% VSS; summed IR COMBINED PASS |
+| bench, mutants, coverage on the patched design | 12 runs; 85% and 70%; 90% | all pass; 30 of 30 and 18 of 20; 99.1% lines, 98.3% branches |
+
+What is signed off: release 1.1 (tag v1.1) on all three levels from clean-r5, and the ECO'd top of eco-r1 on clean-r5's routed top. What is not yet done: release 1.2 needs `make signoff` from a clean checkout with an empty build folder, base and ECO together; eco-r1 reused clean-r5's build folder, whose base stages the ECO's commit leaves unchanged.
