@@ -9,24 +9,46 @@ and constraints/goldfinch.shift.sdc are of three kinds: a bound of one period
 with no hold check between the two clocks, the same pair on each reset pin,
 and the case analysis on ``scan_en`` in ``func``.
 
-Sign-off of top-r2 counted 17 exceptions covering 9,220 endpoints::
-
-    PASS  exceptions   3 of 3 items passed, 303 s
-    figures: ... timed_endpoints=23512 exceptions=17 excepted_endpoints=9220 max_delays_ns=12.941
+Sign-off of clean-r5, the release run made at b2cb488, counted 17
+exceptions covering 9,220 endpoints, as it had for top-r2. Its exceptions
+check passed 3 of 3 items in 575 s with ``timed_endpoints=23512
+exceptions=17 excepted_endpoints=9220 max_delays_ns=12.941``
+(build/signoff-full/goldfinch/report.json).
 
 Measurement
 -----------
 
-The endpoints were counted in OpenSTA (OpenROAD 26Q2), one session a mode at
-SS, on top-r2's routed database and SPEF with the flow's own setup
-(flow/common.tcl) and each SDC as committed. For every exception the timing
-paths that it names (``find_timing_paths`` from and to its clocks or from its
-port, one path an endpoint) were collected once with the full SDC and once
-with every exception taken out, for both setup and hold. The transform's
-view was xform-r4's, as at top-r2. The tile's view in the build folder had
-been written after top-r2, so it is not the tile-r5 view that top-r2 was
-routed on. No endpoint of an exception lies inside a partition, and the
-counts agree with sign-off's, so the view does not change them.
+The endpoints are counted by scripts/exception_endpoints.py, which runs
+scripts/exception_endpoints.tcl in OpenROAD 26Q2. Each mode is timed at SS
+with the flow's own setup (flow/common.tcl), the routed database, its SPEF
+and the mode's SDC as committed, once as written and once with every
+exception command left out as the SDC is read. For every path exception the
+timing paths that it names (``find_timing_paths`` from and to its clocks or
+from its port, on the checks that it sets, one path an endpoint) are
+collected in the session without the exceptions. A case analysis is given
+the endpoints that lose their last setup or hold check when the exceptions
+are applied and that no false path names. The timed endpoints are those with
+a setup path in the session with the exceptions. The four sessions run side
+by side at one thread each.
+
+The count for clean-r5 was run from this checkout on clean-r5's build
+folder, with the partitions' views that its sign-off read (their SHA-256
+equal those in the report's inputs), and took 50 s::
+
+    python3 scripts/exception_endpoints.py build/route/goldfinch/final.odb \
+        build/route/goldfinch/goldfinch_SS.spef build/exceptions \
+        --signoff build/signoff-full/goldfinch/report.json
+
+The script needs ``FLOW_HOME`` and takes the cell views from the Makefile.
+The partitions' views are read from the folder above the database's unless
+``--views`` names another, so an ECO'd top in build/route/NAME reads the
+same views. It writes summary.txt and one endpoint list an exception into the
+output folder. With ``--signoff`` it exits with 1 when the exceptions, the
+summed endpoints or the timed endpoints differ from that report's figures.
+The SPEF is the flow's own extraction (goldfinch_SS.spef), not sign-off's,
+and the endpoints do not depend on it.
+
+No endpoint of an exception lies inside a partition on clean-r5.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +123,8 @@ counts agree with sign-off's, so the view does not change them.
    * - shift
      - ``set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]``
      - 254: the 68 D pins of ``func``, and 186 SE pins of fabric flops
-       (``u_ahb_regs.*_reg/SE``, ``u_cfg_sync.*_reg/SE``)
+       (68 in ``u_ahb_regs``, 116 in ``u_cfg_sync`` and both stages of
+       ``u_fabric_reset``)
      - as above
    * - shift
      - ``set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]``
@@ -134,10 +157,13 @@ counts agree with sign-off's, so the view does not change them.
 
 Every endpoint of a crossing exception keeps a setup and a hold check from
 paths of its own clock, which for the SE pins start at ``scan_en``'s arrival
-on that clock. Only the two
-first stages of the reset synchronizers lose their last hold check, in both
-modes (9,560 hold endpoints without the exceptions and 9,558 with them in
-``func``, 13,952 and 13,950 in ``shift``).
+on that clock. Only the two first stages of the reset synchronizers lose
+their last hold check, in both modes (9,560 hold endpoints without the
+exceptions and 9,558 with them in ``func``, 13,952 and 13,950 in ``shift``).
+
+Every count above is the same on top-r2. There the endpoints were counted
+the same way by hand, with xform-r4's transform view and a tile view written
+after top-r2, and they agreed with top-r2's sign-off.
 
 Counts against sign-off
 -----------------------
@@ -164,7 +190,12 @@ bound and its hold false path is counted twice.
      - 9,002
      - 4,501
      - 13,952
-   * - both, measured
+   * - both, measured on clean-r5
+     - 17
+     - 9,220
+     -
+     - 23,512
+   * - both, sign-off of clean-r5
      - 17
      - 9,220
      -
@@ -175,8 +206,9 @@ bound and its hold false path is counted twice.
      -
      - 23,512
 
-The counts agree. Sign-off's own report of what each exception covers gives
-the same figure for every line. The shift mode's crossings cover about 41
+The counts agree. Sign-off's own list of what each exception covers (the
+``covers`` rows of timing/func/SS/audit.tsv and timing/shift/SS/audit.tsv in
+clean-r5's sign-off folder) gives the same figure for every line. The shift mode's crossings cover about 41
 times as many endpoints as the functional mode's only because of
 ``scan_en``'s second arrival. Their D pins are the same 107 in both modes.
 
@@ -188,21 +220,24 @@ pins are the only case. Each has an arrival at 0 on its own clock, so that its
 bound has a start, and the path from the pin to its synchronizer's first
 stage is therefore a ``core_clk`` or ``fabric_clk`` path. In ``func`` the
 hold false paths on ``core_rst_n`` and ``fabric_rst_n`` take that path's
-only hold check away, and the bound replaces its setup check::
+only hold check away, and the bound replaces its setup check. In clean-r5's
+final timing at SS (build/route/goldfinch/timing_func_SS.txt) the pin reaches
+its first stage through a port buffer and two wire buffers::
 
     Startpoint: core_rst_n (input port clocked by core_clk)
     Endpoint: u_core_reset.stage1_reg
               (rising edge-triggered flip-flop clocked by core_clk)
     Path Group: path delay
-       0.1   21.6 ^ u_core_reset.stage1_reg/D (SDFHx1_ASAP7_75t_L)
-     941.0  941.0   max_delay
-            903.3   slack (MET)
+                63.9   18.4  164.9 ^ u_core_reset.stage1_reg/D (SDFHx1_ASAP7_75t_L)
+                      941.0  941.0   max_delay
+                             744.3   slack (MET)
 
 The project holds the structure of both synchronizers through the two
 ``reset`` entries under [[crossing]] in the top's sign-off configuration.
 ``signoff run signoff/goldfinch.toml --only crossings`` passed 8 of 8 items on
-top-r2's database with the configuration at 1972b5f, and notes that it judges
-structure only, with pulse widths left to the bench. In every run the
+top-r2's database with the configuration at 1972b5f, and so did the crossings
+check of clean-r5's sign-off. It notes that it judges structure only, with
+pulse widths left to the bench. In every run the
 testbench asserts that each pin is low for at least four rising edges of its
 own clock (``core_low_width`` and ``fabric_low_width``, after the
 Goldfinch-RDP interface, section Resets), and ``test=fabric_reset`` and
