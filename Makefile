@@ -1,20 +1,29 @@
 LEVELS := bank_tile range_xform goldfinch
+PARTITION_LEVELS := bank_tile range_xform
+UNIT_SUITES := $(notdir $(patsubst %/,%,$(wildcard tests/unit/*/))) python
 
-.PHONY: test unit bench mutants ci
+# cores of each sign-off run, so that the steps of ci can run side by side
+SIGNOFF_CORES ?= 3
+MUTANT_CORES ?= 4
+
+.PHONY: test unit bench mutants ci $(addprefix unit-,$(UNIT_SUITES)) $(addprefix bench-,$(LEVELS))
 test: unit bench
 
-ci: test mutants coverage own-rtl flow-ci flow-faults early check-goldfinch
+# The top's placement on the placed partitions is the longest chain, so it
+# is named first and make starts its three syntheses ahead of the other steps.
+ci: check-goldfinch flow-faults early mutants test coverage own-rtl flow-ci
 
 # The top's sign-off configuration reads the routed partitions' views, so
 # early sign-off runs on the partitions only. The top is placed on the
 # placed partitions' views and its floorplan checked.
-.PHONY: flow-faults early coverage
+.PHONY: flow-faults early coverage $(addprefix coverage-,$(LEVELS)) $(addprefix early-partition-,$(PARTITION_LEVELS))
 flow-faults: flow-ci ; bash tests/flow_faults.sh
-early: early-bank_tile early-range_xform
-coverage:
-	@for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only coverage --out build/signoff-coverage/$$level || exit 1; \
-	done
+early: $(addprefix early-partition-,$(PARTITION_LEVELS))
+$(addprefix early-partition-,$(PARTITION_LEVELS)): early-partition-%: place-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/placed.odb --out $(BUILD)/signoff-early/$*
+coverage: $(addprefix coverage-,$(LEVELS))
+$(addprefix coverage-,$(LEVELS)): coverage-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage/$*
 
 # every level to GDS, the sign-off command on each, and the own checks;
 # the partitions are signed off while the top's flow runs
@@ -24,18 +33,18 @@ signoff-partitions: route-bank_tile route-range_xform
 signoff: signoff-partitions $(foreach level,$(LEVELS),route-$(level))
 	bash scripts/signoff_all.sh top
 
-unit:
-	bash tests/unit/run.sh
+unit: $(addprefix unit-,$(UNIT_SUITES))
+$(addprefix unit-,$(UNIT_SUITES)): unit-%:
+	bash tests/unit/run.sh $*
 
-bench:
-	@command -v signoff >/dev/null || { echo "signoff is not installed"; exit 1; }
-	@for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
-	done
+bench: $(addprefix bench-,$(LEVELS))
 	@echo "$(words $(LEVELS)) passed, 0 failed"
+$(addprefix bench-,$(LEVELS)): bench-%:
+	@command -v signoff >/dev/null || { echo "signoff is not installed"; exit 1; }
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench/$*
 
 mutants:
-	signoff run signoff/goldfinch.toml --only mutants --out build/signoff-mutants/goldfinch
+	signoff run signoff/goldfinch.toml -j $(MUTANT_CORES) --only mutants --out build/signoff-mutants/goldfinch
 
 # own checks beyond the sign-off command
 .PHONY: own own-faults own-rtl own-fourstate own-map-latency own-ir-combined own-flat-timing

@@ -19,13 +19,24 @@ sources=(
     "$root/sim/fakeram_256x64.sv"
 )
 
+# the three windows simulate side by side, about four minutes each
+windows=(12 16 24)
+pids=()
+for window in "${windows[@]}"; do
+    iverilog -g2012 -P "tb_lane.CFAR_WINDOW=$window" -o "$build/lane_w$window.vvp" "${sources[@]}" \
+        >"$build/lane_w$window.build.log" 2>&1 \
+        && vvp -n "$build/lane_w$window.vvp" "+case=$root/tests/cases/lane_w$window" >"$build/lane_w$window.log" 2>&1 &
+    pids+=($!)
+done
+
 failed=0
-for window in 12 16 24; do
-    case_dir="$root/tests/cases/lane_w$window"
+for index in "${!windows[@]}"; do
+    window="${windows[index]}"
     log="$build/lane_w$window.log"
-    if iverilog -g2012 -P "tb_lane.CFAR_WINDOW=$window" -o "$build/lane_w$window.vvp" "${sources[@]}" \
-        && vvp -n "$build/lane_w$window.vvp" "+case=$case_dir" >"$log" 2>&1 \
-        && grep -q "lane test at CFAR_WINDOW $window passed" "$log"; then
+    status=0
+    wait "${pids[index]}" || status=$?
+    cat "$build/lane_w$window.build.log"
+    if [ "$status" -eq 0 ] && grep -q "lane test at CFAR_WINDOW $window passed" "$log"; then
         grep "^lane [0-3]:" "$log" || true
         echo "lane_w$window passed"
     else
