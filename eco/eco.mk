@@ -91,5 +91,5 @@ handoff: route-goldfinch_eco
 .PHONY: eco-test
 eco-test: $(ECO_SRC)/patched
 	bash eco/unit/run.sh
-	signoff run signoff/goldfinch_eco.toml --only design,bench --out $(BUILD)/signoff-bench/goldfinch_eco
+	signoff run signoff/goldfinch_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out $(BUILD)/signoff-bench/goldfinch_eco
 test: eco-test
