@@ -248,6 +248,57 @@ eight core cycles, because the core's own exit cycle cannot be seen at its
 ports. The case analysis on ``scan_en`` is no false path and takes no endpoint
 out of ``func``.
 
+The ECO'd top
+-------------
+
+The same count on the top with the counter clear ECO (run eco-r1,
+build/route/goldfinch_eco), against its own sign-off report, took 37 s at
+4 threads::
+
+    python3 scripts/exception_endpoints.py --threads 4 \
+        --signoff build/signoff-full/goldfinch_eco/report.json \
+        build/route/goldfinch_eco/final.odb build/route/goldfinch_eco/goldfinch_SS.spef \
+        build/own/eco/exceptions
+
+    both modes: exceptions=17 excepted_endpoints=9232 timed_endpoints=23532
+    sign-off:   exceptions=17 excepted_endpoints=9232 timed_endpoints=23532
+    the counts agree with sign-off's
+
+The constraints are the released top's, and the 12 more endpoints are the
+ECO's four registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Exceptions
+     - clean-r5
+     - eco-r1
+     - Added endpoints
+   * - ``func``, fabric_clk to core_clk, bound and hold
+     - 39 each
+     - 40 each
+     - ``u_cfg_sync.u_config.dst_data[37]_reg/D``
+   * - ``func``, core_clk to fabric_clk, bound and hold
+     - 68 each
+     - 68 each
+     - none
+   * - ``shift``, fabric_clk to core_clk, bound and hold
+     - 4,245 each
+     - 4,248 each
+     - that D pin and the SE pins of ``dst_data[37]`` and ``count_copy``
+   * - ``shift``, core_clk to fabric_clk, bound and hold
+     - 254 each
+     - 256 each
+     - the SE pins of ``hold[37]`` and ``cfg_count_toggle``
+   * - reset pins, both modes
+     - 1 each
+     - 1 each
+     - none
+
+No endpoint of an exception lies inside a partition on the ECO'd top either.
+
+
 Comment changes
 ---------------
 
