@@ -33,7 +33,7 @@ test -s "$placed" || { echo "flow_faults: no bank_tile placement, run make flow-
 make_copy() {
     local copy="$1"
     mkdir -p "$copy/build/bank_tile"
-    cp -r "$root/Makefile" "$root/flow" "$root/constraints" "$root/scripts" "$root/rtl" "$root/signoff" "$copy/"
+    cp -r "$root/Makefile" "$root/flow" "$root/eco" "$root/constraints" "$root/scripts" "$root/rtl" "$root/signoff" "$copy/"
     # the copy takes the project's netlist as its own and does not synthesize
     cp "$root/build/bank_tile/synth.v" "$copy/build/bank_tile/"
     make -s -C "$copy" BUILD="$copy/build" "$copy/build/bank_tile/synth.key"
