@@ -5,6 +5,9 @@ UNIT_SUITES := $(notdir $(patsubst %/,%,$(wildcard tests/unit/*/))) python
 # cores of each sign-off run, so that the steps of ci can run side by side
 SIGNOFF_CORES ?= 3
 MUTANT_CORES ?= 4
+# The steps beside the flow run at a lower priority, so that on a busy
+# machine they take the cores that the flow stages leave.
+BESIDE ?= nice -n 10
 
 .PHONY: test unit bench mutants ci $(addprefix unit-,$(UNIT_SUITES)) $(addprefix bench-,$(LEVELS))
 test: unit bench
@@ -17,13 +20,13 @@ ci: check-goldfinch flow-faults early mutants test coverage own-rtl flow-ci
 # early sign-off runs on the partitions only. The top is placed on the
 # placed partitions' views and its floorplan checked.
 .PHONY: flow-faults early coverage $(addprefix coverage-,$(LEVELS)) $(addprefix early-partition-,$(PARTITION_LEVELS))
-flow-faults: flow-ci ; bash tests/flow_faults.sh
+flow-faults: flow-ci ; $(BESIDE) bash tests/flow_faults.sh
 early: $(addprefix early-partition-,$(PARTITION_LEVELS))
 $(addprefix early-partition-,$(PARTITION_LEVELS)): early-partition-%: place-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/placed.odb --out $(BUILD)/signoff-early/$*
+	$(BESIDE) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/placed.odb --out $(BUILD)/signoff-early/$*
 coverage: $(addprefix coverage-,$(LEVELS))
 $(addprefix coverage-,$(LEVELS)): coverage-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage/$*
+	$(BESIDE) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage/$*
 
 # every level to GDS, the sign-off command on each, and the own checks;
 # the partitions are signed off while the top's flow runs
@@ -35,16 +38,16 @@ signoff: signoff-partitions $(foreach level,$(LEVELS),route-$(level))
 
 unit: $(addprefix unit-,$(UNIT_SUITES))
 $(addprefix unit-,$(UNIT_SUITES)): unit-%:
-	bash tests/unit/run.sh $*
+	$(BESIDE) bash tests/unit/run.sh $*
 
 bench: $(addprefix bench-,$(LEVELS))
 	@echo "$(words $(LEVELS)) passed, 0 failed"
 $(addprefix bench-,$(LEVELS)): bench-%:
 	@command -v signoff >/dev/null || { echo "signoff is not installed"; exit 1; }
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench/$*
+	$(BESIDE) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench/$*
 
 mutants:
-	signoff run signoff/goldfinch.toml -j $(MUTANT_CORES) --only mutants --out build/signoff-mutants/goldfinch
+	$(BESIDE) signoff run signoff/goldfinch.toml -j $(MUTANT_CORES) --only mutants --out build/signoff-mutants/goldfinch
 
 # own checks beyond the sign-off command
 .PHONY: own own-faults own-rtl own-fourstate own-map-latency own-ir-combined own-flat-timing

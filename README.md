@@ -28,7 +28,7 @@ The project needs the installed `signoff` command, which is its sign-off, plus O
 
     make test
 
-It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,bench` on every level. CI calls `make ci` through .ci/run, which adds the mutant check on the top, coverage on every level, the four-state and map-latency simulations, the tile's flow through global placement with its floorplan check and fault cases, early sign-off of both partitions and the top's placement on the placed partitions' views. .ci/run gives make eight jobs: the top's placement chain is started first and the other steps run beside it, each flow stage at `FLOW_THREADS` and each sign-off run at `SIGNOFF_CORES` cores (3, and `MUTANT_CORES`, 4, for the mutants). `make unit-NAME` runs one folder of tests/unit, or `unit-python` the model's tests. The flow runs per level with `make place-NAME` and `make route-NAME`; `make signoff` routes every level to GDS and runs `signoff run` with `--record` on each level, the partitions while the top's flow goes on and the top beside the project's own checks on the routed databases (scripts/signoff_all.sh). build/ holds every result and is never committed.
+It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,bench` on every level. CI calls `make ci` through .ci/run, which adds the mutant check on the top, coverage on every level, the four-state and map-latency simulations, the tile's flow through global placement with its floorplan check and fault cases, early sign-off of both partitions and the top's placement on the placed partitions' views. .ci/run gives make eight jobs: the top's placement chain is started first and the other steps run beside it at a lower priority (`BESIDE`, `nice -n 10`), each flow stage at `FLOW_THREADS` and each sign-off run at `SIGNOFF_CORES` cores (3, and `MUTANT_CORES`, 4, for the mutants). `make unit-NAME` runs one folder of tests/unit, or `unit-python` the model's tests. The flow runs per level with `make place-NAME` and `make route-NAME`; `make signoff` routes every level to GDS and runs `signoff run` with `--record` on each level, the partitions while the top's flow goes on and the top beside the project's own checks on the routed databases (scripts/signoff_all.sh). build/ holds every result and is never committed.
 
 The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift through every chain), `own-fourstate` (no control output unknown after reset), `own-map-latency` (all 16 lane-bank pairs), `own-vt-scan-NAME` (SLVT share and chain lengths), `route-check-NAME` (floorplan targets on the routed database), `own-flat-timing` (both levels flat, every partition instance with its own SPEF, both modes at SS and FF, each port group of each instance), `own-ir-combined` (the top's and the partitions' IR drops added per rail), `own-clock-groups-NAME` (skew and insertion delay per clock group), `own-top-routing` (top wires over the partitions) and `own-abstract-check` (each partition's abstract against its layout). `make handoff` writes the hand-off views of every routed level into build/handoff/NAME (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode); doc/integration.rst gives the pin plan, budgets and integration notes.
 
