@@ -90,6 +90,6 @@ handoff: route-goldfinch_eco
 # the ECO's unit test and bench on the patched copies, with the base tests
 .PHONY: eco-test
 eco-test: $(ECO_SRC)/patched
-	bash eco/unit/run.sh
-	signoff run signoff/goldfinch_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out $(BUILD)/signoff-bench/goldfinch_eco
+	$(BESIDE) bash eco/unit/run.sh
+	$(BESIDE) signoff run signoff/goldfinch_eco.toml -j $(SIGNOFF_CORES) --only design,bench --out $(BUILD)/signoff-bench/goldfinch_eco
 test: eco-test

@@ -29,7 +29,7 @@ The project needs the installed `signoff` command, which is its sign-off, plus O
 
     make test
 
-It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,bench` on every level, and the counter clear ECO's unit test and bench on the patched copies (`make eco-test`). CI calls `make ci` through .ci/run, which adds the mutant check on the top, coverage on every level, the four-state and map-latency simulations, the tile's flow through global placement with its floorplan check and fault cases, early sign-off of both partitions and the top's placement on the placed partitions' views. .ci/run gives make eight jobs: the top's placement chain is started first and the other steps run beside it, each flow stage at `FLOW_THREADS` and each sign-off run at `SIGNOFF_CORES` cores (3, and `MUTANT_CORES`, 4, for the mutants). `make unit-NAME` runs one folder of tests/unit, or `unit-python` the model's tests. The flow runs per level with `make place-NAME` and `make route-NAME`; `make signoff` routes every level to GDS, builds the ECO'd top from the routed top (`make route-goldfinch_eco`) and runs `signoff run` with `--record` on each level and on the ECO'd top, the partitions while the top's flow goes on, and the top and the ECO'd top each beside the project's own checks on their routed databases (scripts/signoff_all.sh). build/ holds every result and is never committed.
+It runs the unit tests and `signoff run signoff/NAME.toml --only lock,design,bench` on every level, and the counter clear ECO's unit test and bench on the patched copies (`make eco-test`). CI calls `make ci` through .ci/run, which adds the mutant check on the top, coverage on every level, the four-state and map-latency simulations, the tile's flow through global placement with its floorplan check and fault cases, early sign-off of both partitions and the top's placement on the placed partitions' views. .ci/run gives make eight jobs: the top's placement chain is started first and the other steps run beside it at a lower priority (`BESIDE`, `nice -n 10`), each flow stage at `FLOW_THREADS` and each sign-off run at `SIGNOFF_CORES` cores (3, and `MUTANT_CORES`, 4, for the mutants). `make unit-NAME` runs one folder of tests/unit, or `unit-python` the model's tests. The flow runs per level with `make place-NAME` and `make route-NAME`; `make signoff` routes every level to GDS, builds the ECO'd top from the routed top (`make route-goldfinch_eco`) and runs `signoff run` with `--record` on each level and on the ECO'd top, the partitions while the top's flow goes on, and the top and the ECO'd top each beside the project's own checks on their routed databases (scripts/signoff_all.sh). build/ holds every result and is never committed.
 
 The project's own checks, each run from make: `own-scan-shift-NAME` (scan shift through every chain), `own-fourstate` (no control output unknown after reset), `own-map-latency` (all 16 lane-bank pairs), `own-vt-scan-NAME` (SLVT share and chain lengths), `route-check-NAME` (floorplan targets on the routed database), `own-flat-timing` (both levels flat, every partition instance with its own SPEF, both modes at SS and FF, each port group of each instance), `own-ir-combined` (the top's and the partitions' IR drops added per rail), `own-clock-groups-NAME` (skew and insertion delay per clock group), `own-top-routing` (top wires over the partitions) and `own-abstract-check` (each partition's abstract against its layout). `make handoff` writes the hand-off views of every routed level into build/handoff/NAME (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode); doc/integration.rst gives the pin plan, budgets and integration notes.
 
@@ -59,7 +59,7 @@ The newest full run is clean-r5: `make -j2 signoff FLOW_THREADS=6` on a clean cl
 
 Release 1.1 (tag v1.1) is made from clean-r5's databases. `signoff run signoff/NAME.toml --release` on each level, from a checkout at 8762bd9 (the commit with clean-r5's sign-off record) with clean-r5's build folder, gave SIGNOFF PASS on all three levels, 29 checks each, the lock and record checks included. In clean-r5's own sign-off runs the lock check was not applicable, because the clean clone had no locked limits beside it.
 
-Every own check passes on the clean-r5 databases, and signoff/pending is empty. On the same build folder scripts/handoff.sh (the command of `make handoff`) gave HANDOFF PASS and scripts/own/abstract_check.sh (`make own-abstract-check`) gave ABSTRACT CHECK PASS. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), the pictures are clean-r5's, and doc/integration.rst gives clean-r5's figures. No item is listed as a fault of the sign-off command. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at b2cb488 in 32 minutes and at 79a4151, the commit of clean-r5's records, in 37 minutes.
+Every own check passes on the clean-r5 databases, and signoff/pending is empty. On the same build folder scripts/handoff.sh (the command of `make handoff`) gave HANDOFF PASS and scripts/own/abstract_check.sh (`make own-abstract-check`) gave ABSTRACT CHECK PASS. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), the pictures are clean-r5's, and doc/integration.rst gives clean-r5's figures. No item is listed as a fault of the sign-off command. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at b2cb488 in 32 minutes and at 79a4151, the commit of clean-r5's records, in 37 minutes. With its steps side by side it passed at 4d33ecb in 22.8 minutes, while other jobs kept the machine's load average between 6 and 27 (16 on average). Its own processes used 4.4 cores on average and never more than 8 over 15 s. The chain of flow stages that ends in the top's placement took about 21 minutes when its stages were run one by one at a load of 3 to 16, so it sets CI's time.
 
 The flow changed in seven steps after release 1.0 (tag v1.0, flow of 2419917, figures of run clean-r2, with the transform signed off and the tile and the top open). All seven are in clean-r5:
 
