@@ -59,7 +59,7 @@ The newest full run is clean-r5: `make -j2 signoff FLOW_THREADS=6` on a clean cl
 
 Release 1.1 (tag v1.1) is made from clean-r5's databases. `signoff run signoff/NAME.toml --release` on each level, from a checkout at 8762bd9 (the commit with clean-r5's sign-off record) with clean-r5's build folder, gave SIGNOFF PASS on all three levels, 29 checks each, the lock and record checks included. In clean-r5's own sign-off runs the lock check was not applicable, because the clean clone had no locked limits beside it.
 
-Every own check passes on the clean-r5 databases, and signoff/pending is empty. On the same build folder scripts/handoff.sh (the command of `make handoff`) gave HANDOFF PASS and scripts/own/abstract_check.sh (`make own-abstract-check`) gave ABSTRACT CHECK PASS. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), the pictures are clean-r5's, and doc/integration.rst gives clean-r5's figures. No item is listed as a fault of the sign-off command. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at b2cb488 in 32 minutes and at 79a4151, the commit of clean-r5's records, in 37 minutes. With its steps side by side it passed at 4d33ecb in 22.8 minutes, while other jobs kept the machine's load average between 6 and 27 (16 on average). Its own processes used 4.4 cores on average and never more than 8 over 15 s. The chain of flow stages that ends in the top's placement took about 21 minutes when its stages were run one by one at a load of 3 to 16, so it sets CI's time.
+Every own check passes on the clean-r5 databases, and signoff/pending is empty. On the same build folder scripts/handoff.sh (the command of `make handoff`) gave HANDOFF PASS and scripts/own/abstract_check.sh (`make own-abstract-check`) gave ABSTRACT CHECK PASS. The records are in runs/ (runs/table.rst, runs/NAME_route.rst), the pictures are clean-r5's, and doc/integration.rst gives clean-r5's figures. No item is listed as a fault of the sign-off command. CI (.ci/run on a clean clone, CI=true, empty HOME) passed at b2cb488 in 32 minutes and at 79a4151, the commit of clean-r5's records, in 37 minutes. With its steps side by side it passed at 4d33ecb in 22.8 minutes, while other jobs kept the machine's load average between 6 and 27 (16 on average). Its own processes used 4.4 cores on average and never more than 8 over 15 s. The chain of flow stages that ends in the top's placement took about 21 minutes when its stages were run one by one at a load of 3 to 16, so it sets CI's time. At 3762603, with the counter clear ECO's unit test and bench added, it passed in 25.5 minutes while the clean run clean-r6 kept the machine's load average between about 10 and 16.
 
 The flow changed in seven steps after release 1.0 (tag v1.0, flow of 2419917, figures of run clean-r2, with the transform signed off and the tile and the top open). All seven are in clean-r5:
 
