@@ -308,7 +308,10 @@ sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11,
      - The interface says that such a write has no effect and is repeated by
        software after the reset.
      - the base bench's write held through a fabric reset (``test=ahb``);
-       no test writes ``CTRL[1]`` in that window
+       eco/unit/run.sh (``make eco-test``) on the register file, the
+       crossing and the counters, with a clear held by a fabric reset, the
+       clear repeated after the reset and a clear written in the first cycle
+       after a fabric reset
    * - 28
      - ``ID`` read 0x4746_0100 with and without the counter clear, so
        software could not tell whether a write to ``CTRL[1]`` acts.

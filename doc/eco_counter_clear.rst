@@ -114,7 +114,11 @@ against bounds from the port events before the write and after
 ``cfg_sync`` and ``core_counters`` wired as in the patched top: an event in
 the clear cycle and in the cycle after for each counter, both clears in one
 word, two clears in a row, saturated counters, the first word after a core
-reset and the resync word after a fabric reset. ``make test`` runs both.
+reset and the resync word after a fabric reset. Its second bench adds the
+register file and both reset synchronizers: a ``CTRL`` write of 0x2 whose
+data phase is held by a fabric reset clears nothing, the write repeated after
+the reset clears the counters once, and an access in the first cycle after a
+fabric reset completes with no wait state. ``make test`` runs both.
 The ECO's sign-off runs mutants and coverage on the patched design.
 
 

@@ -14,28 +14,49 @@ if [ ! -d "$rtl" ]; then
     exit 1
 fi
 
-# the bench wires the counter reset itself, so it must match the patched top
+# the benches wire the counter reset and the toggle themselves, so they must match the patched top
 if ! grep -q "assign counter_rst = core_rst || count_clear;" "$rtl/top/goldfinch.sv" ||
         ! grep -q "\.rst *(counter_rst)" "$rtl/top/goldfinch.sv"; then
     echo "counter_clear FAILED: $rtl/top/goldfinch.sv no longer drives the counter reset as the bench does"
     exit 1
 fi
-
-if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_counter_clear \
-        -Mdir "$build/obj" "$rtl/common/sync_2ff.sv" "$rtl/top/word_sync.sv" "$rtl/top/cfg_sync.sv" \
-        "$rtl/top/core_counters.sv" "$here/tb_counter_clear.sv" >"$build/build.log" 2>&1; then
-    tail -20 "$build/build.log"
-    echo "counter_clear FAILED: build"
+if [ "$(grep -c "\.cfg_count_toggle *(cfg_count_toggle)" "$rtl/top/goldfinch.sv")" -ne 2 ] ||
+        ! grep -q "\.rst *(fabric_rst)" "$rtl/top/goldfinch.sv"; then
+    echo "ctrl_reset FAILED: $rtl/top/goldfinch.sv no longer connects the register file as the bench does"
     exit 1
 fi
 
-log="$build/run.log"
-timeout 600 "$build/obj/Vtb_counter_clear" >"$log" 2>&1
-status=$?
-grep -v "^-" "$log" | head -25
-if [ "$status" -eq 0 ] && grep -q "^PASS tb_counter_clear" "$log" && ! grep -q "^FAIL\|%Error" "$log"; then
-    echo "counter_clear passed"
-else
-    echo "counter_clear FAILED"
-    exit 1
-fi
+failed=0
+
+run_bench() {
+    local name="$1"
+    shift
+
+    if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "tb_$name" \
+            -Mdir "$build/$name" "$@" >"$build/$name.build.log" 2>&1; then
+        tail -20 "$build/$name.build.log"
+        echo "$name FAILED: build"
+        failed=1
+        return
+    fi
+
+    local log="$build/$name.run.log"
+    timeout 600 "$build/$name/Vtb_$name" >"$log" 2>&1
+    local status=$?
+    grep -v "^-" "$log" | head -25
+    if [ "$status" -eq 0 ] && grep -q "^PASS tb_$name" "$log" && ! grep -q "^FAIL\|%Error" "$log"; then
+        echo "$name passed"
+    else
+        echo "$name FAILED"
+        failed=1
+    fi
+}
+
+run_bench counter_clear "$rtl/common/sync_2ff.sv" "$rtl/top/word_sync.sv" "$rtl/top/cfg_sync.sv" \
+    "$rtl/top/core_counters.sv" "$here/tb_counter_clear.sv"
+
+# a CTRL write held by a fabric reset, through the register file and both reset synchronizers
+run_bench ctrl_reset "$rtl/common/reset_sync.sv" "$rtl/common/sync_2ff.sv" "$rtl/top/word_sync.sv" \
+    "$rtl/top/cfg_sync.sv" "$rtl/top/core_counters.sv" "$rtl/top/ahb_regs.sv" "$here/tb_ctrl_reset.sv"
+
+exit "$failed"
