@@ -166,12 +166,38 @@ build/handoff/goldfinch_eco (HANDOFF PASS). runs/goldfinch_eco_cells.png
 shows the ECO's combinational cells highlighted in the spine beside the
 register file (``make eco-image``).
 
+Release run clean-r7
+--------------------
+
+clean-r7 is ``make -j2 signoff FLOW_THREADS=6`` on a clean clone at d84292d
+with an empty build folder, from 17:37 to 22:32. It rebuilt the three levels
+with the flow of release 1.1 and then made the ECO on its own routed top. The
+top's stages before the ECO gave the same databases as clean-r5 (equal
+placed, tree and repaired databases), and the ECO's lines and figures equal
+eco-r1's: 87 cells created (4 registers), 73 base pins moved, 176 nets
+routed with no violation left, no repair round, SS max slack 31.5 ps and FF
+min slack 2.0 ps in the ECO's own timing.
+
+``signoff run signoff/goldfinch_eco.toml --record`` in clean-r7 gave::
+
+    SIGNOFF PASS goldfinch_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with frozen passing (ports, pins, pin order, outline and placement with 0
+changes; cells_added 87, cells_moved 0, cells_removed 0, cells_resized 0,
+nets_rerouted 192), setup +29.0 ps and hold +2.0 ps, IR drop 1.437% VDD and
+1.473% VSS, 30 of 30 mutants and 18 of 20 in control logic, and coverage of
+99.1% of lines and 98.3% of branches. Its record in runs/signoff.csv is the
+same, figure for figure, as eco-r1's. Every own check on the ECO'd top
+passes in clean-r7 (the eco_* lines of build/signoff-full/summary.txt, as
+listed above for eco-r1). scripts/exception_endpoints.py on clean-r7's
+ECO'd top counted 17 exceptions over 9,232 endpoints and 23,532 timed
+endpoints, equal to that sign-off's figures.
+
 Not run or open
 ---------------
 
-- eco-r1 ran on clean-r5's build folder, not from an empty one. Release 1.2
-  needs ``make signoff`` from a clean checkout with an empty build folder,
-  with the base and the ECO together.
+- eco-r1 ran on clean-r5's build folder, not from an empty one. clean-r7
+  repeats it from an empty build folder with the base.
 - The ECO's sign-off ran from the main checkout beside the locked limits, so
   its lock check ran and passed.
 - The base levels were not signed off again in eco-r1. Their figures are

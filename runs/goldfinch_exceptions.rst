@@ -319,3 +319,20 @@ Not checked
 
 The endpoints were counted at SS only. Sign-off's figure is one number for
 all corners, and the exceptions name clocks and ports, not delays.
+
+The release 1.2 run
+-------------------
+
+On clean-r7 (``make signoff`` at d84292d from an empty build folder) the
+count was run again on the ECO'd top against that run's sign-off report,
+from a checkout whose build folder is clean-r7's, in 82 s::
+
+    python3 scripts/exception_endpoints.py build/route/goldfinch_eco/final.odb \
+        build/route/goldfinch_eco/goldfinch_SS.spef build/exceptions_eco \
+        --signoff build/signoff-full/goldfinch_eco/report.json
+
+    both modes: exceptions=17 excepted_endpoints=9232 timed_endpoints=23532
+    sign-off:   exceptions=17 excepted_endpoints=9232 timed_endpoints=23532
+    the counts agree with sign-off's
+
+The base top's count on clean-r7 waits for its sign-off report.

@@ -615,6 +615,36 @@ models, so all of them are estimates.
      - 0
      - 3,623
      - 1cb84e4
+   * - clean-r7
+     - bank_tile
+     - release 1.2 run, make signoff from an empty build folder: SIGNOFF PASS, every figure as in clean-r5
+     - +28.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,190
+     - d84292d
+   * - clean-r7
+     - range_xform
+     - release 1.2 run, make signoff from an empty build folder: SIGNOFF PASS, every figure as in clean-r5
+     - +21.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,819
+     - d84292d
+   * - clean-r7
+     - goldfinch_eco
+     - release 1.2 run, counter clear ECO on clean-r7's routed top: SIGNOFF PASS, frozen passes, every figure as in eco-r1
+     - +29.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,623
+     - d84292d
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
