@@ -193,6 +193,14 @@ listed above for eco-r1). scripts/exception_endpoints.py on clean-r7's
 ECO'd top counted 17 exceptions over 9,232 endpoints and 23,532 timed
 endpoints, equal to that sign-off's figures.
 
+The release run, ``signoff run signoff/goldfinch_eco.toml --release`` from a
+checkout at f040835 whose build folder is clean-r7's and whose
+runs/signoff.csv equals clean-r7's record, from 22:32 to 00:08, gave::
+
+    SIGNOFF PASS goldfinch_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the lock and record checks passing.
+
 Not run or open
 ---------------
 

@@ -335,4 +335,15 @@ from a checkout whose build folder is clean-r7's, in 82 s::
     sign-off:   exceptions=17 excepted_endpoints=9232 timed_endpoints=23532
     the counts agree with sign-off's
 
-The base top's count on clean-r7 waits for its sign-off report.
+On the base top of clean-r7, against the report of its second sign-off run
+(the first was stopped for memory), in 83 s::
+
+    python3 scripts/exception_endpoints.py build/route/goldfinch/final.odb \
+        build/route/goldfinch/goldfinch_SS.spef build/exceptions \
+        --signoff build/signoff-full/goldfinch/report.json
+
+    both modes: exceptions=17 excepted_endpoints=9220 timed_endpoints=23512
+    sign-off:   exceptions=17 excepted_endpoints=9220 timed_endpoints=23512
+    the counts agree with sign-off's
+
+Both equal the counts of clean-r5 and eco-r1 above.

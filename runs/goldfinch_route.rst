@@ -897,3 +897,21 @@ the lock check (not applicable in clean-r5's own runs, whose clone had no
 locked limits beside it) and the record check, which compares the figures
 with runs/signoff.csv.
 
+
+Release 1.2 run clean-r7: ``make -j2 signoff FLOW_THREADS=6`` on a clean
+clone at d84292d with an empty build folder, 17:37 to 22:32. The top's
+placed, tree and repaired databases are byte for byte clean-r5's, and its
+ECO ended at +31.5 ps at SS and +2.0 ps at FF as in clean-r5. The first
+sign-off run of the top was stopped by the kernel's out-of-memory killer
+after 1,504 s, every check that had ended having passed, while a release run
+of the same top and the ECO'd top's sign-off ran beside it on the 47 GB
+machine (build/signoff-full/goldfinch.oom-killed.out). The summed IR check,
+which reads that folder, failed after it, so make exited with status 2 and
+its summary lists these two lines as failed. Both were then run again with
+the same commands on the unchanged build folder, from 21:53 to 23:25::
+
+    SIGNOFF PASS goldfinch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    IR COMBINED PASS
+
+Every figure of the second run, and of runs/signoff.csv, equals clean-r5's.
+Every other own check of clean-r7 passed on its first run.

@@ -636,6 +636,16 @@ models, so all of them are estimates.
      - 8,819
      - d84292d
    * - clean-r7
+     - goldfinch
+     - release 1.2 run, make signoff from an empty build folder: the first sign-off run was stopped for memory, the second on the same build gave SIGNOFF PASS, every figure as in clean-r5
+     - +29.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,614
+     - d84292d
+   * - clean-r7
      - goldfinch_eco
      - release 1.2 run, counter clear ECO on clean-r7's routed top: SIGNOFF PASS, frozen passes, every figure as in eco-r1
      - +29.0
