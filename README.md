@@ -143,4 +143,4 @@ The three findings of the release 1.1 review are cleared as follows:
 
 In clean-r7, `make signoff` built the ECO again on its own routed top from an empty build folder, with the same result in every figure. Its sign-off gave SIGNOFF PASS with 28 checks, and every own check passes on the ECO'd top (build/signoff-full/summary.txt of clean-r7, lines eco_*).
 
-What is signed off: release 1.2 (tag v1.2) on bank_tile, range_xform, goldfinch and goldfinch_eco, from clean-r7's databases. The partitions and the base top are release 1.1's design, and the ECO'd top is the base top with the counter clear. signoff/pending is empty. Three base cells lose their last load in the ECO (_14936_, _15991_ and place1392) and stay, since no start cell may be removed. The hand-off views of the ECO'd top were written and checked (HANDOFF PASS) on eco-r1's build folder, and `make handoff` was not run on clean-r7's.
+What is signed off: release 1.2 (tag v1.2) on bank_tile, range_xform, goldfinch and goldfinch_eco, from clean-r7's databases. The partitions and the base top are release 1.1's design, and the ECO'd top is the base top with the counter clear. signoff/pending is empty. Three base cells lose their last load in the ECO (_14936_, _15991_ and place1392) and stay, since no start cell may be removed. On clean-r7's build folder scripts/handoff.sh (the command of `make handoff`) wrote the views of all three levels and of the ECO'd top into build/handoff and gave HANDOFF PASS.
