@@ -915,3 +915,13 @@ the same commands on the unchanged build folder, from 21:53 to 23:25::
 
 Every figure of the second run, and of runs/signoff.csv, equals clean-r5's.
 Every other own check of clean-r7 passed on its first run.
+
+Release 1.2: ``signoff run signoff/goldfinch.toml --release`` from a
+checkout at f040835 whose build folder is clean-r7's and whose
+runs/signoff.csv equals clean-r7's record, from 23:26 to 00:42 (its two
+earlier starts were stopped to leave memory to the clean run), gave::
+
+    SIGNOFF PASS goldfinch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the lock and record checks passing. bank_tile and range_xform gave
+SIGNOFF PASS with 29 checks each in the same way.

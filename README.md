@@ -55,7 +55,7 @@ Release 1.2 (tag v1.2) is the three levels of release 1.1 and the top with the c
 |---|---|---|---|
 | range_xform | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks | +21.1 ps, +9.9 ps |
 | bank_tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks | +28.5 ps, +7.8 ps |
-| goldfinch | SIGNOFF PASS, 27 checks (second run, see below) | still running when this was written | +29.0 ps, +2.0 ps |
+| goldfinch | SIGNOFF PASS, 27 checks (second run, see below) | SIGNOFF PASS, 29 checks | +29.0 ps, +2.0 ps |
 | goldfinch_eco | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | +29.0 ps, +2.0 ps |
 
 The release column is `signoff run signoff/NAME.toml --release` from a checkout at f040835 with clean-r7's build folder. That checkout's runs/signoff.csv is byte for byte clean-r7's record, which is the one committed. In clean-r7's own runs the lock and record checks were not applicable, because the clean clone had no locked limits beside it and `--record` writes the record that a later run compares.
