@@ -14,11 +14,15 @@ test: unit bench
 
 # The top's placement on the placed partitions is the longest chain, so it
 # is named first and make starts its three syntheses ahead of the other steps.
-ci: check-goldfinch flow-faults early mutants test coverage own-rtl flow-ci
+ci: check-goldfinch flow-faults early mutants test coverage own-rtl flow-ci bump-sources
 
 # The top's sign-off configuration reads the routed partitions' views, so
 # early sign-off runs on the partitions only. The top is placed on the
 # placed partitions' views and its floorplan checked.
+# the top's bump feed points are written by a script
+.PHONY: bump-sources
+bump-sources: ; bash tests/bump_sources.sh
+
 .PHONY: flow-faults early coverage $(addprefix coverage-,$(LEVELS)) $(addprefix early-partition-,$(PARTITION_LEVELS))
 flow-faults: flow-ci ; $(BESIDE) bash tests/flow_faults.sh
 early: $(addprefix early-partition-,$(PARTITION_LEVELS))

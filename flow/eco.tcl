@@ -274,8 +274,10 @@ proc long_wire_buffers {round} {
 # mean clock arrival of its clock's registers, at every corner. The tree
 # step balances on estimated wires, and at the top some leaf buffers fed
 # over long wires are clocked later once routed: in clean-r2 the report
-# FIFO's slot[80] register was 59.9 ps late at SS. A port register more than
-# 30 ps from the mean at either corner is hung on the clock net of a
+# FIFO's slot[80] register was 59.9 ps late at SS. The ECO reads arrivals
+# with the constraints' 5% derates, late at SS and early at FF, so its
+# offsets are about 5% over and under sign-off's. A port register more than
+# 35 ps from the mean at either corner is hung on the clock net of a
 # register within 50 um whose arrival lies nearer the mean at both corners,
 # within 35 ps and by 10 ps or more than its own, the one with the least
 # offset plus 0.3 ps a micron of distance,
@@ -286,7 +288,7 @@ proc long_wire_buffers {round} {
 # of its leaf buffer, which shifted the registers below that trunk and left
 # hold 3.5 ps short at FF after the second round, so only registers' own
 # nets serve.
-set ::rehung {}
+set ::rehung_registers {}
 proc is_repeater {inst} {
     return [regexp {^(BUF|HB)\w*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]
 }
@@ -320,107 +322,153 @@ proc clock_source {net} {
     return {}
 }
 
-proc from_input {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return 1
-            }
+# Port registers are those that a path from an input, other than a clock or
+# the scan enable, reaches through any logic, and those that start a path to
+# an output, as sign-off counts them. Counted through buffers alone, the
+# report FIFO's slot registers behind the read logic were left out, and in
+# clean-r8 three of them were over at sign-off.
+proc port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne "scan_en"} {
+            lappend inputs $port
         }
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-                return 0
-            }
-            set next [[$inst findITerm A] getNet]
-        }
-        set net $next
     }
-    return 0
+    set names {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set names [string map {\\ {}} [get_full_name $cell]] 1
+    }
+    return $names
 }
 
-proc to_output {net} {
-    set pending [list $net]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-        dict set seen [$net getId] 1
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                return 1
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-            lappend pending [[$inst findITerm Y] getNet]
-        }
+# registers of a clock, each {inst iterm net late early}, with the means
+proc clock_registers {clock} {
+    set registers {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set times [pin_arrivals $pin]
+        if {[llength $times] != 2} continue
+        lappend registers [list $inst $iterm $net {*}$times]
     }
-    return 0
+    set late_sum 0.0
+    set early_sum 0.0
+    foreach entry $registers {
+        set late_sum [expr {$late_sum + [lindex $entry 3]}]
+        set early_sum [expr {$early_sum + [lindex $entry 4]}]
+    }
+    set count [expr {max(1, [llength $registers])}]
+    return [list $registers [expr {$late_sum / $count}] [expr {$early_sum / $count}]]
 }
 
-proc is_port_register {inst} {
-    foreach name {D SI} {
-        set data [$inst findITerm $name]
-        if {$data ne "NULL" && [from_input [$data getNet]]} {
-            return 1
+# late arrival (the slow corner) and early arrival (the fast corner) at a pin
+proc pin_arrivals {pin} {
+    set times {}
+    foreach side {max min} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+        if {$path eq "NULL"} {
+            return {}
+        }
+        lappend times [sta::time_sta_ui [$path arrival]]
+    }
+    return $times
+}
+
+# A register on a leaf that is late as a whole finds no register net near
+# the mean: in clean-r8 the counters' scan-end register was 55 ps late behind
+# a repeater of the tree's wire repair, and top-r10e1 hung it on its leaf
+# buffer's input wire, which gave it 141 ps of clock slew. It gets a
+# BUFx4 of its own beside it instead, fed from a clock pin's net of the same
+# source within 100 um, a register's or a clock buffer's, whose arrival plus
+# the buffer's delay (taken as 18 ps at SS and 9 ps at FF) and 0.3 ps a
+# micron of wire lies within 30 ps of the mean.
+set ::own_buffer_delay {18.0 9.0}
+proc own_clock_buffer {inst iterm net late_mean early_mean own sources} {
+    set block $::block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $::own_buffer_delay late_delay early_delay
+    lassign [$inst getLocation] x y
+    set source [clock_source $net]
+    set best {}
+    set best_cost 1e9
+    foreach other [$block getNets] {
+        if {[$other getSigType] ne "CLOCK" || $other eq $net} continue
+        set driver_inst {}
+        foreach candidate [$other getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver_inst [$candidate getInst]
+            }
+        }
+        if {$driver_inst eq {} || ![is_repeater $driver_inst]} continue
+        foreach load [$other getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] lx ly
+            set distance [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+            if {$distance > 100.0} continue
+            set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set times [pin_arrivals $pin]
+            if {[llength $times] != 2} continue
+            lassign $times other_late other_early
+            set offset [expr {max(abs($other_late + $late_delay + 0.3 * $distance - $late_mean), \
+                abs($other_early + $early_delay + 0.3 * $distance - $early_mean))}]
+            if {$offset > 30.0 || $offset > $own - 10.0} continue
+            set cost [expr {$offset + 0.3 * $distance}]
+            if {$cost >= $best_cost} continue
+            if {[clock_source $other] ne $source} continue
+            set best_cost $cost
+            set best [list $other $distance $offset]
         }
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [to_output [$iterm getNet]]} {
-            return 1
+    if {$best eq {}} {
+        return {}
+    }
+    lassign $best tap distance offset
+    set index [llength [dict keys $::rehung_registers]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [list [get_full_name [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clkbuf_$index -net_name eco_clk_$index
+    [$iterm getNet] setSigType CLOCK
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    foreach edited [list $net $tap] {
+        if {[$edited getWire] ne "NULL"} {
+            odb::dbWire_destroy [$edited getWire]
         }
     }
-    return 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    return [list [$tap getName] $distance $offset]
 }
 
 proc rehang_port_registers {} {
     set block $::block
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ports [port_register_names]
     set count 0
     foreach clock [all_clocks] {
-        # late arrival (the slow corner) and early arrival (the fast corner)
-        set registers {}
-        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {[[$inst getMaster] isBlock]} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            set times {}
-            foreach side {max min} {
-                set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
-                if {$path eq "NULL"} break
-                lappend times [sta::time_sta_ui [$path arrival]]
-            }
-            if {[llength $times] != 2} continue
-            lappend registers [list $inst $iterm $net {*}$times]
-        }
+        lassign [clock_registers $clock] registers late_mean early_mean
         if {![llength $registers]} continue
-        set late_sum 0.0
-        set early_sum 0.0
-        foreach entry $registers {
-            set late_sum [expr {$late_sum + [lindex $entry 3]}]
-            set early_sum [expr {$early_sum + [lindex $entry 4]}]
-        }
-        set late_mean [expr {$late_sum / [llength $registers]}]
-        set early_mean [expr {$early_sum / [llength $registers]}]
-        # Taps: the registers, with their nets and arrivals.
-        set taps {}
-        foreach entry $registers {
-            lassign $entry inst iterm net late early
-            lappend taps [list $inst $net $late $early]
-        }
+        set port_count 0
         set sources {}
         set added {}
+        set moves {}
         foreach entry $registers {
             lassign $entry inst iterm net late early
-            if {abs($late - $late_mean) <= 30.0 && abs($early - $early_mean) <= 30.0} continue
-            if {[dict exists $::rehung [$inst getName]] || ![is_port_register $inst]} continue
+            if {![dict exists $ports [string map {\\ {}} [$inst getName]]]} continue
+            incr port_count
+            if {abs($late - $late_mean) <= 35.0 && abs($early - $early_mean) <= 35.0} continue
+            if {[dict exists $::rehung_registers [$inst getName]]} continue
+            lappend moves $entry
+        }
+        puts [format "eco: %s, %d port registers of %d, mean arrival %.1f ps at the slow corner and %.1f ps at the fast" \
+            [get_name $clock] $port_count [llength $registers] $late_mean $early_mean]
+        foreach entry $moves {
+            lassign $entry inst iterm net late early
             if {![dict exists $sources [$net getId]]} {
                 dict set sources [$net getId] [clock_source $net]
             }
@@ -430,8 +478,8 @@ proc rehang_port_registers {} {
             set own [expr {max(abs($late - $late_mean), abs($early - $early_mean))}]
             set best {}
             set best_cost 1e9
-            foreach other $taps {
-                lassign $other other_inst other_net other_late other_early
+            foreach other $registers {
+                lassign $other other_inst - other_net other_late other_early
                 if {$other_net eq $net} continue
                 set offset [expr {max(abs($other_late - $late_mean), abs($other_early - $early_mean))}]
                 if {$offset > 35.0 || $offset > $own - 10.0} continue
@@ -450,9 +498,19 @@ proc rehang_port_registers {} {
                 set best_distance $distance
                 set best $other_net
             }
+            set shift [format "%+.1f ps from the mean at the slow corner, %+.1f ps at the fast" \
+                [expr {$late - $late_mean}] [expr {$early - $early_mean}]]
             if {$best eq {}} {
-                puts [format "eco: port register %s %+.1f ps from the mean at the slow corner, %+.1f ps at the fast, no net to hang it on" \
-                    [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}]]
+                set buffered [own_clock_buffer $inst $iterm $net $late_mean $early_mean $own $sources]
+                if {$buffered eq {}} {
+                    puts "eco: port register [$inst getName] $shift, no net to hang it on"
+                    continue
+                }
+                lassign $buffered tap distance offset
+                puts [format "eco: port register %s %s, a buffer of its own from %s (%.1f um, %.1f ps expected)" \
+                    [$inst getName] $shift $tap $distance $offset]
+                dict set ::rehung_registers [$inst getName] 1
+                incr count
                 continue
             }
             foreach edited [list $net $best] {
@@ -462,13 +520,151 @@ proc rehang_port_registers {} {
             }
             $iterm disconnect
             $iterm connect $best
-            puts [format "eco: port register %s %+.1f ps from the mean at the slow corner, %+.1f ps at the fast, from %s to %s (%.1f um)" \
-                [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}] \
-                [$net getName] [$best getName] $best_distance]
+            puts [format "eco: port register %s %s, from %s to %s (%.1f um)" \
+                [$inst getName] $shift [$net getName] [$best getName] $best_distance]
             dict incr added [$best getId]
-            dict set ::rehung [$inst getName] 1
+            dict set ::rehung_registers [$inst getName] 1
             incr count
         }
+    }
+    return $count
+}
+
+# port registers still more than 35 ps from the mean on the round's wires
+proc port_registers_off {} {
+    set ports [port_register_names]
+    set count 0
+    foreach clock [all_clocks] {
+        lassign [clock_registers $clock] registers late_mean early_mean
+        foreach entry $registers {
+            lassign $entry inst iterm net late early
+            if {![dict exists $ports [string map {\\ {}} [$inst getName]]]} continue
+            if {abs($late - $late_mean) <= 35.0 && abs($early - $early_mean) <= 35.0} continue
+            puts [format "eco: port register %s %+.1f ps from the mean at the slow corner, %+.1f ps at the fast, on the round's wires" \
+                [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}]]
+            incr count
+        }
+    }
+    return $count
+}
+
+# partition clock pins
+# The top hangs each partition's clock pin where it leads the mean register
+# by the partition's port register latency, on estimated wires. Routed, the
+# register tree came out about 50 ps faster, while the east tiles' taps,
+# 165 and 125 um of wire between BUFx24 repeaters from the clock root, did
+# not: in clean-r8 their port registers saw the clock 61 and 72 ps after the
+# top's mean at SS against 5 ps for u_tile0, 66.6 ps apart, and hold from
+# the top into u_tile1 failed by 2.3 ps in flat timing. SLVT buffers on
+# those taps and a repeater halfway along each such wire left u_tile1 3 ps
+# later at SS (test top-r10e3). So the top's registers are moved instead:
+# while a partition's port registers are more
+# than 25 ps late at either corner, the tree roots get one more BUFx12
+# ahead of them, which clocks every top register and SRAM later and no
+# partition. A partition more than 20 ps early at both corners then gets a
+# BUFx12 pad ahead of its own buffer. Both sit beside the cells they feed,
+# so their wires are short and the timer's figures hold without extraction.
+# The views' latencies are late arrivals at each corner, with the 5% late
+# derate, and an early arrival at FF carries the 5% early derate, so the FF
+# latency is scaled by 0.95 / 1.05.
+proc partition_latency {master corner} {
+    set file [file dirname $::build]/$master/${master}_$corner.latency
+    if {[catch {open $file} handle]} {
+        fail "no port register latency for $master: $handle"
+    }
+    set latency [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $latency]} {
+        fail "$file: not a latency: $latency"
+    }
+    return $latency
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# each partition with its port registers' offsets from the mean at SS and FF
+proc partition_offsets {} {
+    # arrivals are brought up to date only by a query over all of them
+    sta::worst_slack_cmd max
+    set offsets {}
+    lassign [clock_registers [get_clocks core_clk]] - late_mean early_mean
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::partitions} continue
+        lassign [pin_arrivals [sta::find_pin [$inst getName]/core_clk]] late early
+        lappend offsets [list $inst \
+            [expr {$late + [partition_latency $master SS] - $late_mean}] \
+            [expr {$early + [partition_latency $master FF] * 0.95 / 1.05 - $early_mean}]]
+    }
+    return $offsets
+}
+
+proc place_beside {inst} {
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc trim_partition_clocks {round} {
+    set block $::block
+    set roots {}
+    foreach name {clkbuf_0_core_clk clkbuf_regs_0_core_clk} {
+        set root [$block findInst $name]
+        if {$root eq "NULL"} {
+            fail "no tree root $name"
+        }
+        lappend roots $root
+    }
+    set count 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set offsets [partition_offsets]
+        set latest -1e9
+        foreach entry $offsets {
+            lassign $entry inst late early
+            puts [format "eco: pass %d, %s port registers %+.1f ps from the mean at the slow corner, %+.1f ps at the fast" \
+                $pass [$inst getName] $late $early]
+            set latest [expr {max($latest, $late, $early)}]
+        }
+        if {$latest > 25.0} {
+            set net [[[lindex $roots 0] findITerm A] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+                -load_pins [lmap root $roots {get_full_name [sta::find_pin [$root getName]/A]}] \
+                -location [place_beside [lindex $roots 0]] \
+                -buffer_name root_delay_eco_$round -net_name root_delay_eco_net_$round
+            [[[lindex $roots 0] findITerm A] getNet] setSigType CLOCK
+            puts "eco: one more buffer ahead of the tree roots"
+            incr count
+            continue
+        }
+        set padded 0
+        foreach entry $offsets {
+            lassign $entry inst late early
+            if {$late >= -20.0 || $early >= -20.0} continue
+            set buffer [[net_driver [[$inst findITerm core_clk] getNet]] getInst]
+            set net [[$buffer findITerm A] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+                -load_pins [list [get_full_name [sta::find_pin [$buffer getName]/A]]] \
+                -location [place_beside $buffer] \
+                -buffer_name partition_clkpad_eco_$round -net_name partition_clkpad_eco_net_$round
+            [[$buffer findITerm A] getNet] setSigType CLOCK
+            puts "eco: [$inst getName] one more pad ahead of [$buffer getName]"
+            incr count
+            incr padded
+        }
+        if {$padded == 0} break
     }
     return $count
 }
@@ -553,11 +749,16 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: $wire_buffers buffers on long wires"
     set rehung [rehang_port_registers]
     puts "eco: $rehung port registers on other clock nets"
+    set trimmed 0
+    if {[llength $partitions]} {
+        set trimmed [trim_partition_clocks $round]
+        puts "eco: $trimmed buffers ahead of the tree roots and partition clock pins"
+    }
 
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
-    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $port_buffers == 0 && $wire_buffers == 0 && $rehung == 0} {
+    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $port_buffers == 0 && $wire_buffers == 0 && $rehung == 0 && $trimmed == 0} {
         global_route -end_incremental
         puts "eco: round $round, no violation"
         break
@@ -761,7 +962,16 @@ for {set round 1} {$round <= 2} {incr round} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slews [sta::max_slew_violation_count]
     puts "eco: round $round, $slews slew violations"
-    if {$setup >= 0 && $hold >= 0} break
+    foreach entry [expr {[llength $partitions] ? [partition_offsets] : {}}] {
+        lassign $entry inst late early
+        puts [format "eco: round %d, %s port registers %+.1f ps from the mean at the slow corner, %+.1f ps at the fast" \
+            $round [$inst getName] $late $early]
+    }
+    # The round's own edits move clock arrivals too, so a port register that
+    # the round left more than 35 ps from the mean gets a second round: in
+    # top-r10 the report FIFO's slot[87] register was 54 ps late at SS
+    # after the first.
+    if {$setup >= 0 && $hold >= 0 && ($round == 2 || [port_registers_off] == 0)} break
 }
 
 write_db $build/eco.odb
