@@ -846,7 +846,13 @@ top-r10 the top's drop and the sum miss their limits, as the table shows.
      - 3%
 
 The SoC must feed each rail on M9 at one bump site every 50 um in x and y,
-at the sites that signoff/goldfinch.toml lists under [power]:
+at the sites below. Each bump must land on a pad at least 16 um square that
+joins every M9 strap of its rail under it, three straps at the 5.556 um
+pitch. Sign-off feeds each pad at points 2 um apart along those straps
+(signoff/goldfinch.toml, written by scripts/flow/bump_sources.py). On the
+same layout a single feed point on one strap at each site gives about 0.75
+points more drop (2.396% on VSS in clean-r8), because the current crowds
+into the thin M9 round the point.
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +868,7 @@ at the sites that signoff/goldfinch.toml lists under [power]:
      - (50 + 50i, 50 + 50j), i = 0 to 6, j = 0 to 5
      - 42
 
-The M8 and M9 straps pass through these sites. For IR analysis the 43 macros
+The M8 and M9 straps of each rail pass through its sites. For IR analysis the 43 macros
 count 63 mW (40 x 1.5 mW plus 3 x 1.0 mW), about 100 mA at 0.63 V, and the
 cell power comes from the sign-off's workload run.
 

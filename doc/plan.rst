@@ -855,7 +855,8 @@ strap, and blocks none of its four reserved tracks. Partition grids use M1
 and M2 rails, M5 straps and these M6 wires, which carry the supply pins. The
 top adds M7 straps that land on the partition pins about every 10 um, and an
 M8 and M9 mesh. Supply enters on M9 at the bump sites, one per rail every
-50 um in x and y, and the IR analysis feeds only those points.
+50 um in x and y, each on a pad 16 um square over the M9 straps of its
+rail, and the IR analysis feeds only those pads.
 
 The static drop limit is 3% of the supply on each rail. The drops of the two
 levels add along any path from a bump to a partition cell, so the limit is

@@ -382,10 +382,12 @@ proc pin_arrivals {pin} {
 # the mean: in clean-r8 the counters' scan-end register was 55 ps late behind
 # a repeater of the tree's wire repair, and top-r10e1 hung it on its leaf
 # buffer's input wire, which gave it 141 ps of clock slew. It gets a
-# BUFx4 of its own beside it instead, fed from a clock pin's net of the same
-# source within 100 um, a register's or a clock buffer's, whose arrival plus
-# the buffer's delay (taken as 18 ps at SS and 9 ps at FF) and 0.3 ps a
-# micron of wire lies within 30 ps of the mean.
+# BUFx12 of its own instead, fed from a clock pin's net of the same source
+# within 100 um, a register's or a clock buffer's, whose arrival plus the
+# buffer's delay (taken as 18 ps at SS and 9 ps at FF) and 0.3 ps a micron
+# of wire lies within 30 ps of the mean. The buffer stands beside that pin
+# and drives the wire to the register itself, so that the tree's net takes
+# only the buffer's input.
 set ::own_buffer_delay {18.0 9.0}
 proc own_clock_buffer {inst iterm net late_mean early_mean own sources} {
     set block $::block
@@ -421,17 +423,17 @@ proc own_clock_buffer {inst iterm net late_mean early_mean own sources} {
             if {$cost >= $best_cost} continue
             if {[clock_source $other] ne $source} continue
             set best_cost $cost
-            set best [list $other $distance $offset]
+            set best [list $other $distance $offset [$load getInst]]
         }
     }
     if {$best eq {}} {
         return {}
     }
-    lassign $best tap distance offset
+    lassign $best tap distance offset beside
     set index [llength [dict keys $::rehung_registers]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
         -load_pins [list [get_full_name [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -location [place_beside $beside] \
         -buffer_name eco_clkbuf_$index -net_name eco_clk_$index
     [$iterm getNet] setSigType CLOCK
     set buffer [[net_driver [$iterm getNet]] getInst]
@@ -463,11 +465,16 @@ proc rehang_port_registers {} {
             incr port_count
             if {abs($late - $late_mean) <= 35.0 && abs($early - $early_mean) <= 35.0} continue
             if {[dict exists $::rehung_registers [$inst getName]]} continue
-            lappend moves $entry
+            lappend moves [list [expr {max(abs($late - $late_mean), abs($early - $early_mean))}] $entry]
         }
-        puts [format "eco: %s, %d port registers of %d, mean arrival %.1f ps at the slow corner and %.1f ps at the fast" \
-            [get_name $clock] $port_count [llength $registers] $late_mean $early_mean]
-        foreach entry $moves {
+        puts [format "eco: %s, %d port registers of %d, mean arrival %.1f ps at the slow corner and %.1f ps at the fast, %d over 35 ps" \
+            [get_name $clock] $port_count [llength $registers] $late_mean $early_mean [llength $moves]]
+        # Many registers over at once is a fault of the tree, which moving
+        # them one by one does not mend: in test top-r10e5, 179 moves in one
+        # round left hold 201 ps short. Only the 16 farthest move.
+        set moves [lrange [lsort -real -decreasing -index 0 $moves] 0 15]
+        foreach move $moves {
+            lassign $move - entry
             lassign $entry inst iterm net late early
             if {![dict exists $sources [$net getId]]} {
                 dict set sources [$net getId] [clock_source $net]
@@ -561,9 +568,14 @@ proc port_registers_off {} {
 # while a partition's port registers are more
 # than 25 ps late at either corner, the tree roots get one more BUFx12
 # ahead of them, which clocks every top register and SRAM later and no
-# partition. A partition more than 20 ps early at both corners then gets a
-# BUFx12 pad ahead of its own buffer. Both sit beside the cells they feed,
-# so their wires are short and the timer's figures hold without extraction.
+# partition. The stage goes ahead of the buffer that drives the roots, so
+# that the routed wires to the two roots stay as they are: a stage that
+# drove the roots itself, in test top-r10e5, shifted the two trees against
+# each other and left 179 port registers of the report FIFO 35 to 42 ps
+# late after the first round. A partition more than 20 ps early at both
+# corners then gets a BUFx12 pad ahead of its own buffer. Both sit beside
+# the cells they feed, so their wires are short and the timer's figures hold
+# without extraction.
 # The views' latencies are late arrivals at each corner, with the 5% late
 # derate, and an early arrival at FF carries the 5% early derate, so the FF
 # latency is scaled by 0.95 / 1.05.
@@ -633,16 +645,20 @@ proc trim_partition_clocks {round} {
             set latest [expr {max($latest, $late, $early)}]
         }
         if {$latest > 25.0} {
-            set net [[[lindex $roots 0] findITerm A] getNet]
+            set driver [[net_driver [[[lindex $roots 0] findITerm A] getNet]] getInst]
+            if {![is_repeater $driver]} {
+                fail "the tree roots are driven by [$driver getName], not a buffer"
+            }
+            set net [[$driver findITerm A] getNet]
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
             insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-                -load_pins [lmap root $roots {get_full_name [sta::find_pin [$root getName]/A]}] \
-                -location [place_beside [lindex $roots 0]] \
+                -load_pins [list [get_full_name [sta::find_pin [$driver getName]/A]]] \
+                -location [place_beside $driver] \
                 -buffer_name root_delay_eco_$round -net_name root_delay_eco_net_$round
-            [[[lindex $roots 0] findITerm A] getNet] setSigType CLOCK
-            puts "eco: one more buffer ahead of the tree roots"
+            [[$driver findITerm A] getNet] setSigType CLOCK
+            puts "eco: one more buffer ahead of [$driver getName]"
             incr count
             continue
         }
