@@ -565,17 +565,20 @@ proc port_registers_off {} {
 # the top into u_tile1 failed by 2.3 ps in flat timing. SLVT buffers on
 # those taps and a repeater halfway along each such wire left u_tile1 3 ps
 # later at SS (test top-r10e3). So the top's registers are moved instead:
-# while a partition's port registers are more
-# than 25 ps late at either corner, the tree roots get one more BUFx12
-# ahead of them, which clocks every top register and SRAM later and no
-# partition. The stage goes ahead of the buffer that drives the roots, so
-# that the routed wires to the two roots stay as they are: a stage that
-# drove the roots itself, in test top-r10e5, shifted the two trees against
-# each other and left 179 port registers of the report FIFO 35 to 42 ps
-# late after the first round. A partition more than 20 ps early at both
-# corners then gets a BUFx12 pad ahead of its own buffer. Both sit beside
-# the cells they feed, so their wires are short and the timer's figures hold
-# without extraction.
+# while a partition's port registers are more than 35 ps late at FF, the
+# tree roots get one more BUFx12 ahead of them, which clocks every top
+# register and SRAM later and no partition. The stage goes ahead of the
+# buffer that drives the roots, so that the routed wires to the two roots
+# stay as they are: a stage that drove the roots itself, in test top-r10e5,
+# shifted the two trees against each other and left 179 port registers of
+# the report FIFO 35 to 42 ps late after the first round. A partition more
+# than 5 ps early at FF then gets a BUFx12 pad ahead of its own buffer: with
+# u_tile2 16 ps early at FF in test top-r10e7, hold from its det_* outputs
+# into the top was 4.5 ps short in flat timing, where sign-off on the views
+# read +13.4 ps. Hold at FF sets both bounds, and a stage moves SS about
+# twice as far as FF, so the spread at SS follows from them. Stages and
+# pads sit beside the cells they feed, so their wires are short and the
+# timer's figures hold without extraction.
 # The views' latencies are late arrivals at each corner, with the 5% late
 # derate, and an early arrival at FF carries the 5% early derate, so the FF
 # latency is scaled by 0.95 / 1.05.
@@ -642,9 +645,9 @@ proc trim_partition_clocks {round} {
             lassign $entry inst late early
             puts [format "eco: pass %d, %s port registers %+.1f ps from the mean at the slow corner, %+.1f ps at the fast" \
                 $pass [$inst getName] $late $early]
-            set latest [expr {max($latest, $late, $early)}]
+            set latest [expr {max($latest, $early)}]
         }
-        if {$latest > 25.0} {
+        if {$latest > 35.0} {
             set driver [[net_driver [[[lindex $roots 0] findITerm A] getNet]] getInst]
             if {![is_repeater $driver]} {
                 fail "the tree roots are driven by [$driver getName], not a buffer"
@@ -665,7 +668,7 @@ proc trim_partition_clocks {round} {
         set padded 0
         foreach entry $offsets {
             lassign $entry inst late early
-            if {$late >= -20.0 || $early >= -20.0} continue
+            if {$early >= -5.0} continue
             set buffer [[net_driver [[$inst findITerm core_clk] getNet]] getInst]
             set net [[$buffer findITerm A] getNet]
             if {[$net getWire] ne "NULL"} {
