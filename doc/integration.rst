@@ -17,7 +17,10 @@ Figures below come from run clean-r5, a ``make -j2 signoff
 FLOW_THREADS=6`` at commit b2cb488 from an empty build folder, in which the
 three levels were routed and signed off together. Paths such as
 build/route/NAME are those of that run's build folder. The pin tables are
-read from the databases by scripts/pin_plan.py, which prints them.
+read from the databases by scripts/pin_plan.py, which prints them. The
+clock leads, port register skew and static drops under Clocks and Power
+are those of clean-r9, a run of the same kind on the mended RTL, the flow's
+ECO of e84b85a and the bump pads of d105117.
 
 
 Pins of the block
@@ -654,10 +657,17 @@ Each level builds its own clock tree. The top hangs each partition's
 by the partition's mean clock latency of the port registers, which the
 partition's views stage writes for each corner (NAME_CORNER.latency in
 build/route/NAME). Both ends of a port path then see the clock together.
-The leads below are those of the routed partitions of clean-r5, whose
-databases the hand-off manifests name (build/route/bank_tile/final.odb with
-sha256 76d5604f..., build/route/range_xform/final.odb with sha256
-58e2918e...).
+The tree step chooses these taps on estimated wires. Once routed, the
+register tree comes out faster than estimated and the long taps to the east
+tiles do not, so the routed top's ECO aligns the partitions again on
+extracted wires. It adds BUFx12 stages ahead of the buffer that drives the
+two tree roots, which clock every top register and the report FIFO later
+and no partition, while a partition's port registers are more than 35 ps
+late at FF, and then BUFx12 pads ahead of the clock buffer of any partition
+more than 5 ps early at FF. In clean-r9 it added two stages and five
+pads. The leads below are those of the routed partitions of clean-r9
+(build/route/bank_tile/final.odb with sha256 03ff19e3...,
+build/route/range_xform/final.odb with sha256 656dfd02...).
 
 .. list-table::
    :header-rows: 1
@@ -672,23 +682,55 @@ sha256 76d5604f..., build/route/range_xform/final.odb with sha256
      - 216.6 ps
      - 177.3 ps
    * - ``range_xform``
-     - 213.4 ps
-     - 162.2 ps
-     - 132.6 ps
+     - 221.7 ps
+     - 168.6 ps
+     - 137.9 ps
 
 The top must hold every port register, its own and the partitions' port
 registers seen through these leads, within 47.05 ps of the mean arrival on
-``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. In
-the sign-off of clean-r5 the 214 core port registers lie within 23.4 ps of
-the mean at SS, 27.2 ps at TT and 32.0 ps at FF, and none of them is over
-the limit. The farthest is ``u_report_merge.in_data[6]_reg`` at SS, which
-is early, and ``u_core_counters.sof_errors[6]_reg`` at TT and FF, which is
-late. The project's clock group check put the partitions' port registers,
-seen through the leads that the tree gave them, 41.1 ps apart at SS and
-42.8 ps at FF, which meets the limit. The same check measured the top's 88
-core port registers up to 23.7 ps from the mean at SS and 32.0 ps at FF,
-also within the limit, and the check passes. On ``fabric_clk`` the 30 port
-registers lie within 1.1 ps of the mean.
+``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. The
+mean is that of all the level's registers on the clock, and a port register
+is any register on a path from an input or to an output, through logic as
+well as buffers. In the sign-off of clean-r9 the 216 core port registers
+lie within 29.7 ps of the mean at SS, 33.9 ps at TT and 36.4 ps at FF. The
+farthest is the report FIFO's ``slot[180]`` at SS and TT and its
+``out_data[24]`` at FF, both late. The project's clock group check puts the
+partitions' port registers, seen through the leads, 38.9 ps apart at SS and
+40.3 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Partition clock pin in clean-r9
+     - Arrival at SS
+     - Arrival at FF
+     - Port registers at SS, FF
+   * - ``u_tile0``
+     - 291.6 ps
+     - 189.7 ps
+     - 577.1 ps, 367.0 ps
+   * - ``u_tile1``
+     - 289.2 ps
+     - 212.2 ps
+     - 574.7 ps, 389.5 ps
+   * - ``u_tile2``
+     - 265.0 ps
+     - 172.2 ps
+     - 550.5 ps, 349.5 ps
+   * - ``u_tile3``
+     - 278.5 ps
+     - 202.7 ps
+     - 564.0 ps, 380.0 ps
+   * - ``u_xform``
+     - 316.5 ps
+     - 211.3 ps
+     - 538.2 ps, 349.2 ps
+
+These are the clock group check's arrivals, midway between early and late
+at each corner, against mean register arrivals of 546.0 ps at SS and
+348.3 ps at FF. On
+``fabric_clk`` the port registers lie within 1.1 ps of the mean.
 
 
 Resets
@@ -817,14 +859,14 @@ outside it. The top's analysis counts every partition copy's current at
 the power of that partition's own sign-off run, 54.4 mW a tile and
 46.9 mW for the transform, which sign-off hangs on the middle of each of the
 partition's M6 supply wires. The project's own check
-(``make own-ir-combined``) adds the top's worst drop to each partition's. In
-top-r10 the top's drop and the sum miss their limits, as the table shows.
+(``make own-ir-combined``) adds the top's worst drop to each partition's.
+All of them meet their limits in clean-r9.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Static drop in tile-r14, xform-r11 and top-r10
+   * - Static drop in clean-r9
      - VDD
      - VSS
      - Limit
@@ -837,12 +879,12 @@ top-r10 the top's drop and the sum miss their limits, as the table shows.
      - 0.715% (4.51 mV)
      - 1%
    * - ``goldfinch``, with the partitions' current
-     - 2.348% (14.8 mV), over
-     - 2.396% (15.1 mV), over
+     - 1.591% (10.0 mV)
+     - 1.647% (10.4 mV)
      - 2%
    * - top and ``range_xform``
-     - 3.087%, over
-     - 3.111%, over
+     - 2.329%
+     - 2.362%
      - 3%
 
 The SoC must feed each rail on M9 at one bump site every 50 um in x and y,

@@ -735,6 +735,96 @@ models, so all of them are estimates.
      - 0
      - not measured
      - 84b0c5a
+   * - top-r10e3
+     - goldfinch
+     - ECO test on clean-r8's routed top: SLVT tap buffers and repeaters on the late tiles' clock taps (u_tile1 3 ps later), 75 registers moved at the sign-off port register set; second round stopped on a Tcl name clash
+     - not measured
+     - 
+     - not measured
+     - 
+     - 
+     - not measured
+     - scratch, before d105117
+   * - top-r10e4
+     - goldfinch
+     - ECO test: stages ahead of the tree roots and pads on early partitions; partitions' port registers 35.7 ps apart at SS after round 1 (timing is the ECO's own); second round stopped on the same name clash
+     - +15.8
+     - 0
+     - -3.9
+     - 
+     - 227
+     - not measured
+     - scratch, before d105117
+   * - top-r10e5
+     - goldfinch
+     - ECO test with the name clash mended: a stage on the roots' own net shifted one tree against the other, 179 port registers moved in round 2 (timing is the ECO's own)
+     - +36.9
+     - 0
+     - -201.3
+     - 
+     - 0
+     - not measured
+     - d105117
+   * - top-r10e6
+     - goldfinch
+     - ECO test with own clock buffers beside their taps: the same 179 moves in round 2, stopped
+     - not measured
+     - 
+     - not measured
+     - 
+     - 
+     - not measured
+     - scratch, before 5eb34d6
+   * - top-r10e7
+     - goldfinch
+     - ECO test with stages ahead of the roots' driver and at most 16 moves a round: sign-off clocks and slack pass (port skew 36.4 ps at FF), clock groups pass, flat timing fails (-4.5 ps hold on u_tile2 det_* at FF)
+     - +19.3
+     - 0
+     - +8.7
+     - 
+     - 0
+     - not measured
+     - 5eb34d6
+   * - top-r10e8
+     - goldfinch
+     - ECO test aligning partitions by hold at FF: sign-off clocks and slack pass, clock groups pass, flat timing passes
+     - +26.0
+     - 0
+     - +8.7
+     - 
+     - 0
+     - not measured
+     - e84b85a
+   * - clean-r9
+     - bank_tile
+     - make signoff from an empty build folder: SIGNOFF PASS, every figure as in clean-r8
+     - +28.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,190
+     - 7184c2c
+   * - clean-r9
+     - range_xform
+     - make signoff from an empty build folder: SIGNOFF PASS, every figure as in clean-r8
+     - +20.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,807
+     - 7184c2c
+   * - clean-r9
+     - goldfinch
+     - make signoff from an empty build folder, ECO of e84b85a, bump pads of d105117: SIGNOFF PASS; every own check passes
+     - +26.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,435
+     - 7184c2c
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
