@@ -203,7 +203,9 @@ sign-off bench, and unit tests are run by ``tests/unit/run.sh``. Rows 5, 11,
        must be high at an edge of the power-up reset (interface, Resets).
      - ``test=ahb`` (``ahb_reset``: resets of 4 to 6 cycles with a shared
        bus, writes and reads from the cycle before the reset to the first
-       cycle after it, bad transfers) and ``test=fabric_reset`` (a ``CFAR``
+       cycle after it, bad transfers from the edge before the reset takes
+       hold, every ERROR checked for its two cycles in reset too) and
+       ``test=fabric_reset`` (a ``CFAR``
        write in the last reset cycle in mid-traffic): pass, and fail on the
        RTL of release 1.2
    * - 17

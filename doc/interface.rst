@@ -601,7 +601,8 @@ any order. SRAM contents are never reset.
    * - AHB transfers
      - served as usual
      - held with ``ahb_hreadyout`` low while the internal reset is asserted
-       and for one cycle after it, then completed on the reset values
+       and for one cycle after it, then completed on the reset values,
+       except an ERROR response already under way
 
 After a core reset ``in_ready`` waits for a transfer. When both domains are
 reset, it therefore rises only after both have left reset.
@@ -628,6 +629,12 @@ after the reset and completes one cycle later on the reset state. A read
 returns the reset value and a write is stored. A bad transfer held in this
 way gets the ERROR response and changes nothing. A write to ``CTRL`` held by
 the reset therefore makes its clear requests after the reset.
+
+An ERROR response whose first cycle has begun when the internal reset is
+asserted ends normally, so the manager sees ERROR with ``ahb_hreadyout`` low
+and then ERROR with ``ahb_hreadyout`` high, the second cycle in reset, and the
+transfer is not served again after the reset. An address phase sampled at the
+end of that second cycle is held like any other sampled in reset.
 
 The registers that keep a transfer through the reset have no reset of their
 own. After power-up, ``ahb_hready`` must therefore be high at one or more

@@ -395,6 +395,26 @@ module goldfinch_tb;
         end
     end
 
+    // two-cycle ERROR
+    // Checked on dut's own outputs at every edge once the bus has left its power-up reset, in a fabric
+    // reset too: ERROR with ahb_hreadyout low is followed at once by ERROR with it high, and that only.
+    bit ahb_error_wait = 1'b0;
+
+    always @(posedge fabric_clk) begin
+        if (!ahb_bus_reset) begin
+            if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+                fail("ahb_hreadyout or ahb_hresp is unknown");
+            end
+            if (ahb_error_wait && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)) begin
+                fail($sformatf("ERROR with ahb_hreadyout low was followed by ahb_hresp %b, ahb_hreadyout %b", ahb_hresp, ahb_hreadyout));
+            end
+            if (!ahb_error_wait && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) begin
+                fail("ERROR with ahb_hreadyout high did not follow ERROR with ahb_hreadyout low");
+            end
+            ahb_error_wait = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+        end
+    end
+
     // reset pulse width at the pins
     localparam int RESET_LOW_CYCLES = 4;
     localparam int RESET_SYNC_STAGES = 2;
@@ -2190,12 +2210,14 @@ module goldfinch_tb;
     // transfers met by a fabric reset on a shared bus
     // The pin is low across rising edges 1 to hold, so the synchronized reset is asserted in the cycles that
     // end at edges 3 to hold + 2. The address phase is sampled at edge at, and the data phase is followed edge
-    // by edge, because the monitor above rests while the pin is low.
+    // by edge, because the monitor above rests while the pin is low. Only the second cycle of an ERROR may
+    // have ahb_hreadyout high in reset.
     localparam logic [11:0] RESET_ADDRESS [5] = '{REG_ID, REG_CFAR, REG_CLUTTER, REG_IFFT, REG_LIMIT};
     localparam logic [31:0] RESET_VALUE [5] = '{ID_VALUE, CFAR_DEFAULT, CLUTTER_DEFAULT, IFFT_DEFAULT, LIMIT_DEFAULT};
     localparam logic [31:0] WRITE_VALUE [5] = '{32'h0, 32'h0000_0A05, 32'h0000_0005, 32'h0000_0055, 32'h0000_0123};
 
-    int errors_cut = 0;
+    // the edge at which reset_transfer returns, at or after the pin's release
+    int transfer_end_edge = 0;
 
     task automatic reset_transfer(input int hold, input int at, input bit write, input logic [11:0] address,
                                   input logic [2:0] size, input logic [31:0] data, output logic [31:0] rdata,
@@ -2209,7 +2231,8 @@ module goldfinch_tb;
         done_edge = 0;
         @(negedge fabric_clk);
         fabric_rst_n = 1'b0;
-        for (int e = 1; done_edge == 0; e++) begin
+        for (int e = 1; done_edge == 0 || e <= hold + 1; e++) begin
+            transfer_end_edge = e;
             if (e == hold + 1) begin
                 fabric_rst_n = 1'b1;
             end
@@ -2225,13 +2248,13 @@ module goldfinch_tb;
                 end
             end
             @(posedge fabric_clk);
-            if (e >= 3 && e <= hold + 2 && ahb_hreadyout !== 1'b0) begin
+            if (e >= 3 && e <= hold + 2 && ahb_hreadyout !== 1'b0 && !(first_error && ahb_hresp === 1'b1)) begin
                 fail($sformatf("ahb_hreadyout is high in the cycle that ends at edge %0d of a %0d-cycle fabric reset", e, hold));
             end
             if (e == at && ahb_hready !== 1'b1) begin
                 fail("the address phase met a bus that was not ready");
             end
-            if (e > at) begin
+            if (e > at && done_edge == 0) begin
                 if (ahb_hready === 1'b1) begin
                     if (ahb_hresp === 1'b1 && !first_error) begin
                         fail($sformatf("ERROR response at 0x%03h is not two cycles long", address));
@@ -2243,15 +2266,12 @@ module goldfinch_tb;
                     error = ahb_hresp;
                     done_edge = e;
                 end else if (ahb_hready === 1'b0) begin
+                    if (first_error) begin
+                        fail($sformatf("ERROR response at 0x%03h dropped before its second cycle, at edge %0d of a %0d-cycle fabric reset",
+                                       address, e, hold));
+                    end
                     if (ahb_hresp === 1'b1) begin
                         first_error = 1'b1;
-                    end else if (first_error && e <= hold + 2) begin
-                        // the reset cut the first cycle of an ERROR response short, and the response starts
-                        // again when the held transfer is served
-                        first_error = 1'b0;
-                        errors_cut++;
-                    end else if (first_error) begin
-                        fail("ERROR response dropped before its second cycle");
                     end
                 end else begin
                     fail("ahb_hready is unknown");
@@ -2299,17 +2319,40 @@ module goldfinch_tb;
         end
     endtask
 
-    // a bad transfer met by the reset gets OKAY or ERROR and changes nothing
+    // A bad transfer sampled before the reset takes hold, at edge 1 or 2, ends its ERROR two edges later.
+    // One sampled in reset is held and gets its ERROR after the reset.
+    function automatic int bad_first_edge(input int hold, input int at);
+        return at <= 2 ? at + 2 : hold + 3;
+    endfunction
+
+    function automatic int bad_last_edge(input int hold, input int at);
+        return at <= 2 ? at + 2 : hold + 5;
+    endfunction
+
+    // a bad transfer met by the reset gets one ERROR and changes nothing
     task automatic reset_bad(input int hold, input int at, input bit write, input logic [11:0] address,
                              input logic [2:0] size);
         logic [31:0] rdata;
         bit error;
         int done_edge;
+        string what;
 
+        what = $sformatf("bad %s at 0x%03h of size %0d presented at edge %0d of a %0d-cycle fabric reset",
+                         write ? "write" : "read", address, size, at, hold);
         reset_transfer(hold, at, write, address, size, 32'hFFFF_FFFF, rdata, error, done_edge);
-        if (done_edge < hold + 3 || done_edge > hold + 5) begin
-            fail($sformatf("bad %s at 0x%03h of size %0d presented at edge %0d of a %0d-cycle fabric reset completed at edge %0d",
-                           write ? "write" : "read", address, size, at, hold, done_edge));
+        if (!error) begin
+            fail($sformatf("%s got OKAY", what));
+        end
+        if (done_edge < bad_first_edge(hold, at) || done_edge > bad_last_edge(hold, at)) begin
+            fail($sformatf("%s completed at edge %0d, expected edge %0d to %0d", what, done_edge, bad_first_edge(hold, at),
+                           bad_last_edge(hold, at)));
+        end
+        for (int e = transfer_end_edge + 1; e <= hold + 8; e++) begin
+            @(posedge fabric_clk);
+            if (ahb_hresp !== 1'b0 || ahb_hreadyout !== (e > hold + 2)) begin
+                fail($sformatf("%s and completed at edge %0d shows ahb_hresp %b, ahb_hreadyout %b at edge %0d on an idle bus",
+                               what, done_edge, ahb_hresp, ahb_hreadyout, e));
+            end
         end
         for (int i = 0; i < 5; i++) begin
             expect_read(RESET_ADDRESS[i], RESET_VALUE[i]);
@@ -2321,26 +2364,31 @@ module goldfinch_tb;
     // taken, so the bus decodes differently from the held transfer in the cycle in which that is served.
     task automatic reset_next(input int hold, input int at, input bit write, input logic [11:0] address,
                               input logic [2:0] size, input logic [31:0] data, input logic [11:0] next_address,
-                              input logic [2:0] next_size, output bit error, output logic [31:0] next_rdata,
-                              output bit next_error);
+                              input logic [2:0] next_size, input int done_first, input int done_last, output bit error,
+                              output logic [31:0] next_rdata, output bit next_error);
         logic [31:0] rdata;
         int done_edge;
+        int next_last;
         bit first_error;
         string what;
 
-        what = $sformatf("read of 0x%03h of size %0d presented behind a %s of 0x%03h held through a %0d-cycle fabric reset from edge %0d",
+        what = $sformatf("read of 0x%03h of size %0d presented behind a %s of 0x%03h met by a %0d-cycle fabric reset from edge %0d",
                          next_address, next_size, write ? "write" : "read", address, hold, at);
         reset_transfer(hold, at, write, address, size, data, rdata, error, done_edge, 1'b1, next_address, next_size);
-        if (done_edge < hold + 3 || done_edge > hold + 5) begin
-            fail($sformatf("held transfer ahead of a %s completed at edge %0d", what, done_edge));
+        if (done_edge < done_first || done_edge > done_last) begin
+            fail($sformatf("transfer ahead of a %s completed at edge %0d, expected edge %0d to %0d", what, done_edge, done_first,
+                           done_last));
         end
+
+        // a next address phase sampled in reset is held and served after it
+        next_last = (done_edge > hold + 2 ? done_edge : hold + 2) + 3;
 
         // next data phase
         ahb_manual = 1'b1;
         ahb_hsel = 1'b0;
         ahb_htrans = IDLE;
         first_error = 1'b0;
-        for (int e = done_edge + 1; ; e++) begin
+        for (int e = transfer_end_edge + 1; ; e++) begin
             @(posedge fabric_clk);
             if (ahb_hready === 1'b1) begin
                 if (ahb_hresp === 1'b1 && !first_error) begin
@@ -2361,8 +2409,8 @@ module goldfinch_tb;
             end else begin
                 fail("ahb_hready is unknown");
             end
-            if (e > done_edge + 3) begin
-                fail($sformatf("%s not completed %0d cycles after the held transfer", what, e - done_edge));
+            if (e > next_last) begin
+                fail($sformatf("%s not completed by edge %0d", what, next_last));
             end
         end
         @(negedge fabric_clk);
@@ -2375,9 +2423,10 @@ module goldfinch_tb;
         bit error;
         bit next_error;
 
-        reset_next(hold, at, 1'b1, address, size, 32'hFFFF_FFFF, REG_CFAR, 3'd2, error, rdata, next_error);
+        reset_next(hold, at, 1'b1, address, size, 32'hFFFF_FFFF, REG_CFAR, 3'd2, bad_first_edge(hold, at),
+                   bad_last_edge(hold, at), error, rdata, next_error);
         if (!error) begin
-            fail($sformatf("bad write of size %0d at 0x%03h held through a fabric reset from edge %0d got OKAY behind a good read",
+            fail($sformatf("bad write of size %0d at 0x%03h met by a fabric reset from edge %0d got OKAY ahead of a good read",
                            size, address, at));
         end
         if (next_error || rdata !== CFAR_DEFAULT) begin
@@ -2397,7 +2446,8 @@ module goldfinch_tb;
         bit error;
         bit next_error;
 
-        reset_next(hold, at, 1'b1, REG_CFAR, 3'd2, WRITE_VALUE[1], next_address, next_size, error, rdata, next_error);
+        reset_next(hold, at, 1'b1, REG_CFAR, 3'd2, WRITE_VALUE[1], next_address, next_size, hold + 3, hold + 5, error, rdata,
+                   next_error);
         if (error) begin
             fail($sformatf("CFAR write held through a fabric reset from edge %0d got ERROR behind a bad read of 0x%03h", at,
                            next_address));
@@ -2431,8 +2481,8 @@ module goldfinch_tb;
             end
         end
 
-        // bad transfers
-        for (int at = 2; at <= RESET_LOW_CYCLES + 2; at++) begin
+        // bad transfers, from the edge before the reset takes hold
+        for (int at = 1; at <= RESET_LOW_CYCLES + 2; at++) begin
             reset_bad(RESET_LOW_CYCLES, at, 1'b1, REG_ID, 3'd2);
             reset_bad(RESET_LOW_CYCLES, at, 1'b0, 12'h030, 3'd2);
             reset_bad(RESET_LOW_CYCLES, at, 1'b1, REG_CFAR + 12'd2, 3'd2);
@@ -2440,17 +2490,19 @@ module goldfinch_tb;
         end
 
         // held transfers with the next address phase decoding the other way
-        for (int at = 2; at <= RESET_LOW_CYCLES + 2; at++) begin
+        for (int at = 1; at <= RESET_LOW_CYCLES + 2; at++) begin
             reset_bad_next(RESET_LOW_CYCLES, at, REG_STATUS, 3'd2);
             reset_bad_next(RESET_LOW_CYCLES, at, REG_CFAR + 12'd1, 3'd1);
-            reset_good_next(RESET_LOW_CYCLES, at, REG_STATUS + 12'd3, 3'd1);
+            if (at >= 2) begin
+                reset_good_next(RESET_LOW_CYCLES, at, REG_STATUS + 12'd3, 3'd1);
+            end
         end
 
         // a read after a completed write returns the value stored
         ahb_write(REG_CFAR, 32'h0000_1F07);
         expect_read(REG_CFAR, 32'h0000_1F07);
-        $display("ahb_reset: transfers met by fabric resets of %0d to %0d cycles on a shared bus, %0d ERROR responses cut short by the reset",
-                 RESET_LOW_CYCLES, RESET_LOW_CYCLES + 2, errors_cut);
+        $display("ahb_reset: transfers met by fabric resets of %0d to %0d cycles on a shared bus",
+                 RESET_LOW_CYCLES, RESET_LOW_CYCLES + 2);
     endtask
 
     // main sequence

@@ -73,7 +73,7 @@ The release 1.2 review's findings are met as follows:
 | the top's IR drop left out the partitions' current | the top's sign-off reads the partitions' GDS and reports, and summed IR fails when the top's power lacks the partitions' (423bdf9) | clean-r9: levels passes, top power 276.0 mW; top 1.591% VDD and 1.647% VSS against 2%, summed with the transform 2.329% and 2.362% against 3%, with each bump fed over its 16 um pad (d105117) |
 | the hand-off views had no check on `scan_en` | shift-mode views of every level beside the functional ones (e44339a) | `make handoff` on top-r10's build folder (the earlier layout; not run again on clean-r9): HANDOFF PASS with 16, 16 and 12 files, every shift view passing scripts/flow/scan_arcs.py; at SS `scan_en` has setup 1,098.7 ps and hold 163.0 ps in bank_tile's shift view and 2,395.1 ps and 230.0 ps to `core_clk` in the top's |
 
-Two weaknesses of the register file stand beside these. Its registers that keep a transfer through a fabric reset have no reset, so `ahb_hready` must be high at an edge of the power-up reset (doc/interface.rst, Resets): with `ahb_hready` wired from `ahb_hreadyout` alone, 2 of 3,000 random starts of the bench served a transfer that was never presented. A bad transfer whose first ERROR cycle is cut by a fabric reset shows `ahb_hresp` high and then OKAY wait states before its full ERROR after the reset, as in release 1.2.
+One weakness of the register file stands beside these. Its registers that keep a transfer through a fabric reset have no reset, so `ahb_hready` must be high at an edge of the power-up reset (doc/interface.rst, Resets): with `ahb_hready` wired from `ahb_hreadyout` alone, 2 of 3,000 random starts of the bench served a transfer that was never presented.
 
 CI (.ci/run on a clean clone at 7184c2c, CI=true, empty HOME) passed in 30 minutes (1,803 s) while clean-r9 ran beside it. Mutants on the top in clean-r9's sign-off: 30 of 30, and 18 of 20 in control logic, the survivors in `range_dist` as in release 1.2 (runs/mutants.rst). Coverage on the top: 99.1% of lines and 98.4% of branches.
 
