@@ -90,7 +90,7 @@ CI (.ci/run on a clean clone at 7184c2c, CI=true, empty HOME) passed in 30 minut
 | clock groups | port registers, partition pins, synchronizers | top port registers within 36.4 ps of the mean, partitions' port registers 38.9 ps apart at SS and 40.3 ps at FF: passes on all three levels | own clock groups in clean-r9 |
 | reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS | clean-r9 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench |
-| frame latency | not specified | 2,678 to 2,685 cycles from last sample to frame-end record (doc/plan.rst) | bench simulation at 32da769 |
+| frame latency | not specified | from last sample to frame-end record, 2,678 cycles for a frame with few records to at most 5,210 cycles for 3,839 records, with `rpt_ready` high and no pause in the next frame's first symbol; the report merge holds `frm_issue` longer as a frame reports more records (doc/plan.rst) | bench runs at df28bdf: 2,678 to 2,685 cycles up to 18 records, 5,209 for 3,839 |
 | bench | at most 12 runs, all BENCH PASS | passes, 16 of 16 items | top sign-off bench in clean-r9 |
 | coverage | 90% lines and branches | top 99.1% of lines and 98.4% of branches | sign-off coverage in clean-r9 |
 | map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r9 |
