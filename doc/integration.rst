@@ -19,8 +19,7 @@ three levels were routed and signed off together. Paths such as
 build/route/NAME are those of that run's build folder. The pin tables are
 read from the databases by scripts/pin_plan.py, which prints them. The
 clock leads, port register skew and static drops under Clocks and Power
-are those of clean-r9, a run of the same kind on the mended RTL, the flow's
-ECO of e84b85a and the bump pads of d105117.
+are those of clean-r10, a run of the same kind at df28bdf.
 
 
 Pins of the block
@@ -664,9 +663,9 @@ extracted wires. It adds BUFx12 stages ahead of the buffer that drives the
 two tree roots, which clock every top register and the report FIFO later
 and no partition, while a partition's port registers are more than 35 ps
 late at FF, and then BUFx12 pads ahead of the clock buffer of any partition
-more than 5 ps early at FF. In clean-r9 it added two stages and five
-pads. The leads below are those of the routed partitions of clean-r9
-(build/route/bank_tile/final.odb with sha256 03ff19e3...,
+more than 5 ps early at FF. In clean-r10 it added neither. The leads below
+are those of the routed partitions of clean-r10
+(build/route/bank_tile/final.odb with sha256 ab97a706...,
 build/route/range_xform/final.odb with sha256 656dfd02...).
 
 .. list-table::
@@ -691,46 +690,46 @@ registers seen through these leads, within 47.05 ps of the mean arrival on
 ``core_clk`` (5% of the period) and within 100 ps on ``fabric_clk``. The
 mean is that of all the level's registers on the clock, and a port register
 is any register on a path from an input or to an output, through logic as
-well as buffers. In the sign-off of clean-r9 the 216 core port registers
-lie within 29.7 ps of the mean at SS, 33.9 ps at TT and 36.4 ps at FF. The
-farthest is the report FIFO's ``slot[180]`` at SS and TT and its
-``out_data[24]`` at FF, both late. The project's clock group check puts the
-partitions' port registers, seen through the leads, 38.9 ps apart at SS and
-40.3 ps at FF.
+well as buffers. In the sign-off of clean-r10 the 216 core port registers
+lie within 28.7 ps of the mean at SS, 31.1 ps at TT and 33.9 ps at FF. The
+farthest is a lane queue's ``entry[76]`` in the report merge at SS and the
+counters' ``frames[11]`` at TT and FF, both late. The project's clock group
+check puts the partitions' port registers, seen through the leads, 16.3 ps
+apart at SS and 27.2 ps at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Partition clock pin in clean-r9
+   * - Partition clock pin in clean-r10
      - Arrival at SS
      - Arrival at FF
      - Port registers at SS, FF
    * - ``u_tile0``
-     - 291.6 ps
-     - 189.7 ps
-     - 577.1 ps, 367.0 ps
+     - 239.3 ps
+     - 158.6 ps
+     - 524.8 ps, 335.9 ps
    * - ``u_tile1``
-     - 289.2 ps
-     - 212.2 ps
-     - 574.7 ps, 389.5 ps
+     - 244.1 ps
+     - 175.3 ps
+     - 529.6 ps, 352.6 ps
    * - ``u_tile2``
-     - 265.0 ps
-     - 172.2 ps
-     - 550.5 ps, 349.5 ps
+     - 234.7 ps
+     - 153.8 ps
+     - 520.2 ps, 331.1 ps
    * - ``u_tile3``
-     - 278.5 ps
-     - 202.7 ps
-     - 564.0 ps, 380.0 ps
+     - 251.0 ps
+     - 181.0 ps
+     - 536.5 ps, 358.3 ps
    * - ``u_xform``
-     - 316.5 ps
-     - 211.3 ps
-     - 538.2 ps, 349.2 ps
+     - 311.3 ps
+     - 208.3 ps
+     - 533.0 ps, 346.2 ps
 
 These are the clock group check's arrivals, midway between early and late
-at each corner, against mean register arrivals of 546.0 ps at SS and
-348.3 ps at FF. On
-``fabric_clk`` the port registers lie within 1.1 ps of the mean.
+at each corner, against mean register arrivals of 501.3 ps at SS and
+320.1 ps at FF. On ``fabric_clk`` the port registers lie within 1.8 ps of
+the mean.
 
 
 Resets
@@ -766,6 +765,7 @@ one domain alone does this at the ports:
    * - ``ahb_hreadyout``
      - unchanged, transfers are served
      - low while the internal reset is asserted and for one cycle after it,
+       except the second cycle of an ERROR response already under way, and
        a transfer presented in the reset then completes on the reset values.
        ``ahb_hready`` must be high at one or more edges of the power-up
        reset
@@ -860,13 +860,13 @@ the power of that partition's own sign-off run, 54.4 mW a tile and
 46.9 mW for the transform, which sign-off hangs on the middle of each of the
 partition's M6 supply wires. The project's own check
 (``make own-ir-combined``) adds the top's worst drop to each partition's.
-All of them meet their limits in clean-r9.
+All of them meet their limits in clean-r10.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Static drop in clean-r9
+   * - Static drop in clean-r10
      - VDD
      - VSS
      - Limit
@@ -879,12 +879,12 @@ All of them meet their limits in clean-r9.
      - 0.715% (4.51 mV)
      - 1%
    * - ``goldfinch``, with the partitions' current
-     - 1.591% (10.0 mV)
-     - 1.647% (10.4 mV)
+     - 1.504% (9.48 mV)
+     - 1.646% (10.4 mV)
      - 2%
    * - top and ``range_xform``
-     - 2.329%
-     - 2.362%
+     - 2.243%
+     - 2.361%
      - 3%
 
 The SoC must feed each rail on M9 at one bump site every 50 um in x and y,

@@ -13,19 +13,19 @@ bank_tile,synth_cells,35177
 bank_tile,timed_endpoints,25574
 bank_tile,wire_length_um,207140
 goldfinch,bench_frame_interval_cycles,4096
-goldfinch,cell_area_um2,3434.64
+goldfinch,cell_area_um2,3608.2
 goldfinch,core_area_um2,109621
 goldfinch,die_area_um2,109724
 goldfinch,excepted_endpoints,9268
 goldfinch,exceptions,17
-goldfinch,hold_slack_ns,0.00874
+goldfinch,hold_slack_ns,0.010038
 goldfinch,max_delays_ns,12.941
 goldfinch,period_ns,0.941
-goldfinch,power_mw,275.998
-goldfinch,setup_slack_ns,0.025954
-goldfinch,synth_cells,16426
+goldfinch,power_mw,276.043
+goldfinch,setup_slack_ns,0.024497
+goldfinch,synth_cells,16422
 goldfinch,timed_endpoints,23622
-goldfinch,wire_length_um,200100
+goldfinch,wire_length_um,204752
 range_xform,bench_frame_interval_cycles,4096
 range_xform,cell_area_um2,8807.25
 range_xform,core_area_um2,16177.3

@@ -825,6 +825,36 @@ models, so all of them are estimates.
      - 0
      - 3,435
      - 7184c2c
+   * - clean-r10
+     - bank_tile
+     - make signoff from an empty build folder: SIGNOFF PASS, every figure as in clean-r9
+     - +28.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,190
+     - df28bdf
+   * - clean-r10
+     - range_xform
+     - make signoff from an empty build folder: SIGNOFF PASS, databases as in clean-r9
+     - +20.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,807
+     - df28bdf
+   * - clean-r10
+     - goldfinch
+     - make signoff from an empty build folder with the register file's ERROR mend: SIGNOFF PASS; every own check passes
+     - +24.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,608
+     - df28bdf
 
 The records are runs/bank_tile_place.rst, runs/range_xform_place.rst and
 runs/goldfinch_place.rst, and the layout pictures runs/NAME_placed.png.
