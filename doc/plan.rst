@@ -557,16 +557,18 @@ corner-turn boundaries separately, and it starts the phases by these rules:
 The frame period is set by ingress at 32 x 128 = 4,096 cycles. The Doppler
 phase of a tile reads 32 bins x 32 symbols = 1,024 words and pushes 32 flush
 cycles, and with the FFT and magnitude pipeline it takes 1,083 cycles. For a
-frame with few records the CFAR takes 1,398 to 1,405 cycles up to the last
+frame of up to 18 records the CFAR takes 1,396 to 1,405 cycles up to the last
 tile's ``det_eof``, because the top holds ``frm_issue`` low for about 300 of
-them while the report merge keeps room for the cells in flight. Both are far
-below 4,096. In steady state no phase waits, and ``in_ready`` stays high.
+them while the report merge keeps room for the cells in flight: ``frm_issue``
+is high in at most 15 of any 19 cycles, and where the CFAR starts in that
+pattern moves its end by up to 4 cycles. Both phases are far below 4,096. In
+steady state no phase waits, and ``in_ready`` stays high.
 
-From a frame's last sample to its frame-end record takes from 2,678 cycles,
-for a frame with few records, to at most 5,210 cycles, for 3,839 records,
+From a frame's last sample to its frame-end record takes at most 2,685 cycles
+for a frame of up to 18 records, and at most 5,210 cycles for 3,839 records,
 when ``rpt_ready`` stays high and the modem does not pause within the next
 frame's first symbol. The report merge holds ``frm_issue`` longer as a frame
-reports more records. With few records the time is at most
+reports more records. With up to 18 records the time is at most
 180 + 5 + 1,083 + 5 + 1,405 + 7 = 2,685 cycles. The last tile writes its last
 corner-turn word 180 cycles after the frame's last sample, each tile starts
 its Doppler phase 5 cycles after its own last write, the CFAR starts 5 cycles
@@ -574,7 +576,9 @@ after the last map write, and the frame-end record leaves 7 cycles after the
 last ``det_eof``. Runs of the top bench at commit df28bdf with ``rpt_ready``
 held high gave 2,678 to 2,685 cycles for frames of up to 18 records
 (workload, single and edge_rank), 2,728 cycles for 100 records and 5,209
-cycles for 3,839 records (storm).
+cycles for 3,839 records (storm). Runs of a copy of the bench at ed67a89, with
+cycle prints and a start delay added, gave 2,676 to 2,680 cycles for frames of
+noise with ``CFAR`` scale 0 and ``DET_LIMIT`` 0, which report no detection.
 
 A frame's CFAR may run until the Doppler phase two frames later wants its map
 buffer. A CFAR that is held back longer by report back-pressure delays that

@@ -75,6 +75,8 @@ The release 1.2 review's findings are met as follows:
 
 One weakness of the register file stands beside these. Its registers that keep a transfer through a fabric reset have no reset, so `ahb_hready` must be high at an edge of the power-up reset (doc/interface.rst, Resets): with `ahb_hready` wired from `ahb_hreadyout` alone, 2 of 3,000 random starts of the bench served a transfer that was never presented.
 
+One weakness of the top bench stands as well. Built with Verilator 5.046, its shadows of the configuration registers (tb/goldfinch_tb.sv, `shadow_cfar` to `shadow_limit`) read 0 when the first frame is programmed, not the reset values they are declared with, so a case whose first frame sets a field to 0 gets no write and the register keeps its reset value. At ed67a89 a case of noise frames with `DET_LIMIT` 0 (a case written for the purpose and not committed) failed on detections that the limit should have dropped; in a copy of the bench with a print in the register write task the shadows read 0 there, and with a print of the shadows at the start of the run they read their reset values and the case passed. Every committed case passes, and none sets a field of its first frame to 0. Not mended.
+
 CI (.ci/run on a clean clone at 4f7c288, CI=true, empty HOME) passed in 17 minutes (989 s) while clean-r10 ran beside it. Mutants on the top in clean-r10's sign-off: 30 of 30, and 18 of 20 in control logic, the survivors in `range_dist` as in release 1.2 (runs/mutants.rst). Coverage on the top: 99.1% of lines and 98.4% of branches.
 
 | Target | Specification | Measured | Run |
@@ -90,7 +92,7 @@ CI (.ci/run on a clean clone at 4f7c288, CI=true, empty HOME) passed in 17 minut
 | clock groups | port registers, partition pins, synchronizers | top port registers within 33.9 ps of the mean, partitions' port registers 16.3 ps apart at SS and 27.2 ps at FF: passes on all three levels | own clock groups in clean-r10 |
 | reserved M6 tracks over the partitions | top signals on reserved M6 tracks or M7 only | TOP ROUTING PASS | clean-r10 |
 | throughput | one frame per 4,096 cycles | `bench_frame_interval_cycles` = 4096 | sign-off bench |
-| frame latency | not specified | from last sample to frame-end record, 2,678 cycles for a frame with few records to at most 5,210 cycles for 3,839 records, with `rpt_ready` high and no pause in the next frame's first symbol; the report merge holds `frm_issue` longer as a frame reports more records (doc/plan.rst) | bench runs at df28bdf: 2,678 to 2,685 cycles up to 18 records, 5,209 for 3,839 |
+| frame latency | not specified | from last sample to frame-end record, at most 2,685 cycles for a frame of up to 18 records and at most 5,210 cycles for 3,839 records, with `rpt_ready` high and no pause in the next frame's first symbol; the report merge holds `frm_issue` longer as a frame reports more records (doc/plan.rst) | bench runs at df28bdf: 2,678 to 2,685 cycles up to 18 records, 5,209 for 3,839; at ed67a89, 2,676 to 2,680 for noise frames with no record |
 | bench | at most 12 runs, all BENCH PASS | passes, 16 of 16 items | top sign-off bench in clean-r10 |
 | coverage | 90% lines and branches | top 99.1% of lines and 98.4% of branches | sign-off coverage in clean-r10 |
 | map read latency | one value for all 16 lane-bank pairs, at most 8 cycles | 8 cycles for every pair | own map latency in clean-r10 |
